@@ -54,8 +54,10 @@ module srf_hub_outbound
   end
 
   // Count credits held and words available in the slices
-  assign pull = (credit_count_q != '0) & (avail_q != '0);
+  // A refill counts in the cycle its grant pulse arrives. Counting it a cycle
+  // later leaves the pull idle once every eight words at SB_DEPTH 2.
   assign avail_refill = (grant & ~load) ? AVAIL_BITS'(4) : '0;
+  assign pull = (credit_count_q != '0) & ((avail_q != '0) | (avail_refill != '0));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
