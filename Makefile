@@ -1,0 +1,116 @@
+# Duqm-SRF build
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD = build
+SIGNOFF = signoff
+OPENROAD = openroad
+CORES = 4
+
+# The platform sets its own list, so the whole list goes on ORFS's command
+# line. DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: all bank hub model bench early signoff clean FORCE
+all: bank hub
+
+# Run ORFS on one level, in its own build folder
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
+	LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
+	REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
+	NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(DONT_USE)'
+
+# Write a content hash of the inputs, and touch it only when it changes
+stamp = mkdir -p $(dir $(1)) && \
+	{ sha256sum $(sort $(2)); echo '$(DONT_USE) $(CORES)'; } | sha256sum > $(1).new && \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+
+# Partition inputs by stage
+srf_bank_rtl = rtl/srf_pkg.sv rtl/srf_sram.sv rtl/srf_clock_gate.sv $(wildcard rtl/srf_bank*.sv)
+srf_hub_rtl = rtl/srf_pkg.sv rtl/srf_clock_gate.sv $(wildcard rtl/srf_hub*.sv)
+srf_bank_floorplan = flow/scripts/bank_macros.tcl
+srf_bank_place = flow/scripts/bank_pins.tcl
+srf_hub_place = flow/scripts/hub_pins.tcl
+floorplan_scripts = flow/scripts/scan_swap.tcl flow/scripts/partition_pdn.tcl
+place_scripts = flow/scripts/place_io_scan.tcl flow/scripts/scan_stitch.tcl flow/scripts/pin_util.tcl
+
+# Synthesis, floorplan and placement of one partition. A stage runs again,
+# with every later one, when the content of its inputs changes.
+define partition
+$(BUILD)/$(1)/synth.sha: FORCE
+	@$$(call stamp,$$@,$$($(1)_rtl) flow/common.mk flow/$(1)/config.mk constraints/$(1).sdc)
+
+$(BUILD)/$(1)/floorplan.sha: FORCE
+	@$$(call stamp,$$@,$$(floorplan_scripts) $$($(1)_floorplan))
+
+$(BUILD)/$(1)/place.sha: FORCE
+	@$$(call stamp,$$@,$$(place_scripts) $$($(1)_place))
+
+$(BUILD)/$(1)/report.sha: FORCE
+	@$$(call stamp,$$@,flow/scripts/report_place.tcl flow/scripts/place_image.tcl)
+
+$(BUILD)/$(1)/synth.done: $(BUILD)/$(1)/synth.sha
+	@echo "$(1): synthesis"
+	rm -rf $(BUILD)/$(1)/results $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports $(BUILD)/$(1)/objects
+	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys do-1_synth
+	touch $$@
+
+$(BUILD)/$(1)/floorplan.done: $(BUILD)/$(1)/synth.done $(BUILD)/$(1)/floorplan.sha
+	@echo "$(1): floorplan"
+	$$(call orfs,$(1)) clean_floorplan clean_place
+	$$(call orfs,$(1)) do-floorplan
+	touch $$@
+
+$(BUILD)/$(1)/place.done: $(BUILD)/$(1)/floorplan.done $(BUILD)/$(1)/place.sha
+	@echo "$(1): placement"
+	$$(call orfs,$(1)) clean_place
+	$$(call orfs,$(1)) do-place
+	touch $$@
+
+$(BUILD)/$(1)/report.done: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/report.sha
+	@echo "$(1): placement summary"
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
+		RUN_LOG_NAME_STEM=place_summary SRF_SDC=$(CURDIR)/constraints/$(1).sdc
+	QT_QPA_PLATFORM=offscreen SRF_ODB=$(CURDIR)/$(BUILD)/$(1)/results/3_place.odb \
+		SRF_IMAGE=$(CURDIR)/doc/figures/$(1)_place.png SRF_IMAGE_WIDTH=300 \
+		$(OPENROAD) -gui -no_init -no_splash $(CURDIR)/flow/scripts/place_image.tcl
+	touch $$@
+endef
+
+$(eval $(call partition,srf_bank))
+$(eval $(call partition,srf_hub))
+
+bank: $(BUILD)/srf_bank/report.done
+hub: $(BUILD)/srf_hub/report.done
+
+# Top level, with the partitions as macros
+include flow/srf/targets.mk
+
+# Murphi models
+model:
+	$(MAKE) -C model
+
+# Design checks and the top-level testbench
+bench:
+	$(SIGNOFF) run signoff/srf.toml --only design,bench --out $(BUILD)/signoff/bench
+
+# Constraints and taps of each placed partition
+early: bank hub
+	$(SIGNOFF) run signoff/srf_bank.toml --early $(BUILD)/srf_bank/results/3_place.odb
+	$(SIGNOFF) run signoff/srf_hub.toml --early $(BUILD)/srf_hub/results/3_place.odb
+
+# Full sign-off of every level. The flows stop after placement for now, so
+# this target builds no clock tree, routing, GDS, hand-off views or ECO yet,
+# and the sign-off runs fail on the missing routed databases.
+signoff: bank hub top
+	$(SIGNOFF) run signoff/srf_bank.toml
+	$(SIGNOFF) run signoff/srf_hub.toml
+	$(SIGNOFF) run signoff/srf.toml
+
+clean:
+	rm -rf $(BUILD)/srf_bank $(BUILD)/srf_hub $(BUILD)/signoff
+
+FORCE:
