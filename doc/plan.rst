@@ -989,5 +989,44 @@ by cycle at two banks and two slots, and checks that no entry is granted twice
 or overwritten, that the banks stay in lockstep, that each row is granted once
 and in order, the refill latency, and freedom from deadlock.
 
-No model result is recorded here yet. What the models find, what they leave
-out and the choices they fix will be added to this section.
+Both models pass in the run of ``make model`` recorded in ``runs/``
+(``srf_credit`` 88,001 states in 6 s, ``srf_pipeline`` 1,015,954 states in 45 s,
+four threads). They are cut down to stay under five minutes: the FIFO holds
+2 words instead of 8, a stream has 3 rows, a cluster entry holds 2 words
+instead of 8, the partner buffers 2 store words, and the credit model has one
+bank. Neither model covers the network latency, two channels at once, cluster
+write streams, the round-robin order, the start-bank rotator, commands to busy
+slots or the ``cmd_busy`` timing, and the pipeline model has no reset. Those
+are covered by the testbench alone.
+
+The models found one hazard. When a stream ends on a slot, the slot's entries
+are free and a store slot's request register stays high. A new load on the
+same slot would then be granted against that stale request in the cycle
+before the banks take the start message, so that a row is written with no
+full entry behind it. The models close it with a one-cycle delay from the
+descriptor load to the slot's can-grant flag. The RTL closes it in the bank
+instead, which counts the rows of every stream and drops a slot's request once
+its last row is granted, so no request outlives its stream. The bank asserts
+that every write grant finds a full head entry, and the testbench starts a load
+on a channel slot whose store has just ended.
+
+The models also fixed these choices, which the RTL follows:
+
+- ``hub_grant`` is loaded at the same edge as the grant register and reaches
+  the hub in the cycle the grant is at the SRAM pins.
+- A bank applies a grant at the end of the cycle in which the grant is at its
+  pins. Read data enters the entry one edge later, and the entry is not free
+  while it waits.
+- Without contention the refill latency is exactly 4 cycles as the refill
+  table counts them. With one channel grant in the way it is 5. The limit of 6
+  holds only while every cluster drains its slot at the same rate, because
+  the grant waits for the slowest bank.
+- With a core reset at any cycle no store credit is lost or invented, provided
+  the credit input register has no reset. Giving it a reset loses the credit
+  that the partner sends in the first cycle after release.
+
+The models show that the rate limit on store grants is not what keeps an
+inbound entry from being overwritten: the hub's slice-space count does that
+alone, and both models pass with the rate limit removed. The rate limit bounds
+how long an inbound channel waits behind stores, which keeps the hub FIFO
+short and the network latency near its limit while stores run.

@@ -1,0 +1,84 @@
+====
+Runs
+====
+
+Each row is one run of the flow, the testbench or the models. Slacks are in
+picoseconds at the slow corner for setup and the fast corner for hold, with
+5% OCV and the specification's uncertainty. A run that decided something has
+a record of its own, linked in the last column. Figures that rest on the SRAM's
+typical-only Liberty view are estimates.
+
+Flow runs
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Utilization
+     - Cells
+     - Record
+   * - place-1
+     - ``srf_bank``
+     - 44facb6
+     - detailed placement, ideal clocks, no repair
+     - -8.2
+     - -16.5
+     - -32.3
+     - 0 (trial global route)
+     - not routed
+     - 47.7%
+     - 22,087
+     - :doc:`place-1`
+   * - place-1
+     - ``srf_hub``
+     - 44facb6
+     - detailed placement, ideal clocks, no repair
+     - +125.1
+     - 0
+     - -0.3
+     - 0 (trial global route)
+     - not routed
+     - 46.5%
+     - 32,631
+     - :doc:`place-1`
+
+Function runs
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Result
+     - Record
+   * - bench-1
+     - c45a1a7
+     - nine testbench runs, local build
+     - 8 passed, ``stores`` failed at 0.903 words per cycle
+     - :doc:`bench-1`
+   * - bench-2
+     - e78a2c0
+     - ``signoff run signoff/srf.toml --only lock,design,bench``
+     - lock, design and bench passed (13 of 13 bench items)
+     - :doc:`bench-1`
+   * - mutants-1
+     - e78a2c0
+     - ``--only mutants`` at every level, four cores
+     - ``srf`` 25 of 30 (fails), ``srf_bank`` passes, ``srf_hub`` 23 of 30 (fails)
+     - :doc:`mutants-1`
+   * - model-1
+     - ac5f55b
+     - ``make model``
+     - both models pass, both fail with the stream-start guard removed
+     - :doc:`model-1`
