@@ -35,3 +35,5 @@ export PDN_TCL = $(SRF_SCRIPTS)/partition_pdn.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SRF_SCRIPTS)/place_io_scan.tcl
 export SRF_SCAN_CHAINS = 8
 export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(SRF_SCRIPTS)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(SRF_SCRIPTS)/supply_connect.tcl
