@@ -1,0 +1,64 @@
+# Duqm-SRF top level
+
+SRF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRF_FLOW := $(SRF_ROOT)/flow/srf
+SRF_VIEWS ?= $(SRF_ROOT)/build/srf/views
+
+export PLATFORM = asap7
+export DESIGN_NAME = srf
+export DESIGN_NICKNAME = srf
+
+# Sources
+# The partitions' RTL stays out. Synthesis takes srf_bank and srf_hub from their Liberty views, so
+# they remain black boxes with exactly the ports of their layouts.
+export VERILOG_FILES = $(SRF_ROOT)/rtl/srf_pkg.sv \
+                       $(filter-out %/srf_pkg.sv %/srf_sram.sv $(SRF_ROOT)/rtl/srf_bank% $(SRF_ROOT)/rtl/srf_hub%, \
+                         $(sort $(wildcard $(SRF_ROOT)/rtl/*.sv)))
+export SDC_FILE = $(SRF_ROOT)/constraints/srf.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Partitions as hardened blocks
+# The views are abstracts of the partitions' own databases, with one Liberty file per corner.
+export ADDITIONAL_LEFS = $(SRF_VIEWS)/srf_bank.lef \
+                         $(SRF_VIEWS)/srf_hub.lef
+export ADDITIONAL_LIBS = $(SRF_VIEWS)/srf_bank_slow.lib \
+                         $(SRF_VIEWS)/srf_hub_slow.lib
+
+# Libraries and corners
+# The same threshold voltages as the partitions, LVT first for flops and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(SRF_VIEWS)/srf_bank_slow.lib \
+                        $(SRF_VIEWS)/srf_hub_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(SRF_VIEWS)/srf_bank_fast.lib \
+                        $(SRF_VIEWS)/srf_hub_fast.lib
+
+# Synthesis
+# As in the partitions, the stock adder map and ABC give slower logic at this clock.
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1066
+
+# Floorplan
+# The outline is an L: the arm along y 0 to 320 and the foot at its west end up to y 370. The foot is
+# 102 um wide, the 6 um port ring, the 76 um hub and the 20 um corridor east of it.
+export DIE_AREA = 0 0 460 0 460 320 102 320 102 370 0 370
+# The core stays 18 sites and 4 rows inside every edge, so the outer rails lie within the die.
+export CORE_AREA = 0.972 1.08 459.028 1.08 459.028 318.92 101.028 318.92 101.028 368.92 0.972 368.92
+export FOOTPRINT_TCL = $(SRF_FLOW)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(SRF_FLOW)/pdn.tcl
+
+# Placement
+# Cells fill about 2% of the top's rows, and its wiring crowds where the partitions' buses meet, which
+# inflating cells cannot relieve. Routability-driven placement took 17 minutes here, against 3 without.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

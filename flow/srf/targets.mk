@@ -1,0 +1,83 @@
+# Top level flow
+
+srf_rtl = $(wildcard rtl/*.sv)
+srf_partitions = srf_bank srf_hub
+srf_corners = slow fast typ
+srf_views = $(BUILD)/srf/views
+
+# Inputs of each stage
+srf_view_inputs = flow/srf/abstract.tcl \
+	$(foreach p,$(srf_partitions),$(BUILD)/$(p)/results/3_place.odb $(BUILD)/$(p)/results/3_place.sdc)
+srf_floorplan_inputs = flow/srf/floorplan.tcl flow/srf/pins.tcl flow/srf/pdn.tcl
+srf_report_inputs = flow/srf/report_place.tcl
+
+$(BUILD)/srf/synth.sha: FORCE
+	@$(call stamp,$@,$(srf_rtl) flow/srf/config.mk constraints/srf.sdc)
+
+$(BUILD)/srf/views.sha: $(foreach p,$(srf_partitions),$(BUILD)/$(p)/place.done) FORCE
+	@$(call stamp,$@,$(srf_view_inputs))
+
+$(BUILD)/srf/floorplan.sha: FORCE
+	@$(call stamp,$@,$(srf_floorplan_inputs))
+
+$(BUILD)/srf/report.sha: FORCE
+	@$(call stamp,$@,$(srf_report_inputs))
+
+# Write the partitions' views, one corner per session
+$(BUILD)/srf/views.done: $(BUILD)/srf/views.sha
+	@echo "srf: partition views"
+	mkdir -p $(srf_views)/logs
+	$(foreach p,$(srf_partitions),$(foreach c,$(srf_corners),\
+		SRF_PARTITION=$(p) SRF_CORNER=$(c) SRF_VIEWS=$(CURDIR)/$(srf_views) \
+		SRF_ODB=$(CURDIR)/$(BUILD)/$(p)/results/3_place.odb \
+		SRF_SDC=$(CURDIR)/$(BUILD)/$(p)/results/3_place.sdc \
+		FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_splash -threads $(CORES) flow/srf/abstract.tcl \
+		> $(srf_views)/logs/$(p)_$(c).log 2>&1 || { tail -20 $(srf_views)/logs/$(p)_$(c).log; exit 1; };))
+	touch $@
+
+# Synthesize the top with the partitions as black boxes from their views
+$(BUILD)/srf/synth.done: $(BUILD)/srf/synth.sha $(BUILD)/srf/views.done
+	@echo "srf: synthesis"
+	rm -rf $(BUILD)/srf/results $(BUILD)/srf/logs $(BUILD)/srf/reports $(BUILD)/srf/objects
+	$(call orfs,srf) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(BUILD)/srf/floorplan.done: $(BUILD)/srf/synth.done $(BUILD)/srf/floorplan.sha
+	@echo "srf: floorplan"
+	$(call orfs,srf) clean_floorplan clean_place
+	$(call orfs,srf) do-floorplan
+	touch $@
+
+$(BUILD)/srf/place.done: $(BUILD)/srf/floorplan.done
+	@echo "srf: placement"
+	$(call orfs,srf) clean_place
+	$(call orfs,srf) do-place
+	touch $@
+
+$(BUILD)/srf/report.done: $(BUILD)/srf/place.done $(BUILD)/srf/report.sha
+	@echo "srf: placement report"
+	$(call orfs,srf) SRF_REPORT=$(CURDIR)/$(BUILD)/srf/reports/place_summary.txt \
+		run RUN_SCRIPT=$(CURDIR)/flow/srf/report_place.tcl
+	touch $@
+
+# Draw the placed layout
+srf_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach p,$(srf_partitions),$(CURDIR)/$(srf_views)/$(p).lef)
+
+doc/figures/srf_place.png: $(BUILD)/srf/report.done flow/srf/layout_image.py
+	mkdir -p $(dir $@)
+	klayout -zz -r flow/srf/layout_image.py \
+		-rd def_file=$(CURDIR)/$(BUILD)/srf/results/3_place.def \
+		-rd "lefs=$(srf_lefs)" -rd out=$@ -rd width=920 -rd height=740
+
+.PHONY: top top-views top-image
+top: $(BUILD)/srf/report.done
+top-views: $(BUILD)/srf/views.done
+top-image: doc/figures/srf_place.png
+
+# Judge the constraints and taps of the placed top
+.PHONY: top-early
+top-early: $(BUILD)/srf/report.done
+	$(SIGNOFF) run signoff/srf.toml --early $(BUILD)/srf/results/3_place.odb

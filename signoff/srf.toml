@@ -1,0 +1,47 @@
+# Duqm-SRF top level
+include = "signoff/srf.limits.toml"
+design = "design.json"
+
+# ctl_clk is core_clk divided by two outside the block, with aligned rising edges.
+related_clocks = [["core_clk", "ctl_clk"]]
+
+# Partition views, abstracts of the partitions' own databases
+[vars]
+views = "build/srf/views"
+
+[files]
+synth = "build/srf/results/1_2_yosys.v"
+odb = "build/srf/results/6_final.odb"
+gds = "build/srf/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srf_shift.sdc"]
+
+# SRAM inside the banks
+[[macro]]
+name = "fakeram_256x128"
+
+# Hardened partitions
+[[macro]]
+name = "srf_bank"
+lef = "$views/srf_bank.lef"
+gds = "build/srf_bank/results/6_final.gds"
+lib = { slow = "$views/srf_bank_slow.lib", typical = "$views/srf_bank_typ.lib", fast = "$views/srf_bank_fast.lib" }
+
+[[macro]]
+name = "srf_hub"
+lef = "$views/srf_hub.lef"
+gds = "build/srf_hub/results/6_final.gds"
+lib = { slow = "$views/srf_hub_slow.lib", typical = "$views/srf_hub_typ.lib", fast = "$views/srf_hub_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis, and the RTL ties scan_out low"
