@@ -35,7 +35,7 @@ srf_bank_floorplan = flow/scripts/bank_macros.tcl
 srf_bank_place = flow/scripts/bank_pins.tcl
 srf_hub_place = flow/scripts/hub_pins.tcl
 floorplan_scripts = flow/scripts/scan_swap.tcl flow/scripts/partition_pdn.tcl
-place_scripts = flow/scripts/place_io_scan.tcl flow/scripts/scan_stitch.tcl flow/scripts/pin_util.tcl
+place_scripts = flow/scripts/supply_connect.tcl flow/scripts/place_io_scan.tcl flow/scripts/scan_stitch.tcl flow/scripts/pin_util.tcl
 
 # Synthesis, floorplan and placement of one partition. A stage runs again,
 # with every later one, when the content of its inputs changes.
@@ -86,8 +86,91 @@ $(eval $(call partition,srf_hub))
 bank: $(BUILD)/srf_bank/report.done
 hub: $(BUILD)/srf_hub/report.done
 
+# Run ORFS from the clock tree on, with the back end settings added to the
+# level's own. Repair may resize the scan flops from here on, since the
+# smallest one drives req at the bank. SDFL stays out.
+BACKEND_DONT_USE = $(subst SDF*,SDFL*,$(DONT_USE))
+orfs_backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/backend.mk SRF_LEVEL=$(1) \
+	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
+	RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
+	LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
+	REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
+	NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(BACKEND_DONT_USE)'
+
+# Back end inputs by stage
+cts_scripts = flow/backend.mk flow/scripts/partition_rc.tcl flow/scripts/cts_detach_srams.tcl \
+	flow/scripts/cts_repair.tcl flow/scripts/report_stage.tcl
+final_scripts = flow/scripts/final_parasitics.tcl flow/scripts/route_image.tcl
+view_scripts = flow/scripts/partition_views.tcl
+
+# Clock tree, routing, GDS and views of one partition. Each stage leaves a
+# summary in its log (lines that start with SUMMARY).
+define backend
+$(BUILD)/$(1)/cts.sha: FORCE
+	@$$(call stamp,$$@,$$(cts_scripts))
+
+$(BUILD)/$(1)/final.sha: FORCE
+	@$$(call stamp,$$@,$$(final_scripts))
+
+$(BUILD)/$(1)/views.sha: FORCE
+	@$$(call stamp,$$@,$$(view_scripts) constraints/$(1).sdc)
+
+$(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/cts.sha
+	@echo "$(1): clock tree"
+	$$(call orfs_backend,$(1)) clean_cts clean_route clean_finish
+	$$(call orfs_backend,$(1)) do-cts
+	@grep SUMMARY $(BUILD)/$(1)/logs/4_1_cts.log
+	touch $$@
+
+$(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/cts.done
+	@echo "$(1): global routing"
+	$$(call orfs_backend,$(1)) do-5_1_grt
+	@grep SUMMARY $(BUILD)/$(1)/logs/5_1_grt.log
+	touch $$@
+
+$(BUILD)/$(1)/route.done: $(BUILD)/$(1)/grt.done
+	@echo "$(1): detailed routing and fill cells"
+	$$(call orfs_backend,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $$@
+
+$(BUILD)/$(1)/final.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/final.sha
+	@echo "$(1): final report and GDS"
+	$$(call orfs_backend,$(1)) do-finish
+	$$(call orfs_backend,$(1)) do-gds
+	@grep SUMMARY $(BUILD)/$(1)/logs/6_report.log
+	QT_QPA_PLATFORM=offscreen SRF_ODB=$(CURDIR)/$(BUILD)/$(1)/results/6_final.odb \
+		SRF_IMAGE=$(CURDIR)/doc/figures/$(1)_route.png \
+		$(OPENROAD) -gui -no_init -no_splash $(CURDIR)/flow/scripts/route_image.tcl
+	touch $$@
+
+# Write the views for the top, one corner a session, from a copy of the
+# constraints without the driving cell, which write_timing_model would count
+# into every arc
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.sha
+	@echo "$(1): views"
+	mkdir -p $(BUILD)/$(1)/views
+	grep -v '^set_driving_cell' constraints/$(1).sdc > $(BUILD)/$(1)/views/$(1)_views.sdc
+	for corner in slow typ fast; do \
+		$$(call orfs_backend,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$$$corner SRF_CORNER=$$$$corner \
+			SRF_VIEWS=$(CURDIR)/$(BUILD)/$(1)/views || exit 1; \
+	done
+	touch $$@
+endef
+
+$(eval $(call backend,srf_bank))
+$(eval $(call backend,srf_hub))
+
+.PHONY: bank-route hub-route views
+bank-route: $(BUILD)/srf_bank/final.done
+hub-route: $(BUILD)/srf_hub/final.done
+views: $(BUILD)/srf_bank/views.done $(BUILD)/srf_hub/views.done
+
 # Top level, with the partitions as macros
 include flow/srf/targets.mk
+include mk/ci.mk
 
 # Murphi models
 model:

@@ -1,0 +1,92 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -u
+cd "$(dirname "$0")/.."
+
+cores=${CI_CORES:-8}
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one named step, keep its log, and count it
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  echo "ci: $name"
+  if "$@" > "$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log"
+  fi
+}
+
+# Run a step that must fail, and must print the given text
+step_fails() {
+  local name=$1
+  local text=$2
+  shift 2
+  local log="$out/$name.log"
+  echo "ci: $name (must fail)"
+  if "$@" > "$log" 2>&1; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED: the check passed on a bad input"
+  elif grep -q -- "$text" "$log"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed: the check failed as it should"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED: no '$text' in $log"
+    tail -n 25 "$log"
+  fi
+}
+
+# Start the partition flows in the background
+echo "ci: starting the srf_bank and srf_hub flows"
+make --no-print-directory CORES=4 bank > "$out/flow_bank.log" 2>&1 &
+bank_flow=$!
+make --no-print-directory CORES=4 hub-synth > "$out/flow_hub.log" 2>&1 &
+hub_flow=$!
+
+# Check the lock, the design description, the bench and the mutants of every level
+for level in srf srf_bank srf_hub; do
+  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+    -j "$cores" --out "$out/signoff_$level"
+done
+
+# Wait for the flows
+step flow_srf_bank wait "$bank_flow"
+step flow_srf_hub_synthesis wait "$hub_flow"
+
+# Hold the bank's global placement to its constraints, macros and supplies
+step placed_srf_bank make --no-print-directory CORES=4 \
+  SRF_CHECK_ODB=build/srf_bank/results/3_3_place_gp.odb check-placed-bank
+
+# Hold the placed bank to the floorplan and scan targets, and see the check fail on faults
+step floorplan_srf_bank env SRF_LEVEL=srf_bank SRF_ODB=build/srf_bank/results/3_place.odb \
+  SRF_CONFIG=flow/srf_bank/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl
+step floorplan_faults_build env SRF_ODB=build/srf_bank/results/3_place.odb \
+  SRF_BAD_ODB="$out/bank_faults.odb" openroad -exit -no_splash tests/cases/floorplan_faults.tcl
+step_fails floorplan_srf_bank_faults "CHECK FAIL orientation u_sram0_west" \
+  env SRF_LEVEL=srf_bank SRF_ODB="$out/bank_faults.odb" SRF_CONFIG=flow/srf_bank/config.mk \
+  openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# Judge constraints and taps early at every level
+step early_srf_bank signoff run signoff/srf_bank.toml --early build/srf_bank/results/3_place.odb \
+  -j "$cores" --out "$out/early_srf_bank"
+step early_srf_hub signoff run signoff/srf_hub.toml --early build/srf_hub/results/1_2_yosys.v \
+  -j "$cores" --out "$out/early_srf_hub"
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
