@@ -171,6 +171,7 @@ views: $(BUILD)/srf_bank/views.done $(BUILD)/srf_hub/views.done
 # Top level, with the partitions as macros
 include flow/srf/targets.mk
 include mk/ci.mk
+include mk/checks.mk
 
 # Murphi models
 model:

@@ -1,0 +1,140 @@
+# Project checks
+
+CHECKS = $(BUILD)/checks
+check_openroad = $(OPENROAD) -exit -no_init -no_splash -threads $(CORES)
+check_partitions = srf_bank srf_hub
+STA ?= sta
+
+# Databases by stage. The clock tree exists from 4_cts on, and extracted
+# parasitics only at 6_final, so earlier stages are timed on estimates.
+CHECK_STAGE ?= 3_place
+CLOCK_STAGE ?= 6_final
+check_odb = $(BUILD)/$(1)/results/$(2).odb
+check_spef = $(if $(filter 6_final,$(2)),$(BUILD)/$(1)/results/6_final.spef)
+
+.PHONY: checks checks-xprop checks-xprop-netlist checks-scan checks-slvt checks-clock checks-flat checks-ir
+checks: checks-xprop checks-xprop-netlist checks-scan checks-slvt checks-clock checks-flat checks-ir
+
+# Four-state reset run on the RTL, and on netlists with the top's RTL
+# around the partitions until the top has its own
+checks-xprop:
+	bash scripts/xprop_sim.sh --out $(CHECKS)/xprop/rtl
+
+XPROP_LEVELS ?= $(check_partitions)
+checks-xprop-netlist:
+	bash scripts/xprop_sim.sh --out $(CHECKS)/xprop/$(CHECK_STAGE) \
+		$(foreach level,$(XPROP_LEVELS),$(call check_odb,$(level),$(CHECK_STAGE)))
+
+# Scan shift through every chain of each level. The top's run takes the
+# partitions' databases as well.
+SCAN_LEVELS ?= $(check_partitions)
+checks-scan: $(addprefix checks-scan-,$(SCAN_LEVELS))
+
+checks-scan-%:
+	bash scripts/scan_shift.sh --out $(CHECKS)/scan/$* $(call check_odb,$*,$(CHECK_STAGE)) \
+		$(if $(filter srf,$*),$(foreach level,$(check_partitions),$(call check_odb,$(level),$(CHECK_STAGE))))
+
+# SLVT share of every level and of the whole. SLVT_SCOPE=levels leaves the
+# whole out while the top has no database.
+SLVT_SCOPE ?= whole
+slvt_levels = $(if $(filter levels,$(SLVT_SCOPE)),$(check_partitions),srf $(check_partitions))
+checks-slvt:
+	SRF_SLVT_SCOPE=$(SLVT_SCOPE) \
+	SRF_ODBS="$(foreach level,$(slvt_levels),$(call check_odb,$(level),$(CHECK_STAGE)))" \
+		$(check_openroad) scripts/slvt_share.tcl
+
+# Insertion delay and skew, the partitions first, since the top adds their
+# figures to its own. A partition over its share still writes its figures,
+# so the top is judged as well.
+clock_corners = slow fast
+checks-clock:
+	@failed=0; \
+	for corner in $(clock_corners); do \
+		for level in $(check_partitions); do \
+			SRF_ODB=$(BUILD)/$$level/results/$(CLOCK_STAGE).odb \
+			SRF_SPEF="$(call check_spef,$$level,$(CLOCK_STAGE))" \
+			SRF_RC=flow/scripts/partition_rc.tcl SRF_SDC=constraints/$$level.sdc \
+			SRF_CORNER=$$corner SRF_CLOCK_DIR=$(CHECKS)/clock \
+				$(check_openroad) scripts/clock_tree.tcl || failed=1; \
+		done; \
+		SRF_ODB=$(call check_odb,srf,$(CLOCK_STAGE)) SRF_SPEF="$(call check_spef,srf,$(CLOCK_STAGE))" \
+		SRF_LIBS="$(foreach level,$(check_partitions),$(BUILD)/$(level)/views/$(level)_$$corner.lib)" \
+		SRF_SDC=constraints/srf.sdc SRF_CORNER=$$corner SRF_CLOCK_DIR=$(CHECKS)/clock \
+			$(check_openroad) scripts/clock_tree.tcl || failed=1; \
+	done; \
+	exit $$failed
+
+# Flat timing of the routed levels in each mode, setup and hold at both
+# corners
+flat_levels = srf $(check_partitions)
+flat_modes = srf srf_shift
+checks-flat:
+	@failed=0; \
+	for mode in $(flat_modes); do \
+		for corner in slow fast; do \
+			SRF_LEVELS="$(foreach level,$(flat_levels),$(level)=$(call check_odb,$(level),6_final))" \
+			SRF_SPEFS="$(foreach level,$(flat_levels),$(level)=$(call check_spef,$(level),6_final))" \
+			SRF_SDC=constraints/$$mode.sdc SRF_CORNER=$$corner SRF_FLAT_DIR=$(CHECKS)/flat/$${mode}_$$corner \
+				$(STA) -no_init -exit -threads $(CORES) scripts/flat_timing.tcl || failed=1; \
+		done; \
+	done; \
+	exit $$failed
+
+# IR drop of every level added up from the sign-off reports
+checks-ir:
+	tclsh scripts/ir_split.tcl $(BUILD)/signoff
+
+# Bad inputs. Every check must fail on its own with exit status 1, the
+# status of a failed check, and the IR check also with status 2 on a level
+# that has no measured drop.
+expect_exit = status=$$?; \
+	if [ $$status -eq $(1) ]; then echo "faults: $(2) gave exit status $(1), as it must"; \
+	else echo "faults: $(2) MISSED, exit status $$status where $(1) was due"; exit 1; fi
+
+fault_cases = xprop scan slvt clock ir
+.PHONY: checks-faults $(addprefix faults-,$(fault_cases))
+checks-faults:
+	@missed=""; \
+	for case in $(fault_cases); do \
+		echo "faults: $$case"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) faults-$$case || missed="$$missed $$case"; \
+	done; \
+	if [ -n "$$missed" ]; then echo "CHECKS_FAULTS FAIL not seen to fail:$$missed"; exit 1; fi; \
+	echo "CHECKS_FAULTS PASS every check failed on its bad input"
+
+faults-xprop:
+	bash scripts/xprop_sim.sh --patch tests/cases/xprop_bvalid_reset.patch \
+		--out $(CHECKS)/faults/xprop; $(call expect_exit,1,the four-state run on the bvalid reset patch)
+
+faults-scan:
+	mkdir -p $(CHECKS)/faults
+	SRF_ODB=$(call check_odb,srf_bank,$(CHECK_STAGE)) SRF_BAD_ODB=$(CHECKS)/faults/srf_bank_scan.odb \
+		$(check_openroad) tests/cases/scan_faults.tcl
+	bash scripts/scan_shift.sh --out $(CHECKS)/faults/scan $(CHECKS)/faults/srf_bank_scan.odb; \
+		$(call expect_exit,1,the scan shift on broken chains)
+
+faults-slvt:
+	mkdir -p $(CHECKS)/faults
+	SRF_ODB=$(call check_odb,srf_bank,$(CHECK_STAGE)) SRF_BAD_ODB=$(CHECKS)/faults/srf_bank_slvt.odb \
+		$(check_openroad) tests/cases/slvt_swap.tcl
+	SRF_SLVT_SCOPE=levels SRF_ODBS=$(CHECKS)/faults/srf_bank_slvt.odb \
+		$(check_openroad) scripts/slvt_share.tcl; $(call expect_exit,1,the SLVT share just over the cap)
+
+# The clock fault is judged against the same database without it, which
+# must pass at that corner for the case to show anything
+CLOCK_FAULT_CORNER ?= slow
+clock_fault_run = SRF_ODB=$(1) SRF_SPEF="$(call check_spef,srf_bank,$(CLOCK_STAGE))" SRF_RC=flow/scripts/partition_rc.tcl \
+	SRF_SDC=constraints/srf_bank.sdc SRF_CORNER=$(CLOCK_FAULT_CORNER) SRF_CLOCK_DIR=$(CHECKS)/faults/clock \
+	$(check_openroad) scripts/clock_tree.tcl
+faults-clock:
+	mkdir -p $(CHECKS)/faults
+	$(call clock_fault_run,$(call check_odb,srf_bank,$(CLOCK_STAGE))); \
+		$(call expect_exit,0,the clock tree without the fault)
+	SRF_ODB=$(call check_odb,srf_bank,$(CLOCK_STAGE)) SRF_BAD_ODB=$(CHECKS)/faults/srf_bank_clock.odb \
+		$(check_openroad) tests/cases/clock_skew.tcl
+	$(call clock_fault_run,$(CHECKS)/faults/srf_bank_clock.odb); \
+		$(call expect_exit,1,the clock tree with a late branch)
+
+faults-ir:
+	tclsh scripts/ir_split.tcl tests/cases/ir_split/over; $(call expect_exit,1,the IR split over 2%)
+	tclsh scripts/ir_split.tcl tests/cases/ir_split/unmeasured; $(call expect_exit,2,the IR split with a level unmeasured)
