@@ -13,6 +13,12 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Limit transitions on nets between partitions
+# The partitions' timing views carry no transition limit, so a net from one
+# partition's pin to another's would otherwise go unrepaired. The limit is the
+# standard cells' own.
+set_max_transition 320 [current_design]
+
 # Apply OCV derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -413,7 +413,7 @@ arm. Coordinates are in um from the die's south-west corner.
      y=370 +--------------+   network pins (revision A) on this edge
            | +--------+   |
     memory | |  hub   | c |
-    pins   | | 60 x   | o |             notch (stream controller)
+    pins   | | 76 x   | o |             notch (stream controller)
      ->    | |  165   | r +-----------------------------------------------+ y=320
            | |        |      command, AXI, clock, reset and scan pins     |
            | | net    |                                                   |
@@ -440,11 +440,11 @@ arm. Coordinates are in um from the die's south-west corner.
      - 0 to 320
      - top
    * - Die, foot
-     - 0 to 86
+     - 0 to 102
      - 0 to 370
      - top
    * - Notch, outside the die
-     - 86 to 460
+     - 102 to 460
      - 320 to 370
      - stream controller
    * - Bank k (k = 0 to 3)
@@ -452,15 +452,15 @@ arm. Coordinates are in um from the die's south-west corner.
      - 6 to 191
      - ``srf_bank``
    * - Hub
-     - 6 to 66
+     - 6 to 82
      - 199 to 364
      - ``srf_hub``
    * - Corridor
-     - 66 to 86
+     - 82 to 102
      - 320 to 370
      - top
    * - Spine
-     - 66 to 460
+     - 82 to 460
      - 191 to 320
      - top
 
@@ -515,7 +515,7 @@ and pins on an east or west edge the horizontal layers (M4 and M6).
      - level with the hub's memory pins
    * - Top, ``net_*`` (revision A)
      - foot, north
-     - x 6 to 86
+     - x 6 to 102
    * - Top, ``net_*`` (revision B)
      - arm, east
      - level with the spine's reserved tracks, y 285 to 320
@@ -620,12 +620,13 @@ would lengthen the arm by 24 um.
 
 The hub's height is the whole foot above the arm, y 199 to 364, so 165 um. Its
 flops alone take 3,359 um2, and with the other cells 4,830 um2. At 5% growth
-and 50% this needs 10,140 um2, about 61 um at 165 um. The hub is 60 um wide,
-which puts it near 51% after repair, to be checked at its first placement.
+and 50% this needs 10,140 um2, about 61 um at 165 um. The hub was planned 60 um
+wide. Its first synthesis gave 4,700 um2 of cells, and its first placement 5,553
+(section Sizing), so it is 76 um wide, 46.5% at placement.
 
 The arm is 6 + 185 + 129 = 320 um high, with the spine's height derived from
 its tracks below. The die is 6 + 4 x 105 + 3 x 8 + 10 = 460 um long. The foot is
-6 + 60 + 20 = 86 um wide and 370 um high, to hold the hub above the arm.
+6 + 76 + 20 = 102 um wide and 370 um high, to hold the hub above the arm.
 
 The top's own cells take about 2,300 um2, a few percent of the spine. The
 spine is sized by its wires, not by its cells.
@@ -706,7 +707,10 @@ north-edge pins fit on M5 alone with M3 left free.
 Sizing
 ------
 
-This table is filled from the first synthesis and placement of each level.
+The table gives the first synthesis and placement of each level with
+``SB_DEPTH`` 2 (runs place-1 and place-2). Placed cells leave out taps and fill. Cell area
+and utilization are those of the placed standard cells, SRAMs included, over
+the core area, before the clock tree. The SLVT share is of placed cells.
 
 .. list-table::
    :header-rows: 1
@@ -715,31 +719,50 @@ This table is filled from the first synthesis and placement of each level.
    * - Level
      - Synthesized cells
      - Placed cells
-     - Flops
+     - Scan flops
      - Cell area (um2)
      - Utilization
      - SLVT share
    * - ``srf_bank``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 21,311
+     - 22,087
+     - 4,329
+     - 3,251 and 5,618 of SRAM
+     - 47.7%
+     - 6.2%
    * - ``srf_hub``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - ``srf``
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+     - 30,611
+     - 32,631
+     - 9,415
+     - 5,553
+     - 46.5%
+     - 16.7%
+   * - ``srf``, own cells
+     - 5,570
+     - 11,024
+     - 2,112
+     - 1,497
+     - 2.6% of the rows
+     - 5.0%
+
+The top's own cells double from synthesis to placement, since placement
+buffers the lane, grant and status wires across the spine (run place-2). They
+stay under the estimate of 12,000.
+
+The bank comes to 22,087 cells, 10% over its estimate of 20,000. ``SB_DEPTH``
+3 would add about 3,600 cells (section Cells and flops) and give about 25,700,
+so ``SB_DEPTH`` stays at 2, the depth nearest the estimate.
+
+The hub comes to 32,631 cells against an estimate of 19,000, 72% over. Its
+flop count matches the estimate, so the difference is in the logic between the
+flops. The estimate took about one other cell for each flop. Each channel unit
+also selects one of eight FIFO entries of 256 bits for its output, and the
+start-bank rotator and the outbound pull path each select among four 64-bit
+lanes in both directions, which takes about 7,000 mux and select cells a
+channel. Nothing was added to or left out of the function to meet the
+estimate. The hub's outline was widened from the planned 60 um to 76 um to
+keep its utilization under the 50% target, and the foot is 102 um wide with
+its port ring and corridor.
 
 Timing budgets
 ==============

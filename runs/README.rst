@@ -50,6 +50,30 @@ Flow runs
      - 46.5%
      - 32,631
      - :doc:`place-1`
+   * - place-2
+     - ``srf``
+     - 37a4c92 and the scan stitching after it
+     - detailed placement on the partitions' placed views, ideal clocks, no repair
+     - -10.2
+     - see record
+     - -0.4
+     - not routed
+     - not routed
+     - 2.6% of the rows (own cells)
+     - 11,024
+     - :doc:`place-2`
+   * - early-1
+     - every level
+     - as place-1 and place-2
+     - ``signoff run --early`` on the placed databases
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - as placed
+     - as placed
+     - :doc:`early-1`
 
 Function runs
 =============

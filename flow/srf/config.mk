@@ -53,11 +53,20 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(SRF_FLOW)/pdn.tcl
 
+# Scan
+# The top's own flops become scan flops after the floorplan. After global
+# placement each core chain runs through the hub and the four banks in turn,
+# then through the top's core flops. The control flops make a chain of their own.
+export POST_FLOORPLAN_TCL = $(SRF_ROOT)/flow/scripts/scan_swap.tcl
+export SRF_SCAN_CHAINS = 8
+
 # Placement
 # Cells fill about 2% of the top's rows, and its wiring crowds where the partitions' buses meet, which
 # inflating cells cannot relieve. Routability-driven placement took 17 minutes here, against 3 without.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(SRF_FLOW)/global_place_hook.tcl
+export POST_DETAIL_PLACE_TCL = $(SRF_ROOT)/flow/scripts/supply_connect.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = M2

@@ -8,7 +8,8 @@ srf_views = $(BUILD)/srf/views
 # Inputs of each stage
 srf_view_inputs = flow/srf/abstract.tcl \
 	$(foreach p,$(srf_partitions),$(BUILD)/$(p)/results/3_place.odb $(BUILD)/$(p)/results/3_place.sdc)
-srf_floorplan_inputs = flow/srf/floorplan.tcl flow/srf/pins.tcl flow/srf/pdn.tcl
+srf_floorplan_inputs = flow/srf/floorplan.tcl flow/srf/pins.tcl flow/srf/pdn.tcl flow/scripts/scan_swap.tcl
+srf_place_inputs = flow/srf/global_place_hook.tcl flow/srf/scan_stitch.tcl flow/scripts/supply_connect.tcl
 srf_report_inputs = flow/srf/report_place.tcl
 
 $(BUILD)/srf/synth.sha: FORCE
@@ -19,6 +20,9 @@ $(BUILD)/srf/views.sha: $(foreach p,$(srf_partitions),$(BUILD)/$(p)/place.done) 
 
 $(BUILD)/srf/floorplan.sha: FORCE
 	@$(call stamp,$@,$(srf_floorplan_inputs))
+
+$(BUILD)/srf/place.sha: FORCE
+	@$(call stamp,$@,$(srf_place_inputs))
 
 $(BUILD)/srf/report.sha: FORCE
 	@$(call stamp,$@,$(srf_report_inputs))
@@ -49,7 +53,7 @@ $(BUILD)/srf/floorplan.done: $(BUILD)/srf/synth.done $(BUILD)/srf/floorplan.sha
 	$(call orfs,srf) do-floorplan
 	touch $@
 
-$(BUILD)/srf/place.done: $(BUILD)/srf/floorplan.done
+$(BUILD)/srf/place.done: $(BUILD)/srf/floorplan.done $(BUILD)/srf/place.sha
 	@echo "srf: placement"
 	$(call orfs,srf) clean_place
 	$(call orfs,srf) do-place
@@ -70,7 +74,7 @@ doc/figures/srf_place.png: $(BUILD)/srf/report.done flow/srf/layout_image.py
 	mkdir -p $(dir $@)
 	klayout -zz -r flow/srf/layout_image.py \
 		-rd def_file=$(CURDIR)/$(BUILD)/srf/results/3_place.def \
-		-rd "lefs=$(srf_lefs)" -rd out=$@ -rd width=920 -rd height=740
+		-rd "lefs=$(srf_lefs)" -rd out=$@ -rd width=690 -rd height=555
 
 .PHONY: top top-views top-image
 top: $(BUILD)/srf/report.done
