@@ -1,11 +1,9 @@
 # Continuous integration targets
 
-.PHONY: ci hub-synth check-placed-bank
+.PHONY: ci check-placed-bank
 
 ci:
 	bash scripts/ci.sh
-
-hub-synth: $(BUILD)/srf_hub/synth.done
 
 # Hold a placed partition to its constraints, macros and supplies
 SRF_CHECK_ODB ?= $(BUILD)/srf_bank/results/3_3_place_gp.odb

@@ -55,37 +55,49 @@ step_fails() {
 echo "ci: starting the srf_bank and srf_hub flows"
 make --no-print-directory CORES=4 bank > "$out/flow_bank.log" 2>&1 &
 bank_flow=$!
-make --no-print-directory CORES=4 hub-synth > "$out/flow_hub.log" 2>&1 &
+make --no-print-directory CORES=4 hub > "$out/flow_hub.log" 2>&1 &
 hub_flow=$!
 
-# Check the lock, the design description, the bench and the mutants of every level
+# Check the lock, the design description, the bench, coverage and the mutants of every level
 for level in srf srf_bank srf_hub; do
-  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants \
+  step "function_$level" signoff run "signoff/$level.toml" --only lock,design,bench,coverage,mutants \
     -j "$cores" --out "$out/signoff_$level"
 done
 
-# Wait for the flows
+# Run the four-state reset simulation, and see it fail on a reset fault
+step xprop_srf make --no-print-directory checks-xprop
+step xprop_srf_fault make --no-print-directory faults-xprop
+
+# Wait for the partitions, then place the top on their abstracts
 step flow_srf_bank wait "$bank_flow"
-step flow_srf_hub_synthesis wait "$hub_flow"
+step flow_srf_hub wait "$hub_flow"
+echo "ci: starting the srf flow"
+make --no-print-directory CORES=4 top > "$out/flow_srf.log" 2>&1 &
+top_flow=$!
 
 # Hold the bank's global placement to its constraints, macros and supplies
 step placed_srf_bank make --no-print-directory CORES=4 \
   SRF_CHECK_ODB=build/srf_bank/results/3_3_place_gp.odb check-placed-bank
 
-# Hold the placed bank to the floorplan and scan targets, and see the check fail on faults
-step floorplan_srf_bank env SRF_LEVEL=srf_bank SRF_ODB=build/srf_bank/results/3_place.odb \
-  SRF_CONFIG=flow/srf_bank/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl
+# Hold the placed partitions to the floorplan and scan targets, and see the check fail on faults
+for level in srf_bank srf_hub; do
+  step "floorplan_$level" env SRF_LEVEL=$level SRF_ODB=build/$level/results/3_place.odb \
+    SRF_CONFIG=flow/$level/config.mk openroad -exit -no_splash scripts/check_floorplan.tcl
+done
 step floorplan_faults_build env SRF_ODB=build/srf_bank/results/3_place.odb \
   SRF_BAD_ODB="$out/bank_faults.odb" openroad -exit -no_splash tests/cases/floorplan_faults.tcl
 step_fails floorplan_srf_bank_faults "CHECK FAIL orientation u_sram0_west" \
   env SRF_LEVEL=srf_bank SRF_ODB="$out/bank_faults.odb" SRF_CONFIG=flow/srf_bank/config.mk \
   openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# Judge constraints and taps early at every level
+# Judge constraints and taps early at every level, on its placed database
 step early_srf_bank signoff run signoff/srf_bank.toml --early build/srf_bank/results/3_place.odb \
   -j "$cores" --out "$out/early_srf_bank"
-step early_srf_hub signoff run signoff/srf_hub.toml --early build/srf_hub/results/1_2_yosys.v \
+step early_srf_hub signoff run signoff/srf_hub.toml --early build/srf_hub/results/3_place.odb \
   -j "$cores" --out "$out/early_srf_hub"
+step flow_srf wait "$top_flow"
+step early_srf signoff run signoff/srf.toml --early build/srf/results/3_place.odb \
+  -j "$cores" --out "$out/early_srf"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
