@@ -53,7 +53,9 @@
       "+test=axi",
       "+test=core_reset",
       "+test=ctl_reset",
-      "+test=lockstep"
+      "+test=lockstep",
+      "+test=stalls",
+      "+test=contention"
     ]
   },
   "spec": "doc/plan.rst",

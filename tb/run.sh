@@ -5,7 +5,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="$root/build/tb"
 period_ns=1.06667
-tests=(workload writes stores network commands axi core_reset ctl_reset lockstep)
+tests=(workload writes stores network commands axi core_reset ctl_reset lockstep stalls contention)
 if [ $# -gt 0 ]; then
   tests=("$@")
 fi

@@ -168,6 +168,7 @@ module srf_tb;
   bit [3:0] ctl_hist;
   bit [3:0] ctl_known;
   bit in_abort;
+  int release_edge;
   int errors;
   string first_error;
   bit finished;
@@ -195,11 +196,17 @@ module srf_tb;
   bit port_gap_quiet [4][4];
   int rd_policy [4];
   int rd_ready_pct;
-  int rd_stall_bank;
-  int rd_stall_until;
+  int rd_stall_until [4];
   int wr_gap_pct;
   bit wr_hold_next [4];
   bit wr_taken [4][4];
+  int wr_extra_words;
+  int hold_bank [4];
+  int hold_word [4];
+  int hold_cycles [4];
+  int hold_until [4];
+  int hold_cases;
+  int hold_lead_max;
   int refill_cases;
   int refill_max;
   int refill_quiet_cases;
@@ -215,18 +222,26 @@ module srf_tb;
   int load_held [3];
   int load_credited [3];
   bit load_pause [3];
+  int load_gap_pct [3];
+  int load_stop_every [3];
+  int load_stop_cycles [3];
+  int load_resume [3];
   int load_stall_cycles [3];
   int load_held_max [3];
   int load_steady_stalls [3];
   int store_init [3];
   int store_latency [3];
   bit store_withhold [3];
+  int store_gap_pct [3];
   int store_to_give [3];
   int store_given [3];
   int store_received [3];
   int store_line [3][16];
   int store_last_credit_edge [3];
-  int store_word8_edge;
+  int store_word8_edge [3];
+
+  // AXI master: ticks between the two halves of a split write
+  int axi_split_ticks;
 
   // Command partner
   bit [63:0] cmd_queue [$];
@@ -400,6 +415,7 @@ module srf_tb;
         port_last[k][slot] = -1;
         port_gap_from[k][slot] = -1;
       end
+      hold_until[slot] = -1;
     end else begin
       chan_done[slot - 4] = 0;
       chan_first[slot - 4] = -1;
@@ -515,6 +531,45 @@ module srf_tb;
     end
   endfunction
 
+  // Check that a cluster held at a word stops the others within SB_DEPTH rows
+  function automatic bit hold_lead_ok(int slot, int held, int word);
+    int limit;
+    int lead;
+    limit = 8 * (word / 8 + srf_pkg::SB_DEPTH + 1);
+    for (int k = 0; k < 4; k++) begin
+      if (k != held) begin
+        lead = port_done[k][slot] - word;
+        if (lead > hold_lead_max) begin
+          hold_lead_max = lead;
+        end
+        if (port_done[k][slot] > limit) begin
+          fail($sformatf("cl%0d slot %0d reached word %0d while cl%0d waited at word %0d, limit %0d",
+                         k, slot, port_done[k][slot], held, word, limit));
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Tell whether a cluster holds back at its current word, starting the hold when it gets there
+  function automatic bit cluster_held(int k, int slot, bit due);
+    if (k != hold_bank[slot] || !due || port_done[k][slot] != hold_word[slot]) begin
+      return 1'b0;
+    end
+    if (hold_until[slot] < 0) begin
+      hold_until[slot] = cyc + hold_cycles[slot];
+      hold_cases++;
+    end
+    if (cyc >= hold_until[slot]) begin
+      return 1'b0;
+    end
+    if (!hold_lead_ok(slot, k, port_done[k][slot])) begin
+      hold_until[slot] = cyc;
+    end
+    return 1'b1;
+  endfunction
+
   // Drive the cluster read ports and check their words
   function automatic void cluster_read_step(bit partner_reset, bit checks_on);
     bit valid;
@@ -574,10 +629,10 @@ module srf_tb;
         case (rd_policy[slot])
           READY_RANDOM: ready = ($urandom_range(99) < rd_ready_pct);
           READY_LOCKSTEP: ready = lockstep_ready;
-          READY_STALL_LAST: ready = !(k == rd_stall_bank && due && port_done[k][slot] == 8 * rec_rows[slot] - 1 && cyc < rd_stall_until);
+          READY_STALL_LAST: ready = !(due && port_done[k][slot] == 8 * rec_rows[slot] - 1 && cyc < rd_stall_until[k]);
           default: ready = 1'b1;
         endcase
-        if (partner_reset) begin
+        if (cluster_held(k, slot, due) || partner_reset) begin
           ready = 1'b0;
         end
         cl_rd_ready[k][slot] = ready;
@@ -625,7 +680,9 @@ module srf_tb;
         if (partner_reset) begin
           cl_wr_valid[k][slot] = 1'b0;
         end else if (due) begin
-          if (!cl_wr_valid[k][slot]) begin
+          if (cluster_held(k, slot, due)) begin
+            cl_wr_valid[k][slot] = 1'b0;
+          end else if (!cl_wr_valid[k][slot]) begin
             cl_wr_valid[k][slot] = ($urandom_range(99) >= wr_gap_pct);
           end
           data = cluster_pattern(k, slot, rec_id[slot], port_done[k][slot]);
@@ -647,8 +704,19 @@ module srf_tb;
           cl_wr_valid[k][slot] = 1'b0;
           cl_wr_data[k][32*slot +: 32] = $urandom;
         end
+        if (checks_on && ready && cl_wr_valid[k][slot] && !due) begin
+          wr_extra_words++;
+        end
       end
     end
+  endfunction
+
+  // Draw a partner gap, leaving the random sequence alone when gaps are off
+  function automatic bit gap_now(int percent);
+    if (percent == 0) begin
+      return 1'b0;
+    end
+    return $urandom_range(99) < percent;
   endfunction
 
   // Drive the inbound channel partners (loads)
@@ -691,7 +759,7 @@ module srf_tb;
           fig_memory_stalls++;
         end
       end
-      if (due && load_held[chan] > 0 && !load_pause[chan]) begin
+      if (due && load_held[chan] > 0 && !load_pause[chan] && cyc >= load_resume[chan] && !gap_now(load_gap_pct[chan])) begin
         data = channel_pattern(chan, rec_id[slot], chan_done[chan]);
         ch_in_valid[chan] = 1'b1;
         ch_in_data[chan] = data;
@@ -702,6 +770,9 @@ module srf_tb;
         chan_done[chan]++;
         chan_last[chan] = cyc + 1;
         load_held[chan]--;
+        if (load_stop_every[chan] > 0 && chan_done[chan] % load_stop_every[chan] == 0) begin
+          load_resume[chan] = cyc + 1 + load_stop_cycles[chan];
+        end
         if (fig_open && fig_chan == chan) begin
           fig_bits += 256;
         end
@@ -754,7 +825,7 @@ module srf_tb;
             chan_first[chan] = cyc;
           end
           if (chan_done[chan] == 8) begin
-            store_word8_edge = cyc;
+            store_word8_edge[chan] = cyc;
           end
           chan_done[chan]++;
           chan_last[chan] = cyc;
@@ -777,7 +848,7 @@ module srf_tb;
         store_line[chan][delay] = store_line[chan][delay + 1];
       end
       store_line[chan][15] = 0;
-      if (store_to_give[chan] > 0 && !store_withhold[chan]) begin
+      if (store_to_give[chan] > 0 && !store_withhold[chan] && !gap_now(store_gap_pct[chan])) begin
         ch_out_credit[chan] = 1'b1;
         store_to_give[chan]--;
         store_given[chan]++;
@@ -889,6 +960,9 @@ module srf_tb;
       end
       in_abort = 1'b1;
     end else begin
+      if (in_abort) begin
+        release_edge = cyc;
+      end
       in_abort = 1'b0;
     end
     if (rst_known[2] && !rst_hist[2]) begin
@@ -986,11 +1060,11 @@ module srf_tb;
       end
       if (order == AW_FIRST && aw_done && !w_done && !axi_wvalid) begin
         gap++;
-        axi_wvalid = (gap > 2);
+        axi_wvalid = (gap > axi_split_ticks);
       end
       if (order == W_FIRST && w_done && !aw_done && !axi_awvalid) begin
         gap++;
-        axi_awvalid = (gap > 2);
+        axi_awvalid = (gap > axi_split_ticks);
       end
       waited++;
       if (waited > 64) begin
@@ -1247,12 +1321,42 @@ module srf_tb;
     wait_idle(7'h0F, "read back");
   endtask
 
-  // Apply a core reset of the given length, releasing it before an edge
-  task automatic core_reset(int length);
+  // Hold the core reset for a number of cycles, for the caller to release before an edge
+  task automatic hold_core_reset(int length);
     @(negedge core_clk);
     core_rst_n = 1'b0;
     repeat (length) @(negedge core_clk);
+  endtask
+
+  task automatic core_reset(int length);
+    hold_core_reset(length);
     core_rst_n = 1'b1;
+  endtask
+
+  // Read four rows with clusters stalled at the last word, then write four rows as soon as busy falls
+  task automatic read_then_write(int slot, int read_start, int write_start, bit [3:0] stalled, string what);
+    rd_policy[slot] = READY_STALL_LAST;
+    command(slot, 1'b0, read_start, 4, 0);
+    wait_commands();
+    for (int k = 0; k < 4; k++) begin
+      rd_stall_until[k] = stalled[k] ? cyc + 60 + 11 * k : 0;
+    end
+    command(slot, 1'b1, write_start, 4, 0, 1'b1);
+    wait_commands();
+    expect_prompt_reuse(slot, 1'b1, what);
+    wait_idle(1 << slot, what);
+    rd_policy[slot] = READY_ALWAYS;
+    command(slot, 1'b0, write_start, 4, 0);
+    wait_idle(1 << slot, what);
+  endtask
+
+  // Check that a command waiting for its slot was taken in the cycle cmd_busy fell
+  task automatic expect_prompt_reuse(int slot, bit write, string what);
+    int fall_gap;
+    fall_gap = rec_accept[slot] - rec_fall_edge[slot];
+    if (rec_write[slot] != write || fall_gap != 1) begin
+      fail($sformatf("%s: slot %0d command taken %0d cycles after busy fell", what, slot, fall_gap));
+    end
   endtask
 
   // Check an expected failure count and word counts
@@ -1267,13 +1371,21 @@ module srf_tb;
     for (int slot = 0; slot < 4; slot++) begin
       rd_policy[slot] = READY_ALWAYS;
       wr_hold_next[slot] = 1'b0;
+      hold_bank[slot] = -1;
     end
     rd_ready_pct = 100;
-    rd_stall_bank = -1;
-    rd_stall_until = 0;
+    for (int k = 0; k < 4; k++) begin
+      rd_stall_until[k] = 0;
+    end
     wr_gap_pct = 0;
+    axi_split_ticks = 2;
     for (int chan = 0; chan < 3; chan++) begin
       load_pause[chan] = 1'b0;
+      load_gap_pct[chan] = 0;
+      load_stop_every[chan] = 0;
+      load_stop_cycles[chan] = 0;
+      load_resume[chan] = 0;
+      store_gap_pct[chan] = 0;
       store_init[chan] = 16;
       store_latency[chan] = 1;
       store_withhold[chan] = 1'b0;
@@ -1388,6 +1500,29 @@ module srf_tb;
     wait_idle(7'h0F, "read back");
     command(2, 1'b0, 330, 9, 0);
     wait_idle(7'h0F, "read back");
+
+    // Write past the end: cluster valids stay high with the next stream's first word from
+    // the cycle after the last word. wr_ready must stay low until the next
+    // stream on the slot starts, so no word is taken past the end, and the
+    // held word lands as word 0 of the next stream.
+    note("write past the end: slot 3 valid held past the last word, next stream 30 cycles later, then one at once");
+    for (int slot = 0; slot < 4; slot++) begin
+      rd_policy[slot] = READY_ALWAYS;
+    end
+    wr_gap_pct = 0;
+    wr_hold_next[3] = 1'b1;
+    command(3, 1'b1, 100, 2, 0);
+    wait_idle(7'h08, "write past the end, first stream");
+    cycles(30);
+    command(3, 1'b1, 102, 2, 0);
+    command(3, 1'b1, 104, 1, 0, 1'b1);
+    wait_commands();
+    expect_prompt_reuse(3, 1'b1, "write past the end, write then write");
+    wait_idle(7'h08, "write past the end, streams");
+    wr_hold_next[3] = 1'b0;
+    expect_equal(wr_extra_words, 0, "write words offered and taken with none due");
+    command(3, 1'b0, 100, 5, 0);
+    wait_idle(7'h08, "write past the end, read back");
   endtask
 
   // Stores: credits from reset, withheld credits, the credit loop and full rate
@@ -1457,7 +1592,7 @@ module srf_tb;
       command(6, 1'b0, 64, 16, credits % 4);
       wait_idle(7'h40, "full-rate store");
       window = chan_last[2] - chan_first[2] + 1;
-      steady = chan_last[2] - store_word8_edge + 1;
+      steady = chan_last[2] - store_word8_edge[2] + 1;
       note($sformatf("%0d credits: 64 words in %0d cycles, the last 56 in %0d", credits, window, steady));
       if (steady == 56 && needed < 0) begin
         needed = credits;
@@ -1473,10 +1608,70 @@ module srf_tb;
     if (needed < 0) begin
       fail("no store reached 256 bits per cycle after its first two rows with up to 16 credits");
     end
+
+    // Stalled pulls leave a half-read entry while the next row lands beside it
+    note("stores on every channel, partners returning credits in about one cycle of five");
+    store_latency[1] = 1;
+    store_to_give[1] += 8;
+    for (int chan = 0; chan < 3; chan++) begin
+      store_gap_pct[chan] = 80;
+    end
+    command(4, 1'b0, 0, 16, 0);
+    command(5, 1'b0, 64, 16, 1);
+    command(6, 1'b0, 80, 16, 2);
+    wait_idle(7'h70, "stores with slow credits");
+    command(4, 1'b0, 96, 16, 3);
+    command(5, 1'b0, 16, 16, 2);
+    command(6, 1'b0, 112, 16, 1);
+    wait_idle(7'h70, "stores with slow credits");
+
+    // A store whose partner returns every credit at once next to two whose
+    // partners skip credits, so the three store grants keep changing order
+    for (int prompt = 0; prompt < 3; prompt++) begin
+      note($sformatf("channel %0d store with a prompt partner beside two stores whose partners skip credits", prompt));
+      for (int chan = 0; chan < 3; chan++) begin
+        store_gap_pct[chan] = (chan == prompt) ? 0 : 20;
+      end
+      command(4, 1'b0, 32 * prompt, 24, prompt);
+      command(5, 1'b0, 32 * ((prompt + 1) % 3), 24, 3 - prompt);
+      command(6, 1'b0, 32 * ((prompt + 2) % 3) + 8, 24, (prompt + 2) % 4);
+      wait_idle(7'h70, "stores with mixed partners");
+    end
+    for (int chan = 0; chan < 3; chan++) begin
+      store_gap_pct[chan] = 0;
+    end
+
+    // Credits after reset: the partners pulse their credits in the ten cycles after the
+    // reset is first sampled high (edges R+1 to R+10). The mem0 loop is
+    // 10 cycles (8 in the SRF, 2 at the partner), so its store runs at one
+    // word per cycle only if all ten are counted. mem1 has only 2 credits and
+    // must still receive every word.
+    note("credits after reset: core reset, then 10 mem0 and 2 mem1 credits from the first cycle after it");
+    store_init[0] = 10;
+    store_latency[0] = 1;
+    store_init[1] = 2;
+    store_latency[1] = 1;
+    hold_core_reset(5);
+    command(4, 1'b0, 0, 16, 2);
+    command(5, 1'b0, 64, 4, 3);
+    core_rst_n = 1'b1;
+    while (in_abort || cyc < release_edge + 10) begin
+      @(negedge core_clk);
+    end
+    expect_equal(store_given[0], 10, "mem0 credits pulsed by edge R+10");
+    expect_equal(store_given[1], 2, "mem1 credits pulsed by edge R+10");
+    wait_idle(7'h30, "credits after reset, stores");
+    window = chan_last[0] - chan_first[0] + 1;
+    steady = chan_last[0] - store_word8_edge[0] + 1;
+    note($sformatf("mem0 with 10 credits: 64 words in %0d cycles, the last 56 in %0d", window, steady));
+    note($sformatf("mem1 with 2 credits: 16 words in %0d cycles", chan_last[1] - chan_first[1] + 1));
+    expect_equal(steady, 56, "cycles for the last 56 words of the mem0 store after the reset");
   endtask
 
   // Network loads and stores, start banks 1 to 3, stores during a load
   task automatic run_network();
+    string lag;
+
     note("preload rows 0 to 127");
     preload(0, 128);
 
@@ -1501,27 +1696,58 @@ module srf_tb;
     command(6, 1'b0, 200, 24, 3);
     wait_idle(7'h40, "net store");
 
-    // Start the stores at each phase of the net load's rows
-    for (int phase = 0; phase < 4; phase++) begin
-      note($sformatf("full-rate net load with both memory stores starting at word %0d", 20 + phase));
-      command(6, 1'b1, 300 + 16 * phase, 16, phase);
+    // Stores in a net load: both memory stores start at full rate at each phase of a
+    // full-rate net load's rows, mem1 one or four cycles after mem0. With
+    // SB_DEPTH 2 the net slice must never take a piece into an entry that is
+    // not yet in the SRAM (the bank asserts it, and the rows are read back),
+    // and the net partner must never wait for a credit after the first two rows.
+    for (int step = 0; step < 8; step++) begin
+      lag = (step < 4) ? "a cycle" : "4 cycles";
+      note($sformatf("stores in a net load: full-rate net load, SB_DEPTH %0d, mem0 store from word %0d, mem1 store %s later",
+                     srf_pkg::SB_DEPTH, 20 + step % 4, lag));
+      command(6, 1'b1, 256 + 16 * step, 16, step % 4);
       wait_commands();
-      while (chan_done[2] < 20 + phase) begin
+      while (chan_done[2] < 20 + step % 4) begin
         @(posedge core_clk);
       end
-      command(4, 1'b0, 32 * phase, 8, 1);
-      command(5, 1'b0, 32 * phase + 8, 8, 2);
+      command(4, 1'b0, 16 * step, 8, 1 + step % 3);
+      if (step >= 4) begin
+        wait_commands();
+        cycles(2);
+      end
+      command(5, 1'b0, 16 * step + 8, 8, 3 - step % 4);
       wait_idle(7'h70, "net load with stores");
       expect_equal(load_steady_stalls[2], 0, "net load cycles waiting for a credit after its first two rows");
     end
+    readback(256, 128);
 
     note("mem0 load on start bank 3 and mem1 load on start bank 2");
     command(4, 1'b1, 400, 16, 3);
     command(5, 1'b1, 420, 8, 2);
     wait_idle(7'h30, "memory loads");
-    readback(300, 64);
     readback(400, 16);
     readback(420, 8);
+
+    // A pause after every eighth word lets both rows be granted while no word
+    // waits, so each grant must return its slice space by itself
+    note("loads on every channel and start bank, partners pausing 12 cycles after every 8 words");
+    for (int chan = 0; chan < 3; chan++) begin
+      load_stop_every[chan] = 8;
+      load_stop_cycles[chan] = 12;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int chan = 0; chan < 3; chan++) begin
+        command(4 + chan, 1'b1, 432 + 12 * bank + 4 * chan, 4, (bank + chan) % 4);
+      end
+      wait_idle(7'h70, "loads with pauses");
+      for (int chan = 0; chan < 3; chan++) begin
+        expect_equal(load_steady_stalls[chan], 0, $sformatf("channel %0d load cycles waiting for a credit after its first two rows", chan));
+      end
+    end
+    for (int chan = 0; chan < 3; chan++) begin
+      load_stop_every[chan] = 0;
+    end
+    readback(432, 48);
     note("net store from start bank 1");
     command(6, 1'b0, 400, 24, 1);
     wait_idle(7'h40, "net store");
@@ -1531,7 +1757,6 @@ module srf_tb;
   task automatic run_commands();
     bit [31:0] status;
     bit [63:0] illegal;
-    int fall_gap;
 
     note("preload rows 0 to 63");
     preload(0, 64);
@@ -1608,33 +1833,39 @@ module srf_tb;
     command(3, 1'b0, 508, 8, 0);
     wait_idle(7'h48, "wrapping store and read");
 
-    note("reuse slot 2 as soon as busy falls, clusters stalled at the end");
-    rd_policy[2] = READY_STALL_LAST;
-    rd_stall_bank = 3;
-    command(2, 1'b0, 0, 4, 0);
-    wait_commands();
-    rd_stall_until = cyc + 60;
-    command(2, 1'b1, 300, 2, 0, 1'b1);
-    wait_commands();
-    fall_gap = rec_accept[2] - rec_fall_edge[2];
-    if (!rec_write[2] || fall_gap != 1) begin
-      fail($sformatf("slot 2 write command taken %0d cycles after busy fell", fall_gap));
-    end
-    wait_idle(7'h04, "slot 2 reuse");
-    rd_policy[2] = READY_ALWAYS;
-    command(2, 1'b0, 300, 2, 0);
-    wait_idle(7'h04, "slot 2 read back");
+    note("reuse slot 2 as soon as busy falls, cluster 3 stalled at the end");
+    read_then_write(2, 0, 300, 4'b1000, "slot 2 read then write");
 
-    note("reuse slot 4 with direction and start bank changed");
-    command(4, 1'b0, 0, 4, 1);
-    command(4, 1'b1, 310, 4, 3, 1'b1);
+    // Slot reuse: every cluster holds its last read word for a different time, and
+    // the write to the same rows is taken in the cycle busy falls. The read
+    // must return the old rows and the read back the new ones.
+    note("slot reuse: slot 1 read with all clusters stalled at the end, then at once a write of its rows");
+    read_then_write(1, 8, 8, 4'b1111, "slot reuse, read then write");
+
+    // Slot reuse: a store taken in the cycle the previous store's busy falls must
+    // rotate by its own start bank from its first word, with the credits
+    // left over from the first store
+    note("slot reuse: mem0 store from start bank 1, then at once a store from start bank 3");
+    command(4, 1'b0, 16, 4, 1);
+    command(4, 1'b0, 20, 4, 3, 1'b1);
     wait_commands();
-    fall_gap = rec_accept[4] - rec_fall_edge[4];
-    if (!rec_write[4] || fall_gap != 1) begin
-      fail($sformatf("slot 4 load command taken %0d cycles after busy fell", fall_gap));
+    expect_prompt_reuse(4, 1'b0, "slot reuse, store then store");
+    wait_idle(7'h10, "slot reuse, stores");
+
+    // Store then load: a load taken in the cycle a store on the same slot ends must not
+    // write a row before the store has read it, and must not be granted on the
+    // store's last request. The store's words are checked against the old rows
+    // and the read back against the load.
+    for (int chan = 0; chan < 3; chan++) begin
+      note($sformatf("store then load: channel %0d store of rows %0d to %0d, then at once a load of the same rows",
+                     chan, 24 + 4 * chan, 27 + 4 * chan));
+      command(4 + chan, 1'b0, 24 + 4 * chan, 4, chan);
+      command(4 + chan, 1'b1, 24 + 4 * chan, 4, (chan + 3) % 4, 1'b1);
+      wait_commands();
+      expect_prompt_reuse(4 + chan, 1'b1, "store then load, store then load");
+      wait_idle(7'h70, "store then load, load");
     end
-    wait_idle(7'h10, "slot 4 reuse");
-    readback(308, 8);
+    readback(24, 12);
 
     note("longest stream accepted, then ended by a core reset");
     command(3, 1'b0, 0, 512, 0);
@@ -1809,9 +2040,7 @@ module srf_tb;
 
     // Let mem1 return no credits after the reset beyond its first 16
     store_latency[1] = -1;
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    repeat (5) @(negedge core_clk);
+    hold_core_reset(5);
 
     // Queue accesses for the first cycle after the reset
     command(4, 1'b1, 300, 16, 2);
@@ -1840,15 +2069,51 @@ module srf_tb;
     readback(400, 64);
 
     note("core reset with no traffic, then a transfer in the first cycle");
-    @(negedge core_clk);
-    core_rst_n = 1'b0;
-    repeat (4) @(negedge core_clk);
+    hold_core_reset(4);
     command(6, 1'b1, 450, 4, 1);
     command(0, 1'b1, 460, 4, 0);
     core_rst_n = 1'b1;
     wait_idle(7'h41, "transfers after an idle reset");
     read_reg(ADDR_CYCLE_COUNT, data);
     readback(448, 16);
+
+    note("loads on every channel, partners holding 8 credits each through a core reset");
+    start_held_loads(300, 8, 8, 6'b10_01_00, 8, "before the core reset");
+    core_reset(5);
+
+    // Credits still counted against the aborted loads would show here as fewer than 8
+    note("the same loads again, with exactly 8 credits each and then the rest of 4L");
+    start_held_loads(300, 8, 8, 6'b01_10_11, 8, "after the core reset");
+    release_loads("loads after the core reset");
+    for (int chan = 0; chan < 3; chan++) begin
+      expect_equal(load_credited[chan], 32, $sformatf("credits returned on channel %0d for an 8-row load", chan));
+    end
+
+    note("one-row loads take exactly 4 credits");
+    start_held_loads(324, 1, 1, 6'b11_10_01, 4, "for a one-row load");
+    release_loads("one-row loads");
+    readback(300, 28);
+  endtask
+
+  // Start a load on every channel with its partner holding its credits, then count them
+  task automatic start_held_loads(int start, int stride, int rows, bit [5:0] banks, int credits, string what);
+    for (int chan = 0; chan < 3; chan++) begin
+      load_pause[chan] = 1'b1;
+      command(4 + chan, 1'b1, start + stride * chan, rows, banks[2*chan +: 2]);
+    end
+    wait_commands();
+    cycles(30);
+    for (int chan = 0; chan < 3; chan++) begin
+      expect_equal(load_held[chan], credits, $sformatf("inbound credits held on channel %0d %s", chan, what));
+    end
+  endtask
+
+  // Let the held load partners send
+  task automatic release_loads(string what);
+    for (int chan = 0; chan < 3; chan++) begin
+      load_pause[chan] = 1'b0;
+    end
+    wait_idle(7'h70, what);
   endtask
 
   // Control reset alone in mid-traffic
@@ -1901,6 +2166,50 @@ module srf_tb;
     wait_idle(7'h7F, "streams through the control reset");
     readback(200, 80);
     readback(400, 64);
+
+    // A write half taken before the reset must not pair with a later write's other half
+    note("write data taken ahead of its address, then a control reset");
+    cut_write(ADDR_SCRATCH, 32'hDEADBEEF, W_FIRST, "address");
+    expect_reg(ADDR_SCRATCH, 32'h0, "SCRATCH after a write cut by the control reset");
+    axi_write(ADDR_SCRATCH, 32'h13572468, 4'hF, AW_FIRST, 0, resp, valid_edge);
+    expect_equal(resp, RESP_OKAY, "address-first write after the cut write");
+    expect_reg(ADDR_SCRATCH, 32'h13572468, "SCRATCH from the address-first write");
+
+    note("write address taken ahead of its data, then a control reset");
+    cut_write(ADDR_CONTROL, 32'h0, AW_FIRST, "data");
+    expect_reg(ADDR_CONTROL, 32'h1, "CONTROL after a write cut by the control reset");
+    axi_write(ADDR_SCRATCH, 32'h2468ACE0, 4'hF, W_FIRST, 0, resp, valid_edge);
+    expect_equal(resp, RESP_OKAY, "data-first write after the cut write");
+    expect_reg(ADDR_SCRATCH, 32'h2468ACE0, "SCRATCH from the data-first write");
+    expect_reg(ADDR_CONTROL, 32'h1, "CONTROL untouched by the data-first write");
+    axi_split_ticks = 2;
+  endtask
+
+  // Start a write with one half held back and cut it with a control reset
+  task automatic cut_write(bit [11:0] addr, bit [31:0] data, int order, string missing);
+    bit [1:0] resp;
+    int done_edge;
+    axi_split_ticks = 40;
+    fork
+      begin
+        axi_write(addr, data, 4'hF, order, 0, resp, done_edge);
+        if (resp != 2'b11) begin
+          fail($sformatf("write with its %s outstanding survived the control reset", missing));
+        end
+      end
+      control_reset_pulse(16, 10);
+    join
+    axi_idle();
+    axi_split_ticks = 6;
+  endtask
+
+  // Hold the control reset for a number of core cycles after a delay
+  task automatic control_reset_pulse(int delay, int length);
+    cycles(delay);
+    axi_tick();
+    ctl_rst_n = 1'b0;
+    repeat (length) @(negedge core_clk);
+    ctl_rst_n = 1'b1;
   endtask
 
   // Four cluster slots taken in lockstep beside a full-rate mem0 load
@@ -1932,6 +2241,73 @@ module srf_tb;
       rd_policy[slot] = READY_ALWAYS;
     end
     readback(256, 128);
+  endtask
+
+  // One cluster holds back mid-stream on every slot, each cluster in turn,
+  // at an odd and at an even row of the stream
+  task automatic run_stalls();
+    int row;
+    string direction;
+    preload(0, 256);
+    for (int write = 0; write < 2; write++) begin
+      direction = write ? "write" : "read";
+      for (int phase = 0; phase < 8; phase++) begin
+        row = 1 + phase / 4;
+        note($sformatf("%s streams, slot s held by cluster (s + %0d) mod 4 in row %0d", direction, phase % 4, row));
+        for (int slot = 0; slot < 4; slot++) begin
+          hold_bank[slot] = (slot + phase) % 4;
+          hold_word[slot] = 8 * row + 2 * slot + 1;
+          hold_cycles[slot] = 40;
+          command(slot, 1'(write), 256 * write + 64 * slot + 8 * phase, 8, 0);
+        end
+        wait_idle(7'h0F, "held streams");
+      end
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      hold_bank[slot] = -1;
+    end
+    expect_equal(hold_cases, 64, "cluster holds applied");
+    $display("FIGURE hold_lead_max_words %0d", hold_lead_max);
+    readback(256, 256);
+  endtask
+
+  // Channels contending for grants, partners with gaps and slow credits
+  task automatic run_contention();
+    note("preload rows 0 to 255");
+    preload(0, 256);
+
+    // A store on mem0 outranks a load on mem1, so the load's row writes wait
+    // Each wait leaves a word in the hub's FIFO until the load partner pauses
+    note("mem1 loads on every start bank beside mem0 stores");
+    for (int bank = 0; bank < 4; bank++) begin
+      load_gap_pct[1] = (bank < 2) ? 0 : 5;
+      store_gap_pct[0] = (bank < 2) ? 20 : 5;
+      command(5, 1'b1, 256 + 32 * bank, 32, bank);
+      command(4, 1'b0, 64 * bank, 32, 3 - bank);
+      wait_idle(7'h30, "mem1 load beside a mem0 store");
+    end
+    readback(256, 128);
+
+    note("mem0 and mem1 loads together on every start bank");
+    load_gap_pct[0] = 10;
+    load_gap_pct[1] = 10;
+    for (int bank = 0; bank < 4; bank++) begin
+      command(5, 1'b1, 384 + 16 * bank, 8, bank);
+      command(4, 1'b1, 392 + 16 * bank, 8, (bank + 2) % 4);
+      wait_idle(7'h30, "memory loads together");
+    end
+
+    note("net loads on every start bank beside both memory stores");
+    for (int bank = 0; bank < 4; bank++) begin
+      load_gap_pct[2] = (bank < 2) ? 0 : 5;
+      store_gap_pct[0] = (bank < 2) ? 20 : 5;
+      store_gap_pct[1] = (bank < 2) ? 20 : 5;
+      command(6, 1'b1, 448 + 16 * bank, 16, bank);
+      command(4, 1'b0, 128 + 32 * bank, 16, bank);
+      command(5, 1'b0, 144 + 32 * bank, 16, (bank + 1) % 4);
+      wait_idle(7'h70, "net load beside memory stores");
+    end
+    readback(384, 128);
   endtask
 
   initial begin
@@ -2002,6 +2378,9 @@ module srf_tb;
         wr_taken[k][slot] = 1'b0;
       end
     end
+    for (int slot = 0; slot < 4; slot++) begin
+      hold_until[slot] = -1;
+    end
     axi_awaddr = '0;
     axi_wdata = '0;
     axi_wstrb = '0;
@@ -2010,7 +2389,10 @@ module srf_tb;
     cmd_accepted = 0;
     cmd_rejected_busy = 0;
     cmd_rejected_illegal = 0;
+    wr_extra_words = 0;
     refill_cases = 0;
+    hold_cases = 0;
+    hold_lead_max = 0;
     refill_max = 0;
     refill_quiet_cases = 0;
     refill_quiet_max = 0;
@@ -2052,6 +2434,8 @@ module srf_tb;
       "core_reset": run_core_reset();
       "ctl_reset": run_ctl_reset();
       "lockstep": run_lockstep();
+      "stalls": run_stalls();
+      "contention": run_contention();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2061,6 +2445,9 @@ module srf_tb;
     note($sformatf("first read word at most %0d cycles after acceptance", first_word_max));
     note($sformatf("read ports emptied mid-stream %0d times, longest %0d cycles; with one stream and level clusters %0d times, longest %0d",
                    refill_cases, refill_max, refill_quiet_cases, refill_quiet_max));
+    if (hold_cases > 0) begin
+      note($sformatf("%0d cluster holds, other clusters at most %0d words ahead", hold_cases, hold_lead_max));
+    end
     finish_run();
   end
 
