@@ -73,9 +73,10 @@ Credits
    * - Direction
      - What the partner must provide
    * - Outbound (store)
-     - About 11 credits of buffer for a store at 256 bits per cycle. Fewer
-       credits only slow the store. The figure is planned and will be
-       measured by the ``stores`` testbench run. The block holds at most 63 credits.
+     - 8 + P credits of buffer for a store at 256 bits per cycle, where P is
+       the cycles from a word at the partner's pins to the credit that it
+       returns (10 credits at P = 2, measured by the ``stores`` testbench
+       run). Fewer credits only slow the store. The block holds at most 63 credits.
    * - Inbound (load)
      - A word for each credit, sent in stream order. The block has at most
        8 credits outstanding, so a load keeps 256 bits per cycle only if the

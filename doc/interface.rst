@@ -505,10 +505,11 @@ received.
 The SRF drives ``C_out_valid`` for one cycle per word, in order of j, and never
 without a credit. The partner must take every word.
 
-The loop from a credit at the pins to a word at the pins is about 8 cycles
-inside the SRF. A partner needs about 11 credits for a store at 256 bits per
-cycle, the loop plus its own latency. Both figures are planned and will be
-measured by the ``stores`` testbench run.
+The loop from a credit at the pins to a word at the pins is 8 cycles inside
+the SRF. A partner that returns a credit P cycles after the word at its pins
+needs 8 + P credits for a store at 256 bits per cycle. The ``stores``
+testbench run measures the loop at 8 cycles, and full rate with 10 credits
+from a partner with P = 2.
 
 Only one stream uses a channel at a time, because a channel has one slot. A
 load and a store on the same channel can never overlap.

@@ -284,10 +284,10 @@ is planned as follows.
    * - E+8
      - output register, word at the pins
 
-The loop is therefore about 8 cycles inside the block, and the partner adds
-its own latency from a word at its pins to the credit it returns. The credits
-that a partner needs for 256 bits per cycle are given in the interface
-specification. The ``stores`` bench run measures the loop.
+The loop is therefore 8 cycles inside the block, and the partner adds its own
+latency from a word at its pins to the credit it returns. The credits that a
+partner needs for 256 bits per cycle are given in the interface specification.
+The ``stores`` bench run measures the loop at 8 cycles.
 
 Command pipeline
 ----------------
