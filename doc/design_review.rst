@@ -70,7 +70,8 @@ Findings
        of the hub carries the revision A route, and the hub is unchanged in
        revision B.
      - ``srf`` global route of the revision B bus on the revision A
-       floorplan (planned), floorplan pin check (planned)
+       floorplan (planned), floorplan check of the hub's pin zones
+       (``scripts/check_floorplan.tcl``, in CI)
    * - DR-06
      - serious
      - Event counters on ``ctl_clk`` see a core event only at every second
@@ -101,7 +102,8 @@ Findings
      - The hub's 9,216 flops take 3,359 um2, 80% of what 50% of 60 x 140 um
        allows, so the hub lands at 54 to 62% after port buffers and repair.
      - The hub is about 60 x 165 um, re-derived after the first synthesis.
-     - ``srf_hub`` place, utilization (planned)
+     - ``srf_hub`` placement summary, utilization (run place-1: 46.5% placed,
+       51.4% after the clock tree), floorplan check in CI
    * - DR-10
      - serious
      - In revision B the network output has 555 ps after the budget and the
@@ -119,14 +121,16 @@ Findings
        OCV. About 790 ps remains, and the slot field through the seven-way
        write mux to ``wd_in`` (about 700 ps) binds.
      - Both budgets are given apart.
-     - ``srf_bank`` place, grant address and write-data paths (planned)
+     - ``srf_bank`` placement summary, grant address and write-data paths
+       reported apart (run place-1)
    * - DR-12
      - minor
      - Bank 0's north edge lies mostly under the hub, so pins spread along it
        face only the 8 um channel, about 220 usable tracks for about 250 pins.
      - Every bank has its lane, grant, status and clock pins in the east
        40 um of its north edge.
-     - floorplan pin check (planned), ``srf`` global route (planned)
+     - floorplan check of the bank's pin zones (in CI), ``srf`` global route
+       (planned)
 
 Second reading
 ==============
@@ -149,7 +153,9 @@ A second reading of the revised plan found four more cases.
        lost, and a store waits for them forever.
      - The credit input register has no reset, every unit has exactly two
        reset stages, and each reset lasts at least 4 cycles.
-     - ``+test=stores``, ``+test=core_reset``, model ``srf_credit.m``
+     - ``+test=stores`` (ten credits pulsed from the first cycle after a core
+       reset give one word per cycle, and a partner with two credits gets
+       every word), ``+test=core_reset``, model ``srf_credit.m``
    * - DR-14
      - serious
      - With both memory slots storing ahead of it in priority, an inbound
@@ -158,7 +164,8 @@ A second reading of the revised plan found four more cases.
      - A store slot is granted at most once in any 4 cycles, which keeps an
        inbound slot's wait at 2 cycles or less. Each bank asserts that no
        entry is written while full.
-     - ``+test=network``, model ``srf_pipeline.m`` (planned)
+     - ``+test=network`` (both stores started at four phases of a full-rate
+       network load, data and network credit flow checked)
    * - DR-15
      - serious
      - The plan left the end of ``cmd_busy`` open, so a slot could be reused
@@ -167,14 +174,17 @@ A second reading of the revised plan found four more cases.
      - ``cmd_busy`` stays high until the last row is in the SRAMs, every
        cluster has taken its last word, or the last store word has left, and
        falls at most 4 cycles later.
-     - ``+test=commands``
+     - ``+test=commands`` (a read with stalled clusters, then a write of its
+       rows in the cycle ``cmd_busy`` falls; a store, then at once a store
+       from another start bank; a store, then at once a load of the same rows)
    * - DR-16
      - serious
      - A cluster write port that keeps ``wr_ready`` high after its stream's
        last word takes the next stream's first word into the old stream.
      - The bank counts the words of each write stream and holds ``wr_ready``
        low after the last one.
-     - ``+test=writes``
+     - ``+test=writes`` (``wr_valid`` held high with the next stream's first
+       word, no word taken until the next stream starts)
 
 Found sound
 ===========
