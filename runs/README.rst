@@ -101,6 +101,16 @@ Function runs
      - ``--only mutants`` at every level, four cores
      - ``srf`` 25 of 30 (fails), ``srf_bank`` passes, ``srf_hub`` 23 of 30 (fails)
      - :doc:`mutants-1`
+   * - bench-3
+     - 4314a73
+     - eleven testbench runs, locally and ``--only bench``
+     - all pass, 15 of 15 bench items
+     - :doc:`bench-3`
+   * - mutants-2
+     - 4314a73
+     - ``--only bench,mutants`` at every level, four cores
+     - ``srf`` 27 of 30, ``srf_hub`` 28 of 30, ``srf_bank`` 30 of 30, all pass
+     - :doc:`mutants-2`
    * - model-1
      - ac5f55b
      - ``make model``
