@@ -68,11 +68,11 @@ done
 step xprop_srf make --no-print-directory checks-xprop
 step xprop_srf_fault make --no-print-directory faults-xprop
 
-# Wait for the partitions, then place the top on their abstracts
+# Wait for the partitions, then synthesize the top on their views
 step flow_srf_bank wait "$bank_flow"
 step flow_srf_hub wait "$hub_flow"
-echo "ci: starting the srf flow"
-make --no-print-directory CORES=4 top > "$out/flow_srf.log" 2>&1 &
+echo "ci: starting the srf synthesis"
+make --no-print-directory CORES=4 top-synth > "$out/flow_srf.log" 2>&1 &
 top_flow=$!
 
 # Hold the bank's global placement to its constraints, macros and supplies
@@ -90,13 +90,13 @@ step_fails floorplan_srf_bank_faults "CHECK FAIL orientation u_sram0_west" \
   env SRF_LEVEL=srf_bank SRF_ODB="$out/bank_faults.odb" SRF_CONFIG=flow/srf_bank/config.mk \
   openroad -exit -no_splash scripts/check_floorplan.tcl
 
-# Judge constraints and taps early at every level, on its placed database
+# Judge constraints and taps early, on the placed partitions and the synthesized top
 step early_srf_bank signoff run signoff/srf_bank.toml --early build/srf_bank/results/3_place.odb \
   -j "$cores" --out "$out/early_srf_bank"
 step early_srf_hub signoff run signoff/srf_hub.toml --early build/srf_hub/results/3_place.odb \
   -j "$cores" --out "$out/early_srf_hub"
-step flow_srf wait "$top_flow"
-step early_srf signoff run signoff/srf.toml --early build/srf/results/3_place.odb \
+step flow_srf_synthesis wait "$top_flow"
+step early_srf signoff run signoff/srf.toml --early build/srf/results/1_2_yosys.v \
   -j "$cores" --out "$out/early_srf"
 
 echo "ci: failed steps: ${failures[*]:-none}"

@@ -27,17 +27,31 @@ $(BUILD)/srf/place.sha: FORCE
 $(BUILD)/srf/report.sha: FORCE
 	@$(call stamp,$@,$(srf_report_inputs))
 
-# Write the partitions' views, one corner per session
+# Write the partitions' views, one corner per session, the sessions side by side
 $(BUILD)/srf/views.done: $(BUILD)/srf/views.sha
 	@echo "srf: partition views"
 	mkdir -p $(srf_views)/logs
-	$(foreach p,$(srf_partitions),$(foreach c,$(srf_corners),\
-		SRF_PARTITION=$(p) SRF_CORNER=$(c) SRF_VIEWS=$(CURDIR)/$(srf_views) \
-		SRF_ODB=$(CURDIR)/$(BUILD)/$(p)/results/3_place.odb \
-		SRF_SDC=$(CURDIR)/$(BUILD)/$(p)/results/3_place.sdc \
-		FLOW_HOME=$(FLOW_HOME) \
-		openroad -exit -no_splash -threads $(CORES) flow/srf/abstract.tcl \
-		> $(srf_views)/logs/$(p)_$(c).log 2>&1 || { tail -20 $(srf_views)/logs/$(p)_$(c).log; exit 1; };))
+	@pids=""; \
+	for p in $(srf_partitions); do \
+		for c in $(srf_corners); do \
+			SRF_PARTITION=$$p SRF_CORNER=$$c SRF_VIEWS=$(CURDIR)/$(srf_views) \
+			SRF_ODB=$(CURDIR)/$(BUILD)/$$p/results/3_place.odb \
+			SRF_SDC=$(CURDIR)/$(BUILD)/$$p/results/3_place.sdc \
+			FLOW_HOME=$(FLOW_HOME) \
+			openroad -exit -no_splash -threads 1 flow/srf/abstract.tcl \
+			> $(srf_views)/logs/$${p}_$$c.log 2>&1 & \
+			pids="$$pids $$!:$${p}_$$c"; \
+		done; \
+	done; \
+	failed=0; \
+	for entry in $$pids; do \
+		if ! wait $${entry%%:*}; then \
+			tail -20 $(srf_views)/logs/$${entry#*:}.log; \
+			echo "srf: view $${entry#*:} failed"; \
+			failed=1; \
+		fi; \
+	done; \
+	exit $$failed
 	touch $@
 
 # Synthesize the top with the partitions as black boxes from their views
@@ -76,8 +90,9 @@ doc/figures/srf_place.png: $(BUILD)/srf/report.done flow/srf/layout_image.py
 		-rd def_file=$(CURDIR)/$(BUILD)/srf/results/3_place.def \
 		-rd "lefs=$(srf_lefs)" -rd out=$@ -rd width=690 -rd height=555
 
-.PHONY: top top-views top-image
+.PHONY: top top-views top-synth top-image
 top: $(BUILD)/srf/report.done
+top-synth: $(BUILD)/srf/synth.done
 top-views: $(BUILD)/srf/views.done
 top-image: doc/figures/srf_place.png
 
