@@ -62,6 +62,30 @@ Flow runs
      - 2.6% of the rows (own cells)
      - 11,024
      - :doc:`place-2`
+   * - grt-1
+     - ``srf_bank``
+     - 1c9709d
+     - clock tree and global route
+     - +8.8
+     - 0
+     - +10.0
+     - 0
+     - detailed routing running
+     - 49.1%
+     - 23,945
+     - :doc:`grt-1`
+   * - grt-1
+     - ``srf_hub``
+     - 1c9709d
+     - clock tree and global route
+     - +13.1
+     - 0
+     - +10.0
+     - 0
+     - detailed routing running
+     - 51.5%
+     - 37,059
+     - :doc:`grt-1`
    * - early-1
      - every level
      - as place-1 and place-2
