@@ -111,6 +111,9 @@ define backend
 $(BUILD)/$(1)/cts.sha: FORCE
 	@$$(call stamp,$$@,$$(cts_scripts))
 
+$(BUILD)/$(1)/grt.sha: FORCE
+	@$$(call stamp,$$@,flow/scripts/partition_grt.tcl)
+
 $(BUILD)/$(1)/final.sha: FORCE
 	@$$(call stamp,$$@,$$(final_scripts))
 
@@ -124,7 +127,7 @@ $(BUILD)/$(1)/cts.done: $(BUILD)/$(1)/place.done $(BUILD)/$(1)/cts.sha
 	@grep SUMMARY $(BUILD)/$(1)/logs/4_1_cts.log
 	touch $$@
 
-$(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/cts.done
+$(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/cts.done $(BUILD)/$(1)/grt.sha
 	@echo "$(1): global routing"
 	$$(call orfs_backend,$(1)) do-5_1_grt
 	@grep SUMMARY $(BUILD)/$(1)/logs/5_1_grt.log

@@ -28,6 +28,7 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 
 # Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(SRF_SCRIPTS)/partition_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(SRF_SCRIPTS)/report_stage.tcl
 
 # Detailed routing
