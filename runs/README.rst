@@ -135,6 +135,11 @@ Function runs
      - ``--only bench,mutants`` at every level, four cores
      - ``srf`` 27 of 30, ``srf_hub`` 28 of 30, ``srf_bank`` 30 of 30, all pass
      - :doc:`mutants-2`
+   * - ci-1
+     - dd75b65
+     - ``bash .ci/run`` on a clean clone with an empty HOME, beside two global routes
+     - 16 steps passed, 0 failed, 24.5 minutes
+     - none
    * - model-1
      - ac5f55b
      - ``make model``
