@@ -79,6 +79,12 @@ top_flow=$!
 step placed_srf_bank make --no-print-directory CORES=4 \
   SRF_CHECK_ODB=build/srf_bank/results/3_3_place_gp.odb check-placed-bank
 
+# See the placed-design check fail on a moved SRAM, an open supply and a constraint on no object
+step placed_faults_build env SRF_ODB=build/srf_bank/results/3_3_place_gp.odb \
+  SRF_BAD_ODB="$out/bank_placed_faults.odb" openroad -exit -no_splash tests/cases/placed_faults.tcl
+step_fails placed_srf_bank_faults "CHECK FAIL supplies" make --no-print-directory CORES=4 \
+  SRF_CHECK_ODB="$out/bank_placed_faults.odb" SRF_CHECK_SDC=tests/cases/placed_faults.sdc check-placed-bank
+
 # Hold the placed partitions to the floorplan and scan targets, and see the check fail on faults
 for level in srf_bank srf_hub; do
   step "floorplan_$level" env SRF_LEVEL=$level SRF_ODB=build/$level/results/3_place.odb \
