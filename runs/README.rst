@@ -86,6 +86,30 @@ Flow runs
      - 51.5%
      - 37,059
      - :doc:`grt-1`
+   * - grt-2
+     - ``srf_bank``
+     - 643e5f9
+     - global route, M2 and M3 reserved for pin access
+     - -20.9
+     - -43.0
+     - +5.1
+     - 0
+     - detailed routing running
+     - 49.1%
+     - 23,945
+     - :doc:`grt-2`
+   * - grt-2
+     - ``srf_hub``
+     - 5a1954a
+     - global route, M2 and M3 reserved for pin access
+     - +10.5
+     - 0
+     - +10.1
+     - 0
+     - detailed routing running
+     - 51.5%
+     - 37,095
+     - :doc:`grt-2`
    * - early-1
      - every level
      - as place-1 and place-2
