@@ -95,8 +95,8 @@ Flow runs
      - +5.1
      - 0
      - detailed routing running
-     - 49.1%
-     - 23,945
+     - 49.2%
+     - 24,143
      - :doc:`grt-2`
    * - grt-2
      - ``srf_hub``
