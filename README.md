@@ -66,8 +66,10 @@ Closed:
 
 Open, each with its figure in runs/:
 - Detailed routing, GDS and the full `signoff run` in both modes at every
-  level. Detailed routing of the partitions was started (run grt-1) and had
-  not converged when this was written.
+  level. The first detailed routes of the partitions did not converge (run
+  grt-1); the global routes were redone with M2 and M3 kept for pin access
+  (run grt-2, bank setup -20.9 ps at global route), and detailed routing was
+  started again from them.
 - The top's clock tree, balanced to the partitions' internal latency, and its
   routing; the revision B network route on the revision A floorplan.
 - The bank's insertion delay and skew are over their planned shares, and the
