@@ -1,4 +1,4 @@
-# Pin placement helpers
+# Pin placement procedures
 
 # Return the names of bits first to last of a bus
 proc port_bits {bus first last} {
