@@ -63,9 +63,24 @@ in 30 rounds, so it was stopped.
      - not kept
      - 21 minutes
 
-Use is of the derated resources, which differ between the runs. The hub's
-detailed route from grt-2 reached 2,892 faults at half of its first pass,
-against 9,973 at 80% before. The bank loses 29.7 ps of setup to longer
-routes, and its clock spread and port-register offset grow with the clock
-wires' detours; both partitions' detailed routes were started from these
-databases.
+Use is of the derated resources, which differ between the runs. The bank
+loses 29.7 ps of setup to longer routes, and its clock spread and
+port-register offset grow with the clock wires' detours.
+
+The hub's detailed route from grt-2 ended its first pass with 15,081 faults
+in 64 minutes, against 17,997 from grt-1, and was stopped there::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    Metal Spacing       29    250      0    658      0    310      0    233      0     21
+    Recheck             21   3016      0   1952      0    763      0    174      0     21
+    Short                0    921     45    293     13    237     36    314     14     57
+    eolKeepOut           0   3378      0    376      0    546      0    105      0      9
+
+Moving wires up took the M3 faults from the first place, but M2 still holds
+most of them, so the cause lies in pin access where cells are packed, not in
+the layer balance. The hub is placed at a density of 0.60 and the bank at
+0.55, and the hold buffers that repair adds at the input and scan pins sit in
+the rows along the pin edges. The next step is to read where the faults lie
+(the router's marker report at the end of a pass) before placement changes
+such as cell padding or a lower density are tried. The bank's detailed route
+from grt-2 was still in its first pass when this was written.
