@@ -110,6 +110,18 @@ Flow runs
      - 51.5%
      - 37,095
      - :doc:`grt-2`
+   * - top-grt-1
+     - ``srf``
+     - the commit that adds the top's back end
+     - clock tree and global route on the partitions' clock tree views
+     - -4.0
+     - see record
+     - +10.0
+     - 0
+     - not routed
+     - as placed, 409 hold buffers added
+     - see record
+     - :doc:`top-grt-1`
    * - early-1
      - every level
      - as place-1 and place-2
