@@ -112,7 +112,7 @@ Flow runs
      - :doc:`grt-2`
    * - top-grt-1
      - ``srf``
-     - the commit that adds the top's back end
+     - b5cccf1
      - clock tree and global route on the partitions' clock tree views
      - -4.0
      - see record

@@ -6,8 +6,8 @@ The top was taken from place-2 through its clock tree and global routing
 (``make top-grt``, four threads), on views of the partitions written from
 their clock tree databases (grt-1's trees), so that the views carry each
 partition's internal insertion delay. Figures are from the stages' summaries
-(estimated parasitics). The scripts were at the state of the commit that adds
-them; the run was made in a build folder of its own.
+(estimated parasitics). The scripts are those of commit b5cccf1; the run was
+made in a build folder of its own.
 
 The tree builder sees only the top's registers and clock gates. The
 partitions' clock pins are taken off the net before it runs, and fed after it
