@@ -21,9 +21,9 @@ are the port zones.
 
 The RTL, testbench, models and constraints are complete at full size. Every
 level is synthesized and placed on its designed floorplan, with scan chains
-stitched through all levels. The partitions have clock trees and global
-routes; detailed routing, GDS, the top's back end and the full sign-off runs
-are not done yet, so **the design is not signed off**. Only a `SIGNOFF PASS`
+stitched through all levels, and has a clock tree and a global route.
+Detailed routing, GDS and the full sign-off runs are not done yet, so **the
+design is not signed off**. Only a `SIGNOFF PASS`
 from the `signoff` command counts as sign-off.
 
 Each figure below names its run and the commit that the run was made on;
@@ -45,7 +45,7 @@ ideal at placement.
 | Memory stall cycles | 0 | 0 | bench-3 (4314a73) |
 | Stream bandwidth, 4 cluster streams and one memory stream | 768 bits per cycle | 768 | bench-3 (4314a73) |
 | Bank busy share at that load | 75% | 75.16% | bench-3 (4314a73) |
-| Insertion delay, skew | 595 ps core, 714 ps control, 100 ps | partitions only, estimated at global route: bank 289 ps mean, spread 55.5 ps; hub 267 ps, 37.4 ps (slow corner); not measured through the hierarchy | grt-1 (1c9709d) |
+| Insertion delay, skew | 595 ps core, 714 ps control, 100 ps | estimated at global route, slow corner: core_clk 580.3 ps at the latest top register, ctl_clk 535.7 ps, spread over all levels 105.7 ps (over); not yet measured by the project's own script | top-grt-1 (b5cccf1) |
 | Static IR drop | 2% per rail | not measured (not routed) | none |
 | Routing layers | partitions M1 to M6, top M1 to M7 | set in the flows, checked on the placed partitions | place-1 (72fa358) |
 
@@ -70,8 +70,11 @@ Open, each with its figure in runs/:
   grt-1); the global routes were redone with M2 and M3 kept for pin access
   (run grt-2, bank setup -20.9 ps at global route), and detailed routing was
   started again from them.
-- The top's clock tree, balanced to the partitions' internal latency, and its
-  routing; the revision B network route on the revision A floorplan.
+- The top's detailed routing. Its clock tree is balanced to the partitions'
+  internal delay and it routes globally with no overflow (run top-grt-1,
+  setup -4.0 ps), but its own spread (73.5 ps) and port registers (+49.2 ps
+  from its mean) are over their budgets. The revision B network route on the
+  revision A floorplan is not tried yet.
 - The bank's insertion delay and skew are over their planned shares, and the
   hub's utilization after the clock tree is 51.4% against 50% (run grt-1).
 - The flat timing, clock tree and IR split scripts have not run on routed
@@ -110,6 +113,7 @@ Other targets:
 | `make top` | the partitions' abstracts, then the top through placement |
 | `make checks`, `make checks-faults` | the project's own checks, and each on its bad input |
 | `make bank-route`, `make hub-route` | a partition's clock tree, routing and GDS |
+| `make top-grt` | the top's clock tree and global route on the partitions' clock tree views |
 | `make bench` | the design checks and the testbench through `signoff` |
 | `bash tb/run.sh [TEST ...]` | the testbench alone, with Verilator |
 | `make model` | the Murphi models (outside CI) |
