@@ -70,7 +70,7 @@ Flow runs
      - 0
      - +10.0
      - 0
-     - detailed routing running
+     - first pass of detailed routing, 13,772 faults; stopped
      - 49.1%
      - 23,945
      - :doc:`grt-1`
@@ -82,7 +82,7 @@ Flow runs
      - 0
      - +10.0
      - 0
-     - detailed routing running
+     - first pass of detailed routing, 17,997 faults; stopped
      - 51.5%
      - 37,059
      - :doc:`grt-1`
@@ -94,7 +94,7 @@ Flow runs
      - -43.0
      - +5.1
      - 0
-     - detailed routing running
+     - detailed routing stopped in its first pass
      - 49.2%
      - 24,143
      - :doc:`grt-2`
@@ -106,7 +106,7 @@ Flow runs
      - 0
      - +10.1
      - 0
-     - detailed routing running
+     - detailed routing stopped after its first pass, 15,081 faults
      - 51.5%
      - 37,095
      - :doc:`grt-2`

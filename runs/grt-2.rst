@@ -83,4 +83,5 @@ the layer balance. The hub is placed at a density of 0.60 and the bank at
 the rows along the pin edges. The next step is to read where the faults lie
 (the router's marker report at the end of a pass) before placement changes
 such as cell padding or a lower density are tried. The bank's detailed route
-from grt-2 was still in its first pass when this was written.
+from grt-2 was stopped at 80% of its first pass with 7,497 faults, after
+55 minutes, to free the machine.
