@@ -68,8 +68,9 @@ Open, each with its figure in runs/:
 - Detailed routing, GDS and the full `signoff run` in both modes at every
   level. The first detailed routes of the partitions did not converge (run
   grt-1); the global routes were redone with M2 and M3 kept for pin access
-  (run grt-2, bank setup -20.9 ps at global route), and detailed routing was
-  started again from them.
+  (run grt-2, bank setup -20.9 ps at global route). The hub's detailed route
+  from grt-2 still left 15,081 faults after its first pass, mostly on M2 next
+  to cell pins, so the next change is to the placement around them.
 - The top's detailed routing. Its clock tree is balanced to the partitions'
   internal delay and it routes globally with no overflow (run top-grt-1,
   setup -4.0 ps), but its own spread (73.5 ps) and port registers (+49.2 ps
