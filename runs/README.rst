@@ -52,7 +52,7 @@ Flow runs
      - :doc:`place-1`
    * - place-2
      - ``srf``
-     - 37a4c92 and the scan stitching after it
+     - 69fede5
      - detailed placement on the partitions' placed views, ideal clocks, no repair
      - -10.2
      - see record
