@@ -176,6 +176,11 @@ Function runs
      - ``bash .ci/run`` on a clean clone with an empty HOME, beside two global routes
      - 16 steps passed, 0 failed, 24.5 minutes
      - none
+   * - ci-2
+     - 1d7b507
+     - ``bash .ci/run`` on a clean clone with an empty HOME, machine otherwise idle
+     - 18 steps passed, 0 failed, 17.9 minutes
+     - none
    * - model-1
      - ac5f55b
      - ``make model``
