@@ -24,31 +24,10 @@ $(srf_backend)/cts.sha: FORCE
 	@$(call stamp,$@,$(srf_backend_scripts) constraints/srf.sdc)
 
 # Write the partitions' views from their clock tree databases, so that they
-# carry the partitions' own insertion delay. The two partitions of a corner
-# run side by side, and the typical corner, which also writes the LEF, runs
-# last.
+# carry the partitions' own insertion delay
 $(srf_backend)/views.done: $(srf_backend)/views.sha
 	@echo "srf: partition views with clock trees"
-	mkdir -p $(srf_backend_views)/logs
-	@for c in slow fast typ; do \
-		pids=""; \
-		for p in $(srf_partitions); do \
-			SRF_PARTITION=$$p SRF_CORNER=$$c SRF_VIEWS=$(CURDIR)/$(srf_backend_views) \
-			SRF_ODB=$(CURDIR)/$(BUILD)/$$p/results/4_cts.odb \
-			SRF_SDC=$(CURDIR)/$(BUILD)/$$p/results/4_cts.sdc \
-			FLOW_HOME=$(FLOW_HOME) \
-			$(OPENROAD) -exit -no_splash -threads 1 flow/srf/abstract.tcl \
-			> $(srf_backend_views)/logs/$${p}_$$c.log 2>&1 & \
-			pids="$$pids $$!:$${p}_$$c"; \
-		done; \
-		for entry in $$pids; do \
-			if ! wait $${entry%%:*}; then \
-				tail -20 $(srf_backend_views)/logs/$${entry#*:}.log; \
-				echo "srf: view $${entry#*:} failed"; \
-				exit 1; \
-			fi; \
-		done; \
-	done
+	@$(call srf_write_views,4_cts,$(srf_backend_views))
 	touch $@
 
 # Build the clock tree from a copy of the placed top

@@ -27,31 +27,39 @@ $(BUILD)/srf/place.sha: FORCE
 $(BUILD)/srf/report.sha: FORCE
 	@$(call stamp,$@,$(srf_report_inputs))
 
-# Write the partitions' views, one corner per session, the sessions side by side
-$(BUILD)/srf/views.done: $(BUILD)/srf/views.sha
-	@echo "srf: partition views"
-	mkdir -p $(srf_views)/logs
-	@pids=""; \
+# Write views of the partitions' databases of one stage ($(1)) into a folder
+# ($(2)), one corner per session, the sessions side by side. Only the typical
+# session writes the LEF. A '#' would start a comment here, so the shell's
+# prefix removal takes it from srf_hash.
+srf_hash := \#
+srf_write_views = \
+	mkdir -p $(2)/logs; \
+	pids=""; \
 	for p in $(srf_partitions); do \
 		for c in $(srf_corners); do \
-			SRF_PARTITION=$$p SRF_CORNER=$$c SRF_VIEWS=$(CURDIR)/$(srf_views) \
-			SRF_ODB=$(CURDIR)/$(BUILD)/$$p/results/3_place.odb \
-			SRF_SDC=$(CURDIR)/$(BUILD)/$$p/results/3_place.sdc \
+			SRF_PARTITION=$$p SRF_CORNER=$$c SRF_VIEWS=$(CURDIR)/$(2) \
+			SRF_ODB=$(CURDIR)/$(BUILD)/$$p/results/$(1).odb \
+			SRF_SDC=$(CURDIR)/$(BUILD)/$$p/results/$(1).sdc \
 			FLOW_HOME=$(FLOW_HOME) \
-			openroad -exit -no_splash -threads 1 flow/srf/abstract.tcl \
-			> $(srf_views)/logs/$${p}_$$c.log 2>&1 & \
+			$(OPENROAD) -exit -no_splash -threads 1 flow/srf/abstract.tcl \
+			> $(2)/logs/$${p}_$$c.log 2>&1 & \
 			pids="$$pids $$!:$${p}_$$c"; \
 		done; \
 	done; \
 	failed=0; \
 	for entry in $$pids; do \
 		if ! wait $${entry%%:*}; then \
-			tail -20 $(srf_views)/logs/$${entry#*:}.log; \
-			echo "srf: view $${entry#*:} failed"; \
+			tail -20 $(2)/logs/$${entry$(srf_hash)*:}.log; \
+			echo "srf: view $${entry$(srf_hash)*:} failed"; \
 			failed=1; \
 		fi; \
 	done; \
 	exit $$failed
+
+# Write the placed partitions' views
+$(BUILD)/srf/views.done: $(BUILD)/srf/views.sha
+	@echo "srf: partition views"
+	@$(call srf_write_views,3_place,$(srf_views))
 	touch $@
 
 # Synthesize the top with the partitions as black boxes from their views
