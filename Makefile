@@ -35,7 +35,8 @@ srf_bank_floorplan = flow/scripts/bank_macros.tcl
 srf_bank_place = flow/scripts/bank_pins.tcl
 srf_hub_place = flow/scripts/hub_pins.tcl
 floorplan_scripts = flow/scripts/scan_swap.tcl flow/scripts/partition_pdn.tcl
-place_scripts = flow/scripts/supply_connect.tcl flow/scripts/place_io_scan.tcl flow/scripts/scan_stitch.tcl flow/scripts/pin_util.tcl
+place_scripts = flow/scripts/supply_connect.tcl flow/scripts/place_io_scan.tcl flow/scripts/scan_stitch.tcl \
+	flow/scripts/scan_ports.tcl flow/scripts/pin_util.tcl
 
 # Synthesis, floorplan and placement of one partition. A stage runs again,
 # with every later one, when the content of its inputs changes.

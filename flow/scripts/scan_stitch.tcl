@@ -1,5 +1,7 @@
 # Scan chain stitching
 
+source [file join [file dirname [info script]] scan_ports.tcl]
+
 set block [ord::get_db_block]
 set chain_count $::env(SRF_SCAN_CHAINS)
 set band [ord::microns_to_dbu 2.7]
@@ -64,34 +66,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  # Move scan_out from its tie-off onto the last flop's output, and remove
-  # the tie-off cells that drive nothing any more
-  set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$scan_out getNet]
-  $scan_out disconnect
-  $scan_out connect $previous
-  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    set driver ""
-    set loads 0
-    foreach iterm [$tied getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq ""} {
-      break
-    }
-    set source NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set source [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $tied
-    set tied $source
-  }
+  # Move scan_out from its tie-off onto the last flop's output
+  connect_scan_out $block "scan_out\[$chain\]" $previous
   puts "Scan chain $chain: [llength $order] flops"
 }

@@ -1,5 +1,7 @@
 # Top scan chains
 
+source [file join [file dirname [info script]] .. scripts scan_ports.tcl]
+
 set block [ord::get_db_block]
 set core_chains $::env(SRF_SCAN_CHAINS)
 set control_chain $core_chains
@@ -55,32 +57,6 @@ proc output_net {block iterm name} {
     $iterm connect $net
   }
   return $net
-}
-
-# Move a scan output port from its tie-off onto a net, and remove the tie-off
-# cells that drive nothing any more
-proc connect_scan_out {block name net} {
-  set bterm [$block findBTerm $name]
-  set tied [$bterm getNet]
-  $bterm disconnect
-  $bterm connect $net
-  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    set driver ""
-    set loads 0
-    foreach iterm [$tied getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq ""} {
-      break
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $tied
-    set tied NULL
-  }
 }
 
 # Find the partitions. The chains start at the hub in the foot and run east
