@@ -64,3 +64,8 @@ to spare. The hold misses (0.4 ps on ``cmd_data[24]``, 5.0 ps on
 
 The top's own cells are 11,024 against an estimate of 12,000. They fill 2.6%
 of the top's rows, since the spine is sized by its wires.
+
+The top's stitching script of this run removed only the buffer behind each
+tied scan output and left nine TIELO cells with dangling nets, which the
+11,024 cells include. Commit a91b3da makes it remove them, as the partitions'
+script does; the top was not placed again.

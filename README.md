@@ -64,7 +64,7 @@ Closed:
 - The four-state reset simulation passes on the RTL and fails on its fault
   case; the scan shift and SLVT share checks pass on the placed partitions.
 
-Open, each with its figure in runs/:
+Open, each with its figure in runs/, and the measured misses also in signoff/pending:
 - Detailed routing, GDS and the full `signoff run` in both modes at every
   level. The first detailed routes of the partitions did not converge (run
   grt-1); the global routes were redone with M2 and M3 kept for pin access
