@@ -181,6 +181,11 @@ Function runs
      - ``bash .ci/run`` on a clean clone with an empty HOME, machine otherwise idle
      - 18 steps passed, 0 failed, 17.9 minutes
      - none
+   * - ci-3
+     - a91b3da
+     - ``bash .ci/run`` on a clean clone with an empty HOME, after the shared scan-output and view-writing code
+     - 18 steps passed, 0 failed, 18.3 minutes; both partitions' chains complete in the floorplan check
+     - none
    * - model-1
      - ac5f55b
      - ``make model``
