@@ -40,8 +40,11 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Final report and GDS
+# The top's L-shaped die makes OpenROAD cover the empty corner with
+# obstructions that the stock report cannot delete; the hook releases them.
 # The report reads the extracted parasitics at each corner. The partitions'
 # routed layouts are merged into the top's GDS.
+export PRE_FINAL_REPORT_TCL = $(SRF_FLOW)/final_obstructions.tcl
 export POST_FINAL_REPORT_TCL = $(SRF_SCRIPTS)/final_parasitics.tcl
 export ADDITIONAL_GDS = $(SRF_ROOT)/build/srf_bank/results/6_final.gds \
                         $(SRF_ROOT)/build/srf_hub/results/6_final.gds

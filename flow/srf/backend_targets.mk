@@ -24,6 +24,9 @@ $(srf_backend)/views.sha: $(foreach p,$(srf_partitions),$(BUILD)/$(p)/views.done
 $(srf_backend)/cts.sha: FORCE
 	@$(call stamp,$@,$(srf_backend_scripts) constraints/srf.sdc)
 
+$(srf_backend)/final.sha: FORCE
+	@$(call stamp,$@,$(final_scripts) flow/srf/final_obstructions.tcl)
+
 # Take the routed partitions' views, written by each partition's flow one
 # corner a session from its extracted parasitics. Views of the clock tree
 # databases carry a longer insertion delay than the routed partitions, and a
@@ -60,7 +63,7 @@ $(srf_backend)/route.done: $(srf_backend)/grt.done
 		DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(srf_backend)/final.done: $(srf_backend)/route.done $(foreach p,$(srf_partitions),$(BUILD)/$(p)/final.done)
+$(srf_backend)/final.done: $(srf_backend)/route.done $(srf_backend)/final.sha $(foreach p,$(srf_partitions),$(BUILD)/$(p)/final.done)
 	@echo "srf: final report and GDS"
 	$(call orfs_top_backend) NUM_CORES=$(ROUTE_CORES) do-finish
 	$(call orfs_top_backend) NUM_CORES=$(ROUTE_CORES) do-gds
