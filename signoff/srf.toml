@@ -52,3 +52,9 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains afte
 what = "unread_input"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
 reason = "registers are 32-bit words, and the interface specification (Registers) ignores address bits 1:0"
+
+# Low bit of the AXI responses
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register port answers only OKAY (2'b00) or SLVERR (2'b10), as the interface specification (Registers) gives, so synthesis ties bit 0 low"
