@@ -146,13 +146,21 @@ module srf
   // Tie the scan outputs until the chains are stitched
   assign scan_out = '0;
 
+  // Chain the partitions' scan paths from the hub east through the banks.
+  // The flow stitches them in this order, so the partitions' scan inputs
+  // are wired the same in the synthesized and the final netlist.
+  logic [SCAN_CHAINS_CORE-1:0] hub_scan_out;
+  logic [SCAN_CHAINS_CORE-1:0] bank0_scan_out;
+  logic [SCAN_CHAINS_CORE-1:0] bank1_scan_out;
+  logic [SCAN_CHAINS_CORE-1:0] bank2_scan_out;
+
   // Banks
   srf_bank u_bank0 (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[SCAN_CHAINS_CORE-1:0]),
-    .scan_out       (),
+    .scan_in        (hub_scan_out),
+    .scan_out       (bank0_scan_out),
     .grant_valid    (grant_valid),
     .grant_slot     (grant_slot),
     .grant_row      (grant_row),
@@ -180,8 +188,8 @@ module srf
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[SCAN_CHAINS_CORE-1:0]),
-    .scan_out       (),
+    .scan_in        (bank0_scan_out),
+    .scan_out       (bank1_scan_out),
     .grant_valid    (grant_valid),
     .grant_slot     (grant_slot),
     .grant_row      (grant_row),
@@ -209,8 +217,8 @@ module srf
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[SCAN_CHAINS_CORE-1:0]),
-    .scan_out       (),
+    .scan_in        (bank1_scan_out),
+    .scan_out       (bank2_scan_out),
     .grant_valid    (grant_valid),
     .grant_slot     (grant_slot),
     .grant_row      (grant_row),
@@ -238,7 +246,7 @@ module srf
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_q),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[SCAN_CHAINS_CORE-1:0]),
+    .scan_in        (bank2_scan_out),
     .scan_out       (),
     .grant_valid    (grant_valid),
     .grant_slot     (grant_slot),
@@ -269,7 +277,7 @@ module srf
     .core_rst_n      (core_rst_n_q),
     .scan_en         (scan_en),
     .scan_in         (scan_in[SCAN_CHAINS_CORE-1:0]),
-    .scan_out        (),
+    .scan_out        (hub_scan_out),
     .mem0_in_data    (mem0_in_data),
     .mem0_in_valid   (mem0_in_valid),
     .mem0_in_credit  (mem0_in_credit),
