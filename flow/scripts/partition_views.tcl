@@ -2,7 +2,9 @@
 
 set level $::env(DESIGN_NAME)
 set corner $::env(SRF_CORNER)
-set views $::env(SRF_VIEWS)
+# The top writes its own views into a folder apart from the partitions' views
+# that it reads
+set views [expr {[info exists ::env(SRF_VIEW_DIR)] ? $::env(SRF_VIEW_DIR) : $::env(SRF_VIEWS)}]
 puts "Views: $level at the $corner corner"
 
 # Read the Liberty of this corner alone. With several corners loaded, the

@@ -81,7 +81,7 @@ $(srf_backend)/own_views.done: $(srf_backend)/final.done flow/scripts/partition_
 	for corner in slow typ fast; do \
 		$(call orfs_top_backend) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner SRF_CORNER=$$corner \
-			SRF_VIEWS=$(CURDIR)/$(srf_backend)/own_views || exit 1; \
+			SRF_VIEW_DIR=$(CURDIR)/$(srf_backend)/own_views || exit 1; \
 	done
 	touch $@
 
