@@ -32,8 +32,11 @@ set_timing_derate -late -net_delay 1.05
 
 # Hold scan shift off
 # scan_en selects the scan path of every scan flop and forces the clock gates open, so the functional
-# mode times the design with it at 0. The shift mode has its own constraints.
-set_case_analysis 0 [get_ports scan_en]
+# mode times the design with it at 0. The shift mode has its own constraints. The implementation flow
+# leaves it free, so that its net is buffered and hold repair covers shift too.
+if {![info exists ::env(SRF_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 source /opt/signoff/sdc.tcl
 

@@ -59,6 +59,9 @@ export PDN_TCL = $(SRF_FLOW)/pdn.tcl
 # then through the top's core flops. The control flops make a chain of their own.
 export POST_FLOORPLAN_TCL = $(SRF_ROOT)/flow/scripts/scan_swap.tcl
 export SRF_SCAN_CHAINS = 8
+# The constraints hold scan_en low unless this is set. Left free, its net to
+# every scan flop gets buffers, and hold repair covers the shift paths.
+export SRF_SCAN_FREE = 1
 
 # Placement
 # Cells fill about 2% of the top's rows, and its wiring crowds where the partitions' buses meet, which

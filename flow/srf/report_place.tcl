@@ -2,6 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
+
+# Time the functional mode as sign-off does, with scan_en held low
+unset -nocomplain ::env(SRF_SCAN_FREE)
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -59,6 +59,29 @@ proc output_net {block iterm name} {
   return $net
 }
 
+# Return the net behind a scan input port's buffer. The flow buffers the
+# ports before this hook runs, so a chain that starts on the port's own net
+# would leave its first load unbuffered. A port that had no load, as the
+# control chain's input in the RTL, gets a buffer here.
+proc scan_input_net {block name} {
+  set net [port_net $block $name]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      return [output_net $block [$inst findITerm Y] "[$inst getName]_out"]
+    }
+  }
+  set label [string map {[ _ ] ""} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${label}_buffer"]
+  set pin [[$block findBTerm $name] getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set buffered [odb::dbNet_create $block "${label}_buffered"]
+  [$buffer findITerm Y] connect $buffered
+  return $buffered
+}
+
 # Find the partitions. The chains start at the hub in the foot and run east
 # along the arm through the banks in order.
 set banks {}
@@ -124,7 +147,7 @@ proc stitch_flops {block previous flops} {
 set core_flops [lsort -integer -index 1 $core_flops]
 set core_count [llength $core_flops]
 for {set chain 0} {$chain < $core_chains} {incr chain} {
-  set previous [port_net $block "scan_in\[$chain\]"]
+  set previous [scan_input_net $block "scan_in\[$chain\]"]
   foreach partition $partitions {
     set scan_in [$partition findITerm "scan_in\[$chain\]"]
     set scan_out [$partition findITerm "scan_out\[$chain\]"]
@@ -144,7 +167,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 
 # Run the control chain through the top's control flops
-set previous [port_net $block "scan_in\[$control_chain\]"]
+set previous [scan_input_net $block "scan_in\[$control_chain\]"]
 set previous [stitch_flops $block $previous $control_flops]
 connect_scan_out $block "scan_out\[$control_chain\]" $previous
 puts "Scan chain $control_chain: [llength $control_flops] control flops"
