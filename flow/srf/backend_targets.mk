@@ -1,8 +1,5 @@
 # Top level back end
 
-# The back end runs in a folder of its own, from a copy of the placed top
-srf_backend = $(BUILD)/srf_top
-srf_backend_views = $(srf_backend)/views
 srf_routed_views = $(foreach p,$(srf_partitions),$(BUILD)/$(p)/views/$(p).lef \
 	$(foreach c,$(srf_corners),$(BUILD)/$(p)/views/$(p)_$(c).lib))
 srf_backend_scripts = flow/srf/backend.mk flow/srf/cts_partitions.tcl flow/srf/cts_repair.tcl flow/srf/cts_leaves.tcl \

@@ -3,6 +3,7 @@
 SRF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SRF_FLOW := $(SRF_ROOT)/flow/srf
 SRF_VIEWS ?= $(SRF_ROOT)/build/srf/views
+SRF_LEF_VIEWS ?= $(SRF_VIEWS)
 
 export PLATFORM = asap7
 export DESIGN_NAME = srf
@@ -19,8 +20,11 @@ export SYNTH_HDL_FRONTEND = slang
 
 # Partitions as hardened blocks
 # The views are abstracts of the partitions' own databases, with one Liberty file per corner.
-export ADDITIONAL_LEFS = $(SRF_VIEWS)/srf_bank.lef \
-                         $(SRF_VIEWS)/srf_hub.lef
+# Synthesis and placement time the partitions on their placement views, whose clock tree delay
+# is zero, but the database takes its outlines and obstructions from the routed partitions'
+# abstracts, since the routed metal reaches closer to the partitions' edges.
+export ADDITIONAL_LEFS = $(SRF_LEF_VIEWS)/srf_bank.lef \
+                         $(SRF_LEF_VIEWS)/srf_hub.lef
 export ADDITIONAL_LIBS = $(SRF_VIEWS)/srf_bank_slow.lib \
                          $(SRF_VIEWS)/srf_hub_slow.lib
 

@@ -4,6 +4,9 @@ srf_rtl = $(wildcard rtl/*.sv)
 srf_partitions = srf_bank srf_hub
 srf_corners = slow fast typ
 srf_views = $(BUILD)/srf/views
+# The back end runs in a folder of its own, from a copy of the placed top
+srf_backend = $(BUILD)/srf_top
+srf_backend_views = $(srf_backend)/views
 
 # Inputs of each stage
 srf_view_inputs = flow/srf/abstract.tcl \
@@ -67,24 +70,26 @@ $(BUILD)/srf/views.done: $(BUILD)/srf/views.sha
 $(BUILD)/srf/synth.done: $(BUILD)/srf/synth.sha $(BUILD)/srf/views.done
 	@echo "srf: synthesis"
 	rm -rf $(BUILD)/srf/results $(BUILD)/srf/logs $(BUILD)/srf/reports $(BUILD)/srf/objects
-	$(call orfs,srf) do-yosys-canonicalize do-yosys do-1_synth
+	$(call orfs,srf) do-yosys-canonicalize do-yosys
 	touch $@
 
-$(BUILD)/srf/floorplan.done: $(BUILD)/srf/synth.done $(BUILD)/srf/floorplan.sha
+# Build the database on the routed partitions' abstracts, then floorplan
+srf_place_flow = $(call orfs,srf) SRF_LEF_VIEWS=$(CURDIR)/$(srf_backend_views)
+$(BUILD)/srf/floorplan.done: $(BUILD)/srf/synth.done $(BUILD)/srf/floorplan.sha $(srf_backend)/views.done
 	@echo "srf: floorplan"
-	$(call orfs,srf) clean_floorplan clean_place
-	$(call orfs,srf) do-floorplan
+	$(srf_place_flow) clean_floorplan clean_place
+	$(srf_place_flow) do-1_synth do-floorplan
 	touch $@
 
 $(BUILD)/srf/place.done: $(BUILD)/srf/floorplan.done $(BUILD)/srf/place.sha
 	@echo "srf: placement"
-	$(call orfs,srf) clean_place
-	$(call orfs,srf) do-place
+	$(srf_place_flow) clean_place
+	$(srf_place_flow) do-place
 	touch $@
 
 $(BUILD)/srf/report.done: $(BUILD)/srf/place.done $(BUILD)/srf/report.sha
 	@echo "srf: placement report"
-	$(call orfs,srf) SRF_REPORT=$(CURDIR)/$(BUILD)/srf/reports/place_summary.txt \
+	$(srf_place_flow) SRF_REPORT=$(CURDIR)/$(BUILD)/srf/reports/place_summary.txt \
 		run RUN_SCRIPT=$(CURDIR)/flow/srf/report_place.tcl
 	touch $@
 
