@@ -184,16 +184,16 @@ Flow runs
      - :doc:`top-grt-2`
    * - top-route-1
      - ``srf``
-     - 0b652dc
-     - one detailed-route pass after top-grt-2 (``ROUTE_LAST_PASS=0``), then the final report
-     - not timed
-     - not timed
-     - not timed
+     - 0b652dc, final report at 5fa07c1
+     - one detailed-route pass after top-grt-2 (``ROUTE_LAST_PASS=0``), final report and GDS with the partitions merged
+     - -3.8
+     - -9.0
+     - -12.1
      - 0
-     - not counted; the final report stopped at ODB-1111 (a system-reserved obstruction) while writing the final database, so no GDS
-     - as top-grt-2
-     - as top-grt-2
-     - :doc:`top-grt-2`
+     - 6,293 router faults after the first pass
+     - 54.8%
+     - 12,502
+     - :doc:`top-route-1`
    * - signoff-1
      - ``srf_bank``
      - 0b652dc
@@ -218,6 +218,30 @@ Flow runs
      - 51.7%
      - 37,337
      - :doc:`signoff-1`
+   * - route-3
+     - ``srf_bank``, ``srf_hub``
+     - 57449ad
+     - all router passes (``ROUTE_LAST_PASS=64``) from the grt-2 global routes, stopped: the bank in its third pass, to free the machine for the top's sign-off run (its second pass repeated route-2's 1,422 faults exactly, and 1,054 were left at 60% of the third), the hub in its second, when the machine ran out of memory beside a sign-off run
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not finished; the databases of route-2 stay in use
+     - as route-2
+     - as route-2
+     - none
+   * - signoff-2
+     - ``srf``
+     - 3b652c7
+     - ``signoff run`` on top-route-1, both modes, every corner; own checks through the hierarchy at 5fa07c1
+     - -3.8
+     - see record
+     - -22.5
+     - 0
+     - 3,837 rule faults, 996 deck markers on 341 of 1,702 windows, 296 shorts
+     - 54.8%
+     - 12,502
+     - :doc:`signoff-2`
    * - early-1
      - every level
      - as place-1 and place-2
@@ -307,3 +331,13 @@ Function runs
      - RTL freeze declared on the runs above
      - no RTL change called for
      - :doc:`rtl-freeze`
+   * - equiv-1
+     - 60835fc
+     - the top synthesized from the RTL with the partitions' scan paths chained, in a scratch folder; ``signoff run --only equiv`` against top-route-1's final netlist, and ``--only design,bench,rtl``
+     - equiv 6 of 6 items pass; design 14, bench 15 and rtl 6 items pass
+     - :doc:`signoff-2`
+   * - ci-6
+     - 3b652c7
+     - ``bash .ci/run`` on a clean clone with an empty HOME, beside the top's sign-off run
+     - 18 steps passed, 0 failed, 22.0 minutes of steps, 27 minutes in all
+     - none

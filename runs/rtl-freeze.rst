@@ -27,3 +27,20 @@ The top has not been routed, so its sign-off run and the flat timing across
 the levels are still to come on this RTL. From here on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit
 message and in its run record.
+
+Changes after the freeze
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+     - Record
+   * - 60835fc
+     - The top's RTL chains the partitions' scan paths (hub, then bank 0 to
+       3) in the order that the scan stitch gives them.
+     - The top's first full sign-off run failed equiv on the 32 bank scan
+       inputs, which the RTL fed from the top's scan_in ports.
+     - signoff-2

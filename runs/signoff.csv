@@ -1,0 +1,26 @@
+name,figure,value
+srf,bench_bank_busy_pct,75.16
+srf,bench_cluster_stall_cycles,0
+srf,bench_cycles,2135
+srf,bench_hold_lead_max_words,17
+srf,bench_lockstep_cluster_stall_cycles,0
+srf,bench_lockstep_memory_stall_cycles,0
+srf,bench_lockstep_window_cycles,496
+srf,bench_memory_stall_cycles,0
+srf,bench_store_best_words_per_cycle,1
+srf,bench_store_credit_loop_cycles,8
+srf,bench_store_credits_best_rate,10
+srf,bench_store_credits_full_rate,10
+srf,bench_stream_bits_per_cycle,768
+srf,cell_area_um2,1731.55
+srf,core_area_um2,168435
+srf,die_area_um2,170200
+srf,excepted_endpoints,0
+srf,exceptions,2
+srf,hold_slack_ns,-0.02636
+srf,period_ns,1.06667
+srf,power_mw,7.36236
+srf,setup_slack_ns,-0.003782
+srf,synth_cells,5570
+srf,timed_endpoints,17410
+srf,wire_length_um,498372

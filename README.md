@@ -15,20 +15,27 @@ descriptors, AXI4-Lite registers and the hub-to-bank pipeline registers).
 
 The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
-are the port zones. The routed partitions are drawn in
-doc/figures/srf_bank_route.png and doc/figures/srf_hub_route.png (run
-route-2): macros, pins and wiring on M4 to M6.
+are the port zones. The routed levels are drawn in doc/figures/srf_route.png
+(run top-route-1, with the partitions merged), doc/figures/srf_bank_route.png
+and doc/figures/srf_hub_route.png (run route-2): macros, pins and wiring on
+M4 and above.
 
 ## Status
 
 The RTL, testbench, models and constraints are complete at full size, and
-the RTL is frozen. Both partitions have been taken through placement, clock
-tree, routing and GDS and judged by a full `signoff` run in both modes. The
-routes are a first pass that stopped the detailed router after two of its
-passes, so about 1,400 routing faults remain in each partition's GDS. The top
-has a clock tree and a global route on the routed partitions' views, and is
-not routed yet. **The design is not signed off**: only a `SIGNOFF PASS` from
-the `signoff` command counts as sign-off.
+the RTL is frozen, with one change since the freeze that a sign-off report
+called for. Every level has been taken through placement, clock tree,
+routing and GDS and judged by a full `signoff` run in both modes: the
+partitions in signoff-1 and the top, with both partitions merged into its
+GDS, in signoff-2. The routes are a first pass that stopped the detailed
+router early (after two passes in the partitions and one in the top), so
+routing faults remain in every GDS, and no timing repair has run after
+routing. The top's run found four faults in the top's flow (scan enable and
+scan inputs unbuffered, the partitions' abstracts of the placed rather than
+the routed layouts, and scan wiring that the RTL did not describe); they are
+mended in the flow and the RTL and take effect at the top's next run.
+**The design is not signed off**: only a `SIGNOFF PASS` from the `signoff`
+command counts as sign-off.
 
 Each figure below names its run and the commit that the run was made on;
 runs/ holds a record of each. Setup is at the slow corner and hold at the
@@ -36,25 +43,26 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report: bank setup -51.8 ps, hub -33.5 ps; hold +3.5 and +1.5 ps | route-2 (6e328e3) |
-| Sign-off slack | none negative | bank setup -49.3 ps (106 endpoints), hold +3.4 ps; hub setup met, hold -0.8 ps (one endpoint) | signoff-1 (0b652dc, 740d15d) |
-| Routing faults | none | bank 1,422, hub 1,552 after the router's second pass | route-2 (6e328e3) |
+| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report: bank setup -51.8 ps, hub -33.5 ps, top -3.8 ps; hold +3.5, +1.5 and -12.1 ps | route-2 (6e328e3), top-route-1 (5fa07c1) |
+| Sign-off slack | none negative | bank setup -49.3 ps (106 endpoints), hold +3.4 ps; hub setup met, hold -0.8 ps (one endpoint); top setup -3.8 ps (one endpoint), hold -22.5 ps (36 endpoints, `cmd_data` inputs) | signoff-1 (0b652dc, 740d15d), signoff-2 (3b652c7) |
+| Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -74.4 ps slow (270 endpoints, arbiter through bank 3 to an SRAM), hold -15.9 ps fast (35 endpoints); shift mode: hold -17.0 ps fast (10 endpoints) | signoff-2 (5fa07c1) |
+| Routing faults | none | bank 1,422, hub 1,552 after the router's second pass; top 6,293 after its first pass (3,837 by sign-off's checker) | route-2 (6e328e3), top-route-1 (0b652dc), signoff-2 (3b652c7) |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,087, hub 32,631 (72% over, see the plan's Sizing section), top 11,024 | place-1 (72fa358), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Utilization (cells, taps and macros over the core) | bank 52%, hub 50% | routed: bank 49.4%, hub 51.7% (over) | route-2 (6e328e3) |
-| SLVT share | at most 25% of cells | routed: bank 10.0%, hub 19.6% (own script); top 5.0% placed | route-2 (6e328e3), place-2 (69fede5) |
+| SLVT share | at most 25% of cells | routed: bank 10.0%, hub 19.6%, top 10.7%, whole 12.5% (own script) | signoff-2 (5fa07c1) |
 | Insertion delay inside a partition | at most 280 ps | sign-off's clock latency: bank 283.3 ps (over), hub 258.3 ps; own script, latest arrival with the clock port's driving cell and late derate: bank 326.0 ps, hub 311.7 ps (both over) | signoff-1 (0b652dc, 740d15d), route-2 (6e328e3) |
 | Skew inside a level | at most 40 ps | own script, slow / fast: bank 54.5 / 40.2 ps, hub 52.9 / 41.8 ps (over); the top's own 26.3 / 27.2 ps at global route | route-2 (6e328e3), top-grt-2 (0b652dc) |
-| Port registers from the top's mean | within 30 ps | top's own at global route: -13.1 ps slow, -12.9 ps fast; sign-off, inside the bank: 21.8 ps | top-grt-2 (0b652dc), signoff-1 (0b652dc) |
-| Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | at the top's global route, slow corner, from the routed views: core_clk latest 525.0 ps, ctl_clk within 4 ps of core_clk, spread 73.0 ps; partition pins 240.7 to 253.3 ps (share 280); not yet measured by the own script through the routed hierarchy | top-grt-2 (0b652dc) |
+| Port registers from the top's mean | within 30 ps | top's own registers, final report: -21.5 ps slow, +17.0 ps fast; own script through the routed hierarchy: 42 buses at 30.1 to 65.0 ps slow, 17 at 30.7 to 43.1 ps fast, all with their registers inside the partitions (over) | top-route-1 (5fa07c1), signoff-2 (5fa07c1) |
+| Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | own script through the routed hierarchy, slow / fast: core_clk latest 565.4 / 369.9 ps, ctl_clk 504.4 / 328.4 ps, skew 104.4 ps (over) / 62.5 ps; partition pins 206.8 to 253.7 ps slow (share 280) | signoff-2 (5fa07c1) |
 | Revision B network bus on the revision A floorplan | routable on the spine, at most 3 repeaters a net | no overflow, 3 repeaters, +6.1 ps at the inputs, 58% of the bus on M6 | revb-1 (d355ff0) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | srf 27 / 18, srf_hub 28 / 16, srf_bank 30 / 20 | mutants-2 (4314a73) |
 | Cluster stall cycles after the first row | 0 | 0 | bench-3 (4314a73) |
 | Memory stall cycles | 0 | 0 | bench-3 (4314a73) |
 | Stream bandwidth, 4 cluster streams and one memory stream | 768 bits per cycle | 768 | bench-3 (4314a73) |
 | Bank busy share at that load | 75% | 75.16% | bench-3 (4314a73) |
-| Scan shift through every chain | every flop on a chain | routed partitions: bank 4,329 and hub 9,415 scan flops on 8 chains each; top not run | route-2 (6e328e3) |
-| Static IR drop | 2% per rail, 1.0% a partition | bank 0.35%, hub 0.18%, each from its M6 pins; top not run | signoff-1 (0b652dc, 740d15d) |
+| Scan shift through every chain | every flop on a chain | routed levels: bank 4,329 and hub 9,415 scan flops on 8 chains each; top with both partitions 28,843 on 9 chains in 3,861 shift cycles | signoff-2 (5fa07c1) |
+| Static IR drop | 2% per rail, 1.0% a partition | bank 0.35%, hub 0.18%, each from its M6 pins; top 0.58% from its M7 pins; through the hierarchy 0.931% on VSS and 0.855% on VDD (own IR split) | signoff-1 (0b652dc, 740d15d), signoff-2 (3b652c7) |
 | Routing layers | partitions M1 to M6, top M1 to M7 | set in the flows, held by the routed partitions | route-2 (6e328e3) |
 
 ## What is closed and what is open
@@ -66,33 +74,45 @@ Closed:
 - The full RTL, the self-checking testbench and its reference model. The RTL
   is frozen at commit e78a2c0 (runs/rtl-freeze): a later change needs a
   reason from a report, a review or a failing test, in its commit message and
-  run record.
+  run record. One such change followed: the top's RTL chains the partitions'
+  scan paths as the flow stitches them (commit 60835fc, signoff-2).
 - Constraints by mode and clock at every level, and every level placed.
 - Mutants and coverage pass at every level, and run in CI.
-- Both partitions routed to GDS, with their abstracts and Liberty views
-  (`make views`). `make handoff` waits for the routed top.
-- The scan shift, SLVT share and clock tree scripts have run on the routed
-  partitions, and the four-state reset simulation runs on the RTL in CI.
+- Every level routed to GDS, the top with both partitions merged in, and a
+  full `signoff run` of every level in both modes on record (signoff-1,
+  signoff-2). `make handoff` collects every level's GDS, netlist, SPEF,
+  constraints, abstract and Liberty at three corners.
+- The project's own checks have run on the routed levels: the scan shift
+  through all levels, the four-state reset run on all three final netlists,
+  the SLVT share, the clock tree through the hierarchy, the flat timing and
+  the IR split (signoff-2). The four-state reset run on the RTL runs in CI.
 - The revision B network bus is routable on the revision A floorplan (revb-1).
 
 Open, each with its figure in runs/, and the sign-off misses also in signoff/pending:
-- Routing faults in both partitions (about 1,400 each), because the router
-  was stopped after its second pass to finish the first full pass in time.
-  The remaining passes come next, then timing repair after routing.
-- `SIGNOFF FAIL` on both partitions (signoff-1): routing, drc and lvs from
-  the routing faults, setup in the bank (-49.3 ps) and hold in the hub
-  (-0.8 ps) with no repair after routing, slew over 320 ps on a few dozen
-  pins, and the record check, which waits for a clean route. The gate-level
-  simulation failed on a testbench fault that is now mended (it passes 22 of
-  22 items on both partitions with `--only gatesim`).
-- The partitions' insertion delay and skew are over their shares, and the
-  hub's utilization is 51.7% against 50%.
-- The top: its GDS and `signoff run`, and with them the flat timing, the IR
-  split, the scan shift through all levels and `make handoff`. Its clock tree
-  is balanced on the routed partitions' views (top-grt-2). One pass of its
-  detailed route ran after top-grt-2, and its final report then stopped at
-  ODB-1111 (a system-reserved obstruction) while writing the final database,
-  so the top has no GDS yet.
+- Routing faults in every level: about 1,400 in each partition after two
+  router passes and 6,293 in the top after one, so routing, drc and lvs fail
+  at every level. The remaining passes come next, then timing repair on the
+  routed databases. A second, full route of the partitions (route-3) was
+  stopped before it converged: the bank's in its third pass, the hub's in its
+  second, when the machine ran out of memory.
+- Timing after routing: setup in the bank (-49.3 ps) and through it in the
+  flat timing (-74.4 ps), hold at the top's `cmd_data` inputs (-22.5 ps)
+  and in the hub (-0.8 ps), and slew on a few dozen partition pins.
+- The top's sign-off run (signoff-2) also failed equiv, macros and
+  electrical, and port buffers on its scan inputs. Their causes are mended
+  in the RTL and the top's flow (scan chain wiring in the RTL, the routed
+  partitions' abstracts at the top's floorplan, scan enable and scan inputs
+  buffered) and take effect at the top's next run; the top's GDS also holds
+  a short between the supplies at its north-west corner (lvs, signoff-2)
+  that is not yet explained.
+- Clock budgets: the partitions' insertion delay and skew are over their
+  shares, the skew over all levels is 104.4 ps against 100, and the
+  partitions' port registers lie up to 65 ps from the top's mean against 30.
+- The hub's utilization is 51.7% against 50%.
+- The partitions' record check waits for a clean route. Their gate-level
+  simulation, which failed in signoff-1 on a testbench fault, passes 22 of 22
+  items with `--only gatesim` since 4d9346f and waits for their next full
+  run.
 - Only 58% of the revision B network bus lies on M6 (revb-1).
 - Revision B (the ECO).
 
@@ -125,7 +145,7 @@ Other targets:
 | Command | What it does |
 |---|---|
 | `make bank`, `make hub` | synthesis, floorplan and placement of a partition in build/LEVEL |
-| `make top` | the partitions' abstracts, then the top through placement |
+| `make top` | the top through placement, on the placed partitions' views for timing and the routed partitions' abstracts for its database |
 | `make checks`, `make checks-faults` | the project's own checks, and each on its bad input |
 | `make bank-route`, `make hub-route` | a partition's clock tree, routing, final report and GDS |
 | `make views` | the routed partitions' abstracts and Liberty views, one corner a session |
