@@ -6,7 +6,10 @@ Each row is one run of the flow, the testbench or the models. Slacks are in
 picoseconds at the slow corner for setup and the fast corner for hold, with
 5% OCV and the specification's uncertainty. A run that decided something has
 a record of its own, linked in the last column. Figures that rest on the SRAM's
-typical-only Liberty view are estimates.
+typical-only Liberty view are estimates. runs/signoff.csv is written by
+``signoff run --record`` and holds the main figures of the last recorded run
+of each level (so far the top's, signoff-2), against which the record check
+compares later runs.
 
 Flow runs
 =========
