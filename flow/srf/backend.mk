@@ -43,8 +43,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The top's L-shaped die makes OpenROAD cover the empty corner with
 # obstructions that the stock report cannot delete; the hook releases them.
 # The report reads the extracted parasitics at each corner. The partitions'
-# routed layouts are merged into the top's GDS.
+# routed layouts are merged into the top's GDS from copies whose via cells
+# carry the partition's name, since the top has via cells of the same names.
 export PRE_FINAL_REPORT_TCL = $(SRF_FLOW)/final_obstructions.tcl
 export POST_FINAL_REPORT_TCL = $(SRF_SCRIPTS)/final_parasitics.tcl
-export ADDITIONAL_GDS = $(SRF_ROOT)/build/srf_bank/results/6_final.gds \
-                        $(SRF_ROOT)/build/srf_hub/results/6_final.gds
+export ADDITIONAL_GDS = $(SRF_ROOT)/build/srf_top/partition_gds/srf_bank.gds \
+                        $(SRF_ROOT)/build/srf_top/partition_gds/srf_hub.gds

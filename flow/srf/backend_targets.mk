@@ -60,7 +60,15 @@ $(srf_backend)/route.done: $(srf_backend)/grt.done
 		DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(srf_backend)/final.done: $(srf_backend)/route.done $(srf_backend)/final.sha $(foreach p,$(srf_partitions),$(BUILD)/$(p)/final.done)
+# Copy the partitions' GDS with their via cells renamed, since the merge adds
+# the shapes of equally named cells together
+srf_partition_gds = $(foreach p,$(srf_partitions),$(srf_backend)/partition_gds/$(p).gds)
+$(srf_backend)/partition_gds/%.gds: $(BUILD)/%/final.done flow/scripts/gds_partition_copy.py
+	mkdir -p $(dir $@)
+	klayout -zz -r flow/scripts/gds_partition_copy.py \
+		-rd input=$(BUILD)/$*/results/6_final.gds -rd output=$@ -rd prefix=$*
+
+$(srf_backend)/final.done: $(srf_backend)/route.done $(srf_backend)/final.sha $(srf_partition_gds)
 	@echo "srf: final report and GDS"
 	$(call orfs_top_backend) NUM_CORES=$(ROUTE_CORES) do-finish
 	$(call orfs_top_backend) NUM_CORES=$(ROUTE_CORES) do-gds
