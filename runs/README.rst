@@ -344,3 +344,8 @@ Function runs
      - ``bash .ci/run`` on a clean clone with an empty HOME, beside the top's sign-off run
      - 18 steps passed, 0 failed, 22.0 minutes of steps, 27 minutes in all
      - none
+   * - lvs-1
+     - de0ca12
+     - the top of top-route-1 merged again with the partitions' GDS copies whose via cells carry the partition's name, in a scratch folder; ``signoff run --only lvs``
+     - 296 shorts, VDD to VSS among them, with no GDS metal left that the database lacks
+     - :doc:`signoff-2`

@@ -49,7 +49,8 @@ beside other work.
    * - lvs
      - fail: 296 shorts, among them VDD to VSS on M6 at (1.272, 368.640) um,
        the north-west corner of the top's grid, where the GDS has metal that
-       the database does not (see below)
+       the database does not (see below); the shorts remain without that
+       metal
    * - levels
      - fail: no passing run of either partition has judged its GDS
        (signoff-1 failed)
@@ -99,15 +100,21 @@ with extracted parasitics; no timing repair ran after routing. The routing,
 drc and lvs failures come from the router having been stopped after its
 first pass.
 
-The VDD to VSS short at the north-west corner comes from the GDS merge. Each
-level's GDS writer names its generated via cells by their cut arrays alone,
-and the bank's GDS holds a cell ``VIA_VIA56_3_2_66_58`` whose M6 enclosure is
-0.230 um tall where the top's is 0.194 um. The merge added the shapes of
-both into one cell, so every such via in the top grew by 18 nm on each side
-on M6. The partitions' GDS now enter the merge as copies whose via cells
-carry the partition's name (``flow/scripts/gds_partition_copy.py``, renaming
-12 cells in the bank and 10 in the hub). A scratch merge of this layout with
-the renamed copies holds only the top's own enclosure at that corner.
+The lvs report names one place where the GDS has metal that the database
+does not: M6 at (1.272, 368.640) um, the north-west corner of the top's grid.
+It comes from the GDS merge. Each level's GDS writer names its generated via
+cells by their cut arrays alone, and the bank's GDS holds a cell
+``VIA_VIA56_3_2_66_58`` whose M6 enclosure is 0.230 um tall where the top's
+is 0.194 um. The merge added the shapes of both into one cell, so every such
+via in the top grew by 18 nm on each side on M6. The partitions' GDS now
+enter the merge as copies whose via cells carry the partition's name
+(``flow/scripts/gds_partition_copy.py``, renaming 12 cells in the bank and
+10 in the hub). A scratch merge of this layout with the renamed copies holds
+only the top's own enclosure at that corner. ``signoff run --only lvs`` on
+that scratch GDS still finds 296 shorts, VDD to VSS among them, but no
+longer a place where the GDS and the database differ, so those shorts lie in
+the routed database itself, whose router faults include shorts between
+signal nets and both supplies (routing check above).
 
 None of these changes is in the layout that this run judged: the top's next
 run takes them all.

@@ -34,7 +34,8 @@ routing. The top's run found five faults in the top's flow (scan enable and
 scan inputs unbuffered, the partitions' abstracts of the placed rather than
 the routed layouts, scan wiring that the RTL did not describe, and via cells
 of the same names merged into one in the GDS); they are mended in the flow
-and the RTL and take effect at the top's next run.
+and the RTL and take effect at the top's next run. The top's shorts and
+other routing faults remain, as in the partitions.
 **The design is not signed off**: only a `SIGNOFF PASS` from the `signoff`
 command counts as sign-off.
 
@@ -103,10 +104,12 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   electrical, and port buffers on its scan inputs. Their causes are mended
   in the RTL and the top's flow (scan chain wiring in the RTL, the routed
   partitions' abstracts at the top's floorplan, scan enable and scan inputs
-  buffered) and take effect at the top's next run. So does the mend for a
-  short between the supplies in the top's GDS (lvs, signoff-2): the GDS merge
-  added the partitions' via cells to the top's cells of the same names, and
-  now takes copies whose via cells carry the partition's name.
+  buffered) and take effect at the top's next run. So does a mend in the
+  GDS merge, which added the partitions' via cells to the top's cells of the
+  same names and so drew metal that the database lacks (lvs, signoff-2); it
+  now takes copies whose via cells carry the partition's name. The 296
+  shorts, VDD to VSS among them, remain without that metal and lie in the
+  routed top.
 - Clock budgets: the partitions' insertion delay and skew are over their
   shares, the skew over all levels is 104.4 ps against 100, and the
   partitions' port registers lie up to 65 ps from the top's mean against 30.
