@@ -233,6 +233,30 @@ Flow runs
      - as route-2
      - as route-2
      - none
+   * - drt-trial-1
+     - ``srf_bank``
+     - 9b73774
+     - first detailed-route pass from the grt-2 global routes on 12 threads, in a scratch folder, to time the router
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 10,520 faults after the first pass, as on 6 threads; 23.7 minutes against 59, peak 14.7 GB; stopped in the second pass
+     - as route-2
+     - as route-2
+     - none
+   * - eco-1
+     - ``srf_bank``, ``srf_hub``
+     - 57449ad
+     - a draft timing repair on copies of the route-2 databases (extraction, repair with unchanged cells locked, incremental global route, detailed route), not in the repository
+     - hub -47.2 (from -33.5); bank not reached
+     - hub -2,595.7
+     - hub +8.5
+     - 0
+     - hub 1,744 faults after one pass (from 1,552), 70 minutes; the bank's run stopped after 90 minutes in its first pass; failed, since extraction had rewritten every wire until the draft set them aside
+     - as route-2
+     - as route-2, plus 20 (hub) and 31 (bank) cells
+     - none
    * - signoff-2
      - ``srf``
      - 3b652c7

@@ -3,8 +3,8 @@
 # Every level's GDS writer names its generated via cells by their cut arrays
 # alone (VIA_VIA56_3_2_66_58), so a partition and the top can hold cells of
 # one name with different metal. The merge then adds the shapes of both into
-# one cell, which widened the top's M6 via enclosures into shorts. The copy
-# takes the partition's name in front of each via cell's name.
+# one cell, which widened the top's M6 via enclosures beyond the database's.
+# The copy takes the partition's name in front of each via cell's name.
 
 import klayout.db as db
 
