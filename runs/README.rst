@@ -235,7 +235,7 @@ Flow runs
      - none
    * - drt-trial-1
      - ``srf_bank``
-     - 9b73774
+     - 4dc2447 (the partition's flow as at 6e328e3)
      - first detailed-route pass from the grt-2 global routes on 12 threads, in a scratch folder, to time the router
      - not timed
      - not timed
