@@ -159,7 +159,9 @@ $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/grt.done
 # database is kept as 5_route_unrepaired.odb, which a repeated repair starts
 # from. The last extraction restores the via resistance that the first one
 # recorded, since the database it reads from DEF has none. ORFS's run target
-# hides a script's failure, so each step's output is tested for.
+# hides a script's failure, so each step's output is tested for. The routing
+# step runs again, up to three times, when the router found a pin without
+# access, since the step then adds that pin's net to the changed nets.
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sha
 	@echo "$(1): repair after routing"
 	rm -f $(BUILD)/$(1)/objects/5_4_eco_* $(BUILD)/$(1)/results/5_4_eco.odb
@@ -174,8 +176,12 @@ $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sha
 		RUN_LOG_NAME_STEM=5_4_eco_repair SRF_ECO_INPUT=5_route_unrepaired.odb \
 		SRF_ECO_SPEF=$(CURDIR)/$(BUILD)/$(1)/objects/5_4_eco_before.spef
 	test -f $(BUILD)/$(1)/objects/5_4_eco_patched.def
-	$$(call orfs_backend,$(1)) NUM_CORES=$(ROUTE_CORES) \
-		run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+	for attempt in 1 2 3; do \
+		$$(call orfs_backend,$(1)) NUM_CORES=$(ROUTE_CORES) \
+			run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; \
+		test -f $(BUILD)/$(1)/objects/5_4_eco_spliced.def && break; \
+		grep -q 'run this stage again' $(BUILD)/$(1)/logs/5_4_eco_route.log || exit 1; \
+	done
 	test -f $(BUILD)/$(1)/objects/5_4_eco_spliced.def
 	$$(call orfs_backend,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_after SRF_ECO_INPUT=5_4_eco_spliced.def \

@@ -70,7 +70,7 @@ Findings
        of the hub carries the revision A route, and the hub is unchanged in
        revision B.
      - ``srf`` global route of the revision B bus on the revision A
-       floorplan (planned), floorplan check of the hub's pin zones
+       floorplan (revb-1, no overflow), floorplan check of the hub's pin zones
        (``scripts/check_floorplan.tcl``, in CI)
    * - DR-06
      - serious
@@ -130,7 +130,7 @@ Findings
      - Every bank has its lane, grant, status and clock pins in the east
        40 um of its north edge.
      - floorplan check of the bank's pin zones (in CI), ``srf`` global route
-       (planned)
+       (top-grt-1 and top-grt-2, no overflow)
 
 Second reading
 ==============

@@ -1,153 +1,755 @@
-===============================
+===========================
 Duqm-SRF Integration Notes
-===============================
+===========================
 
-Duqm-SRF is placed once on the chip, between the memory system, the network,
-the stream controller and the four SIMD compute clusters. It is an L-shaped
-hard block, 460 um long and 370 um high at its foot, with the stream
-controller placed in the notch above its arm. The block is delivered in two
-revisions that differ only in the network pins and the memory channel
-budgets. For each revision you receive GDS, LEF, Liberty, a netlist, SPEF and
-the SDC. The ports, their timing and the register map are given in the
-*Duqm-SRF Interface Specification*, and the floorplan and budgets in the
-*Duqm-SRF Design Specification*.
+Duqm-SRF is the stream register file of the image stream processor. You place
+it once on the chip, between the memory system, the network, the stream
+controller and the four SIMD compute clusters. It is an L-shaped hard block
+with a long arm and a foot at the arm's west end, and the stream controller
+sits in the notch above the arm. The block runs on a core clock of 937.5 MHz
+and a control clock of half that rate. It is delivered in two revisions,
+which differ only in the network pins and the memory channel budgets
+(section Revision B).
 
-Clocks
-======
+The ports, their protocols and the register map are specified in the
+*Duqm-SRF Interface Specification*. The floorplan, the clocking and the
+budgets are derived in the *Duqm-SRF Design Specification*.
 
-The block needs two clocks, and both enter as ports:
+The block is not signed off yet (section Status of the views). Every measured
+figure below names the run that made it, as the project's table of runs lists
+it. Where no run has measured a figure on the final layout, it is marked as
+not yet measured, with the latest run's figure if one exists. Figures that
+rest on the SRAM's typical-only Liberty view are estimates.
 
-* ``core_clk`` at 937.5 MHz, the LPDDR5X-7500 controller clock.
-* ``ctl_clk`` at 468.75 MHz, divided from ``core_clk`` outside the block.
-
-The rising edges of ``ctl_clk`` must be aligned with every other rising edge
-of ``core_clk``. The block treats the two clocks as synchronous and times the
-paths between them in one core period, so you must not add a skew between
-them beyond what the chip's clock tree balances. The AXI4-Lite master must be
-clocked by ``ctl_clk`` or its phase, because the AXI port budgets are timed
-against ``ctl_clk`` at the block's boundary.
-
-All port budgets count from the block's mean clock arrival at its port
-registers. Clock the partners so that their registers see the clock at that
-arrival, which the block's Liberty view includes as insertion delay. The
-insertion inside the block is at most 595 ps on ``core_clk`` and 714 ps on
-``ctl_clk``.
-
-In scan shift, both clock ports run at 100 MHz.
-
-Resets
-======
-
-``core_rst_n`` and ``ctl_rst_n`` are synchronous and active low, each on its
-own clock, and each must be held low for at least 4 cycles of its own clock.
-Each reset must also reset the partners on its ports:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Reset
-     - Partners reset with it
-   * - ``core_rst_n``
-     - the four clusters, the stream controller, and the partners of
-       ``mem0``, ``mem1`` and ``net``
-   * - ``ctl_rst_n``
-     - the AXI4-Lite master
-
-This is needed because a reset of one domain withdraws every valid and ready
-on its ports. A partner outside that reset could wait forever for a read word
-or an AXI response that was dropped.
-
-A channel partner leaves reset with the block and may return outbound credits
-from its first cycle. The block counts them. A partner sends no inbound word
-until the block has returned a credit, and none is returned before a load
-stream starts. Commands offered right after a reset wait for ``cmd_ready``.
-
-Credits
+Outline
 =======
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Direction
-     - What the partner must provide
-   * - Outbound (store)
-     - 8 + P credits of buffer for a store at 256 bits per cycle, where P is
-       the cycles from a word at the partner's pins to the credit that it
-       returns (10 credits at P = 2, measured by the ``stores`` testbench
-       run). Fewer credits only slow the store. The block holds at most 63 credits.
-   * - Inbound (load)
-     - A word for each credit, sent in stream order. The block has at most
-       8 credits outstanding, so a load keeps 256 bits per cycle only if the
-       partner answers a credit within about 6 cycles at the pins.
-
-Scan
-====
+Coordinates are in um from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 16 16 46
 
-   * - Port
-     - Hookup
-   * - ``scan_en``
-     - shift enable, also the test enable of every clock gate. Hold it low in
-       functional mode.
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - chains 0 to 7, on ``core_clk``, each through the top, the hub and all
-       four banks
-   * - ``scan_in[8]``, ``scan_out[8]``
-     - chain 8, on ``ctl_clk``
+   * - Region
+     - x
+     - y
+     - Contents
+   * - Arm
+     - 0 to 444
+     - 0 to 320
+     - the four banks along the south edge, and the top's own cells in the
+       spine above them
+   * - Foot
+     - 0 to 89.6
+     - 0 to 370
+     - the hub at x 6 to 69.6 and y 199 to 364, and a 20 um corridor east
+       of it
+   * - Notch, outside the block
+     - 89.6 to 444
+     - 320 to 370
+     - the stream controller
+   * - Bank k (``u_bank0`` to ``u_bank3``)
+     - 6 + 109k to 107 + 109k
+     - 6 to 191
+     - one ``srf_bank`` each
+   * - Hub (``u_hub``)
+     - 6 to 69.6
+     - 199 to 364
+     - ``srf_hub``
 
-The core chains are estimated at about 3,600 flops each and chain 8 at a few
-hundred, until the chains are stitched. A chain can invert between stages, so
-take the chain order and polarity from the delivered netlist. Every flop is a
-scan flop, and no chain mixes clocks.
+The block routes signals on M1 to M7 and brings its supplies out on M7, so
+your routes over it may use M8 and above. A 6 um ring inside every die edge
+that has ports holds the block's port buffers.
 
-Supply and IR drop
-==================
-
-The block's static IR drop limit is 2% per rail, measured from its supply
-sources. The block uses 1% inside each partition and 1% in its top level.
-The sources are points on the top level's M7 straps at the pitch of the
-chip's M8 straps, so your M8 straps must cross the block's M7 straps at that
-pitch and connect to them. Any drop above those points is the chip's own.
-
-The block routes on M1 to M7. M8 and above are free for the chip. Each of the
-16 SRAMs is taken at 3.5 mW in the block's analysis.
+The outline above follows the partitions' present sizes (run close-1). The
+top level has not yet been placed on it. Its recorded runs (top-grt-1,
+top-grt-2, top-route-1, signoff-2 and revb-1) were made on an earlier outline,
+460 um long with a foot 102 um wide, around partitions 105 um and 76 um wide.
+The pin zones below are those that the block's pin placement gives on the
+present outline, and no layout holds them yet.
 
 Pins
 ====
 
+The block has 2,838 signal pins. Pins on the north and south edges are on
+vertical layers, and pins on the east and west edges on horizontal layers.
+Each bus is ordered to follow the partition pins that it serves, so that the
+block's wires run straight through the port ring. Keep the same order on your
+side to avoid crossing the buses outside the block.
+
+Revision A
+----------
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 17 17 9 21 36
 
-   * - Ports
-     - Side
+   * - Edge
+     - Zone
+     - Layers
+     - Ports
+     - Order
+   * - Arm, south (y 0)
+     - x 6 to 107
+     - M5
+     - ``cl0_*`` (272)
+     - slot 0 in the west to slot 3 in the east. Each slot runs
+       ``rd_valid``, ``rd_ready``, its 32 ``rd_data`` bits, ``wr_valid``,
+       ``wr_ready`` and its 32 ``wr_data`` bits.
+   * - Arm, south
+     - x 115 to 216
+     - M5
+     - ``cl1_*`` (272)
+     - as ``cl0_*``
+   * - Arm, south
+     - x 224 to 325
+     - M5
+     - ``cl2_*`` (272)
+     - as ``cl0_*``
+   * - Arm, south
+     - x 333 to 434
+     - M5
+     - ``cl3_*`` (272)
+     - as ``cl0_*``
+   * - Foot, west (x 0)
+     - y 199.5 to 285
+     - M4, M6
+     - ``mem0_*``, ``mem1_*`` (1,032)
+     - bit j of ``mem0_in_data``, ``mem0_out_data``, ``mem1_in_data`` and
+       ``mem1_out_data`` side by side, j rising from south to north, then
+       the eight valid and credit pins at the north end. Each pin lies level
+       with its pin on the hub.
+   * - Foot, north (y 370)
+     - x 69.6 to 89.5, over the corridor
+     - M3, M5, M7
+     - ``net_*`` (516)
+     - from west to east ``net_out_credit``, ``net_out_data`` from bit 255
+       down to 0, ``net_out_valid``, ``net_in_credit``, ``net_in_data`` from
+       bit 255 down to 0, ``net_in_valid``
+   * - Arm, north, facing the notch (y 320)
+     - x 115 to 325, above banks 1 and 2
+     - M5
+     - ``cmd_*``, resets, clocks, scan, ``axi_*`` (202)
+     - from west to east ``cmd_*``, ``core_rst_n``, ``scan_en``,
+       ``scan_in[8:0]``, ``core_clk``, ``ctl_clk``, ``scan_out[8:0]``,
+       ``ctl_rst_n``, ``axi_*``. The clock pins lie near the middle, at about
+       x 203 and x 204.
+
+The north edge of the foot ends 0.1 um short of the foot's east corner, so
+that no network pin reaches into the notch.
+
+Revision B
+----------
+
+Only the network pins move. Every other pin keeps its revision A place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 17 9 21 36
+
+   * - Edge
+     - Zone
+     - Layers
+     - Ports
+     - Order
+   * - Arm, east (x 444)
+     - y 285.5 to 320
+     - M4, M6
+     - ``net_*`` (516)
+     - level with the hub's network pins, from south to north
+       ``net_in_valid``, ``net_in_data`` from bit 0 up to 255,
+       ``net_in_credit``, ``net_out_valid``, ``net_out_data`` from bit 0 up
+       to 255, ``net_out_credit``
+
+Partition pins
+--------------
+
+You need these only to read the partitions' own views. They are the same in
+both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 12 34
+
+   * - Partition edge
+     - Zone on the die
+     - Layers
+     - Pins
+   * - Hub, west (x 6)
+     - y 199.5 to 285
+     - M4, M6
+     - both memory channels
+   * - Hub, east (x 69.6)
+     - y 199.5 to 285
+     - M4, M6
+     - lanes to the banks, bank 0 at the south
+   * - Hub, east
+     - y 285.5 to 320
+     - M4, M6
+     - the network channel, facing the spine
+   * - Hub, east
+     - y 321 to 362
+     - M4, M6
+     - clock, reset, start, ``hub_grant``, ``out_done``, scan
+   * - Bank k, north (y 191)
+     - x 88 + 109k to 106 + 109k
+     - M3, M5
+     - lanes, clock, reset, start, grant, ``req``, ``rd_done``, scan
+   * - Bank k, south (y 6)
+     - x 7 + 109k to 106 + 109k
+     - M5
+     - the cluster's word ports
+
+Port budgets
+============
+
+A budget is your share of the cycle at a port. It is given as an input or
+output delay counted from the mean clock arrival at the top level's own
+registers, which is where the block's port timing starts (section Clocks).
+For an input with budget B, your data must reach the pin at most B after that
+arrival. For an output with budget B, you have B from the pin to your
+register, setup included. Every port also has a minimum delay of 0 ps in and
+out, so your input must not change before that arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - Ports, functional mode
+     - Clock
+     - Revision A (ps)
+     - Revision B (ps)
    * - ``cl0_*`` to ``cl3_*``
-     - south edge of the arm, each cluster under its own bank, in cluster
-       order from west to east
+     - ``core_clk``
+     - 373
+     - 373
+   * - ``cmd_*``
+     - ``core_clk``
+     - 427
+     - 427
    * - ``mem0_*``, ``mem1_*``
-     - west edge of the foot
-   * - ``net_*``, revision A
-     - north edge of the foot
-   * - ``net_*``, revision B
-     - east end of the arm
-   * - ``cmd_*``, ``axi_*``, clocks, resets, scan
-     - the edges facing the notch, above the middle of the arm
+     - ``core_clk``
+     - 427
+     - 555
+   * - ``net_*``
+     - ``core_clk``
+     - 480
+     - 480
+   * - ``axi_*``
+     - ``ctl_clk``
+     - 1,067
+     - 1,067
+   * - ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 427
+     - 427
+   * - ``ctl_rst_n``, ``scan_in[8]``, ``scan_out[8]``
+     - ``ctl_clk``
+     - 427
+     - 427
+
+In scan shift both clocks run at 100 MHz and every port has 3,000 ps in and
+out, which is 30% of the shift period.
+
+In every mode the block takes each input as driven by a
+``BUFx4_ASAP7_75t_R`` and each output as loaded by 10 fF. Drive every input
+at least that strongly at the pin, and keep the load on every output,
+wire included, within 10 fF. The block's transition limit is 320 ps.
+
+Every output is driven straight from a register, and every input reaches its
+first register through a few gates at most. The channel and cluster port
+registers lie inside the partitions, the command and AXI port registers in
+the top.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - Port
+     - Functional mode
+     - Scan shift
+     - Uncertainty inside the block
+   * - ``core_clk``
+     - 937.5 MHz (1,066.667 ps)
+     - 100 MHz
+     - 32 ps setup, 8 ps hold
+   * - ``ctl_clk``
+     - 468.75 MHz (2,133.333 ps)
+     - 100 MHz
+     - 32 ps setup, 8 ps hold
+
+``ctl_clk`` must be ``core_clk`` divided by two, with its rising edges on
+every other rising edge of ``core_clk``, in phase at the block's pins. The
+block defines both clocks at their ports with the first rising edge at 0 ps
+and times the crossings between them in one core period, so your constraints
+must keep the two clocks related (one clock group, with no false path between
+them). Deliver both pins with the same insertion delay. The specification
+gives no allowance for skew between the two pins. Inside the block the
+control tree is balanced to the core tree at the crossing registers. The
+block has no clock divider, no generated clock and no asynchronous clock of
+its own.
+
+The AXI4-Lite master must run on ``ctl_clk``, or on a clock in its phase at
+the block's boundary, because the AXI budgets count from ``ctl_clk``.
+
+Insertion delay
+---------------
+
+The specification limits the insertion from each clock pin to the registers
+and SRAM clock pins at 595 ps on ``core_clk`` and 714 ps on ``ctl_clk``, with
+at most 100 ps of skew over all levels. Registers that serve a top-level
+port must lie within 30 ps of the top's mean arrival. To balance your tree,
+take each clock pin as a sink whose insertion is the mean arrival at the top
+level's own registers, since the port budgets count from that mean. The
+block's Liberty views carry the internal arrivals in their arcs, so
+chip-level timing with those views shows them directly.
+
+None of these figures is measured on the final layout yet. The table gives
+the latest ones, from a top routed in one router pass on the earlier outline
+(top-route-1) and from global routing (top-grt-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 20 20 16
+
+   * - Figure
+     - Limit (ps)
+     - Slow (ps)
+     - Fast (ps)
+     - Run
+   * - ``core_clk`` at the top's own registers, min / mean / max
+     -
+     - 425.3 / 446.8 / 464.5
+     - 315.9 / 329.5 / 343.1 at global route, not measured routed
+     - top-route-1, top-grt-2
+   * - ``core_clk`` latest arrival, all levels
+     - 595
+     - 565.4
+     - 369.9
+     - signoff-2
+   * - ``ctl_clk`` latest arrival
+     - 714
+     - 504.4
+     - 328.4
+     - signoff-2
+   * - ``core_clk`` skew over all levels
+     - 100
+     - 104.4 (over)
+     - 62.5
+     - signoff-2
+   * - ``ctl_clk`` skew
+     - 100
+     - 10.8
+     - 7.8
+     - signoff-2
+   * - Arrival at the partitions' clock pins
+     - 280
+     - 206.8 to 253.7
+     - 141.1 to 168.3
+     - signoff-2
+   * - ``ctl_clk`` mean less ``core_clk`` mean
+     -
+     - -3.8 at global route, not measured routed
+     - -12.9 at global route, not measured routed
+     - top-grt-2
+   * - Top's own port registers, farthest from the mean
+     - 30
+     - -21.5
+     - +17.0
+     - top-route-1
+   * - Port registers inside the partitions, farthest from the mean
+     - 30
+     - 30.1 to 65.0 on 42 buses (over)
+     - 30.7 to 43.1 on 17 buses (over)
+     - signoff-2
+
+The port registers inside the partitions are the channel registers in the hub
+and the cluster port registers in the banks. Until they are brought within
+30 ps, their ports can differ from the budgets by the amounts above, so time
+them with the Liberty views rather than the budgets alone.
+
+Resets
+======
+
+Both resets are synchronous and active low, each on its own clock. The block
+samples each reset at a port register with the 427 ps budget above, so drive
+it from a register on the same clock, and assert and release it
+synchronously. Inside the block each reset passes exactly two register
+stages, so every register of a domain leaves reset in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 28 32
+
+   * - Reset
+     - Clock
+     - Held low at least
+     - Partners that you must reset with it
+     - Effect
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 4 core cycles
+     - the four clusters, the stream controller, and the partners of
+       ``mem0``, ``mem1`` and ``net``
+     - aborts every stream, clears the descriptors, busy flags, counters and
+       sticky flags, empties the hub FIFOs and zeroes every credit count.
+       The SRAMs keep every row that no aborted write stream or load was
+       writing.
+   * - ``ctl_rst_n``
+     - ``ctl_clk``
+     - 4 control cycles
+     - the AXI4-Lite master
+     - returns CONTROL and SCRATCH to their reset values and drops any AXI
+       transaction in progress without a response. Streams, counters and
+       sticky flags are not affected.
+
+The partners must be reset with the block because a reset of one domain
+withdraws every valid and ready on its ports. A partner outside that reset
+could wait forever for a read word or an AXI response that was dropped.
+While the logic behind a port is in reset, its ready, valid and credit
+outputs are low and the port takes no transfer. The AXI port keeps working
+through a core reset alone, and every core port through a control reset
+alone.
+
+In the table below, R is the first edge of the reset's own clock at which the
+reset is sampled high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - After the reset
+     - Edge
+   * - ``cmd_ready`` high
+     - R+2, so the first command is taken at R+3
+   * - Outbound credit pulses (``C_out_credit``) counted
+     - every pulse from the one sampled at R+1
+   * - Inbound credits (``C_in_credit``)
+     - none until a load starts on the channel
+   * - First AXI address or data handshake after a control reset
+     - ``ctl_clk`` edge R+3 at the earliest
+
+The four-state reset simulation finds no control output unknown after reset
+on the RTL and on the final netlists of all three levels (signoff-2).
+
+Handshakes and credits
+======================
+
+The cluster ports, the command port and the AXI4-Lite port use valid and
+ready. A transfer happens at a rising edge where both are high, and none of
+these ports needs credits. ``cmd_ready`` is high whenever the core logic is
+out of reset.
+
+The three channels (``C`` below is ``mem0``, ``mem1`` or ``net``) use credits
+in both directions, one credit for one 256-bit word. Every sender starts with
+no credits after a core reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Direction
+     - What your partner must do
+     - Figure
+   * - Inbound (loads)
+     - Send one word, with ``C_in_valid`` high for one cycle, for each credit
+       that the block has returned on ``C_in_credit``, in stream order and
+       never without a credit. The block returns credits only while a load
+       is active on the channel and only for words that the stream still
+       needs, and holds at most 8 credited words.
+     - A load keeps 256 bits per cycle if your partner answers a credit at
+       the block's pins with its word within about 6 cycles. This is derived
+       from the pipeline and not yet measured.
+   * - Outbound (stores)
+     - Return one pulse on ``C_out_credit`` for each word of buffer that you
+       have, at any time, with or without a store. Keep at most 63 credits
+       outstanding (credits returned less words received). Take every word
+       that the block sends, since it sends none without a credit.
+     - A store at 256 bits per cycle needs 8 + P credits, where P is the
+       number of cycles from the edge at which your partner takes a word to
+       the edge at which the block samples the credit returned for it.
+       The loop is 8 cycles inside the block, and a partner with P = 2
+       reaches full rate with 10 credits (measured in bench-3, ``stores``
+       run).
+       Fewer credits only slow the store.
+
+The testbench names its partner of P = 2 a partner of latency 1, since the
+partner returns the credit one cycle after the cycle in which it takes the
+word.
+
+Unused outbound credits are kept for the next store. Each channel has one
+stream slot, so a load and a store never overlap on the same channel.
+
+Test
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Port
+     - Use
+   * - ``scan_en``
+     - shift enable of every scan flop and test enable of every clock gate.
+       Hold it low in functional mode and high for the whole shift.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - chains 0 to 7, on ``core_clk``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - chain 8, on ``ctl_clk``
+
+Every flop is a scan flop, and no chain mixes clocks. There is no test-mode
+port. Shift runs at 100 MHz on both clock ports, which stay related as in
+functional mode. Capture cycles run with ``scan_en`` low, and the functional
+constraints time them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 50 24
+
+   * - Chain
+     - Clock
+     - Path
+     - Length (scan flops)
+   * - 0 to 7
+     - ``core_clk``
+     - ``scan_in[i]``, hub, bank 0, bank 1, bank 2, bank 3, an eighth of the
+       top's own core flops, ``scan_out[i]``
+     - 3,576 to 3,605
+   * - 8
+     - ``ctl_clk``
+     - ``scan_in[8]``, the top's control flops, ``scan_out[8]``
+     - 135
+
+The lengths are those of the scan shift check of signoff-2, on the netlists
+of route-2 and top-route-1. It shifted all 28,843 scan flops through the nine
+chains in 3,861 cycles. Inside the partitions the core chains held 538 to 545
+flops a bank and 1,174 to 1,180 in the hub. The lengths for the final layout
+are not yet measured. The hub on its present outline has no ``mem0`` inbound
+FIFO, about 2,050 flops fewer, so each core chain will be about 256 flops
+shorter.
+
+The ASAP7 scan flop has only an inverted output, so a chain can invert
+between stages. The hand-off carries no separate scan description, so take
+the chain order and polarity from the delivered netlists. In the RTL the scan
+outputs are tied low, because the flow stitches the chains, so only the
+netlists can shift.
+
+Power
+=====
+
+The block has one supply domain with two rails, ``VDD`` and ``VSS``, and no
+power switching. Its supply pins are the top level's M7 straps, which run
+north to south over the whole die. Each is 0.544 um wide, and ``VDD`` and
+``VSS`` straps alternate every 5.4 um, so each rail has a strap every
+10.8 um. Connect your M8 straps to them with V7 vias. Inside the block the
+top's grid joins the partitions' M6 straps from M7.
+
+The specification allows a static IR drop of 2% per rail inside the block,
+shared between its levels because their drops add. Each partition may drop
+1.0% from its M6 pins, and the top 1.0% from its M7 pins. The block's 2%
+starts at its M7 pins, and the drop in your grid above them lies outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 28 18
+
+   * - Level
+     - Share
+     - Measured
+     - Run
+   * - ``srf_bank``, from its M6 pins
+     - 1.0%
+     - 0.35% (2.46 mV)
+     - signoff-1
+   * - ``srf_hub``, from its M6 pins
+     - 1.0%
+     - 0.18% (1.27 mV)
+     - signoff-1
+   * - ``srf``, from its M7 pins
+     - 1.0%
+     - 0.58% (4.05 mV, ``VSS``)
+     - signoff-2
+   * - Through the hierarchy, worst partition and top
+     - 2%
+     - ``VDD`` 0.855%, ``VSS`` 0.931%
+     - signoff-2
+
+Two parts of the drop are not yet measured. The specification takes the
+block's sources as the points where your M8 straps cross its M7 straps, but
+no M8 pitch has been set, and every recorded run fed each rail over the whole
+length of its M7 straps. The drop along the straps between your vias is
+therefore not counted. The top's power in signoff-2 counts the partitions
+only as their Liberty views state, so its 0.58% does not carry the
+partitions' current through the top's grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Level
+     - Power on the testbench's workload
+     - Run
+   * - ``srf_bank``, each of four
+     - 33.4 mW, 24.8 mW of it in the four SRAMs (estimate)
+     - signoff-1
+   * - ``srf_hub``
+     - 4.2 mW
+     - signoff-1
+   * - ``srf``, own cells
+     - 7.4 mW
+     - signoff-2
+
+The block holds 16 ``fakeram_256x128`` SRAMs, four in each bank. The
+specification takes each at 3.5 mW, which sign-off adds to the power that the
+SRAM's typical-only Liberty view gives. The figures above come from the
+route-2 partitions and the top-route-1 top, and the power of the final layout
+is not yet measured.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views of every level of the routed
+revision A into build/handoff/LEVEL/, for the levels ``srf``, ``srf_bank``
+and ``srf_hub``. It first writes the partitions' views and the top's own
+views, so it needs the routed databases of all three levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - LEVEL.gds
+     - layout. ``srf.gds`` holds both partitions merged in, with their via
+       cells renamed by partition so that the merge does not join them with
+       the top's.
+   * - LEVEL.lef
+     - abstract of the routed layout, with obstructions over the layers
+       that it uses
+   * - LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib
+     - timing model at each corner, written from the extracted parasitics
+       one corner a session and without a driving cell on the clock ports.
+       The ``srf`` models include the partitions through their own views.
+   * - LEVEL.v
+     - final netlist. ``srf.v`` instantiates ``srf_bank`` and ``srf_hub``
+       as blocks.
+   * - LEVEL.spef
+     - extracted parasitics of that level alone
+   * - LEVEL.sdc
+     - the functional mode's constraints as the flow writes them at its
+       final stage
+
+To place the block you need ``srf.lef``, ``srf.gds`` and the three ``srf``
+Liberty files. For flat timing or a gate-level simulation you need the
+netlists and parasitics of all three levels. The SRAM has no view in the
+hand-off, so take the LEF and Liberty of ``fakeram_256x128`` from the ASAP7
+platform. Its Liberty is typical only, so the SRAM's timing in every corner's
+view rests on the typical figures and is an estimate. The scan shift
+constraints are not in the hand-off, since it carries the functional mode
+alone.
+
+The hand-off holds revision A only. Revision B has no views yet.
 
 Revision B
 ==========
 
 Revision B serves the next chip floorplan, in which the network interface
 sits at the arm's east end and the memory PHY farther off. Use it only once
-the memory controller's new budget is approved. It changes two things:
+the memory controller's new budget is approved.
 
-* The memory channel budget becomes 555 ps, in and out.
-* The network pins move to the east end of the arm.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
 
-Every other pin, the outline, both partitions and the clock tree are the same
-as in revision A, and the clock insertion delays are within 5 ps of
-revision A.
+   * - Item
+     - Revision A
+     - Revision B
+   * - Memory channel budgets
+     - 427 ps in and out
+     - 555 ps in and out
+   * - Network budget
+     - 480 ps
+     - 480 ps
+   * - Network pins
+     - foot, north edge, x 69.6 to 89.5, on M3, M5 and M7
+     - arm, east edge, y 285.5 to 320, on M4 and M6
+   * - Network route inside the block
+     - down the corridor to the hub
+     - along the spine's reserved tracks, with at most 3 LVT repeaters a net
+   * - Hub and banks
+     - as built
+     - unchanged, pins included
+   * - Clock tree
+     - as built
+     - unchanged, with insertion delays within 5 ps of revision A
+   * - Changed instances
+     -
+     - at most 2% of each partition's and 25% of the top's own
+   * - Outline and every other pin
+     - as built
+     - unchanged
+
+Revision B has been tried only as a global route of its network bus on a
+copy of the revision A top, on the earlier outline (revb-1). Its ECO script,
+its sign-off configuration, its routed layout and its views do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 28 20
+
+   * - Figure of the trial (revb-1, estimates from global routing)
+     - Result
+     - Limit
+   * - Overflow on the network nets
+     - 0
+     - 0
+   * - Repeaters a net
+     - 3
+     - at most 3
+   * - Setup slack at the slow corner, network inputs / outputs
+     - +6.1 / +77.4 ps
+     - 0
+   * - Hold slack, both corners
+     - +133.0 ps
+     - 0
+   * - Changed top cells
+     - 1,548 of 12,179
+     - 3,044
+   * - Clock cells changed
+     - 0
+     - 0
+   * - Share of the bus on M6
+     - 58.2%
+     -
+
+Not yet measured for revision B: the insertion delays against revision A,
+setup at the fast corner, the 555 ps memory budget and the whole revision on
+a routed layout.
+
+Status of the views
+===================
+
+The latest routed databases are those of route-2 for the partitions, on their
+earlier outlines with the router stopped after its second pass, and of
+top-route-1 for the top, routed in one pass. They still hold router faults
+(bank 1,422, hub 1,552, top 6,293), and sign-off fails on routing, DRC, LVS,
+slack and slew at every level (signoff-1, signoff-2). Views made from them
+can serve floorplanning and early chip timing, but not tape-out.
+
+These misses reach the block's ports or clocks:
+
+* Hold at the ``cmd_data`` inputs misses by 22.5 ps at the fast corner on
+  36 endpoints (signoff-2). It was met at global route and no timing repair
+  ran after routing.
+* Port registers inside the partitions lie up to 65.0 ps from the top's mean
+  arrival, and the skew over all levels is 104.4 ps (signoff-2, section
+  Clocks).
+* Flat timing of all three levels misses setup by 74.4 ps at the slow corner,
+  from the arbiter through bank 3 to an SRAM (signoff-2). The path lies
+  inside the block.
+
+On the present outlines the partitions have been taken through global
+routing (close-1), and their detailed routes have not converged yet.

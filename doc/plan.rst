@@ -469,14 +469,16 @@ Scan
 Every flop is a scan flop. The flops are swapped and the chains stitched by
 the project's own flow script, and the scan ports exist in the RTL with their
 outputs tied low until then. Chains 0 to 7 hold the core-domain flops and each
-runs through every level in the order ``scan_in[i]``, top, hub, ``u_bank0`` to
-``u_bank3``, ``scan_out[i]``. Chain 8 holds the control-domain flops of the
+runs through every level in the order ``scan_in[i]``, hub, ``u_bank0`` to
+``u_bank3``, the top's own core flops, ``scan_out[i]``. Chain 8 holds the control-domain flops of the
 top. No chain mixes clocks. In ``shift`` both clock ports run at 100 MHz and
 ``scan_en`` also opens every clock gate. The ASAP7 scan flop has only an
 inverted output, so a chain can invert between stages.
 
 With the flop estimates below, the core chains hold about 26,500 flops,
-about 3,300 for each chain, and chain 8 holds a few hundred.
+about 3,300 for each chain, and chain 8 holds a few hundred. The scan shift
+check of signoff-2 counted 28,708 core flops, 3,576 to 3,605 a chain, and
+135 in chain 8.
 
 Floorplan
 =========
@@ -597,7 +599,7 @@ and pins on an east or west edge the horizontal layers (M4 and M6).
      - each level with its hub pin, y 199 to 285
    * - Top, ``net_*`` (revision A)
      - foot, north
-     - x 6 to 89.6
+     - x 69.6 to 89.5, over the corridor, on M3, M5 and M7
    * - Top, ``net_*`` (revision B)
      - arm, east
      - level with the spine's reserved tracks, y 285 to 320
@@ -800,15 +802,14 @@ Pin density
      - 452
      - 500 M3 + 375 M5
      - 52%
-     - 54%
    * - Bank south edge, cluster ports
      - 105
      - 272
      - 2,187 M5
      - 12%
 
-The lane pins therefore go on every second track of M4 and M6, and the bank's
-north-edge pins fit on M5 alone with M3 left free.
+The lane pins therefore go on every second track of M4 and M6. The bank's
+north-edge pins need M3 and M5 both, since M5 alone has 375 tracks there.
 
 Sizing
 ------
