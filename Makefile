@@ -232,6 +232,7 @@ include mk/ci.mk
 include mk/checks.mk
 include mk/handoff.mk
 include mk/layer_rc.mk
+include mk/revb.mk
 
 # Murphi models
 model:

@@ -1,0 +1,89 @@
+# Duqm-SRF bank partition, revision B
+include = ["signoff/srf_bank_revb.limits.toml", "signoff/srf_bank.limits.toml"]
+design = "designs/srf_bank.json"
+
+# Revision A's routed bank is kept in build/srf_bank_reva, and the ECO writes
+# revision B into build/srf_bank_revb. The RTL is frozen, so the synthesized
+# netlist is revision A's.
+[files]
+synth = "build/srf_bank_reva/results/1_2_yosys.v"
+odb = "build/srf_bank_revb/results/6_final.odb"
+gds = "build/srf_bank_revb/results/6_final.gds"
+
+[frozen]
+start = "build/srf_bank_reva/results/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/srf_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srf_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis, and the RTL ties scan_out low"
+
+# Partition budgets in the functional mode, the same as in revision A
+[[timing.port]]
+name = ["grant_*"]
+modes = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["start_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["req"]
+modes = ["func"]
+output_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = ["rd_done"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["cl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["lane_in_*", "lane_pull"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["lane_out_*"]
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["core_rst_n", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+# Scan shift, 30% of the period on every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# Drivers and loads in every mode
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -1,0 +1,68 @@
+# Duqm-SRF top level, revision B
+include = ["signoff/srf_revb.limits.toml", "signoff/srf.limits.toml"]
+design = "design.json"
+
+# ctl_clk is core_clk divided by two outside the block, with aligned rising edges.
+related_clocks = [["core_clk", "ctl_clk"]]
+
+# Revision A's routed top is kept in build/srf_top_reva, with its synthesized
+# netlist, and the ECO writes revision B into build/srf_top_revb. Its views
+# are the abstracts of the revision B partitions, one corner a session.
+[vars]
+views = "build/srf_top_revb/views"
+
+[files]
+synth = "build/srf_top_reva/results/1_2_yosys.v"
+odb = "build/srf_top_revb/results/6_final.odb"
+gds = "build/srf_top_revb/results/6_final.gds"
+
+[frozen]
+start = "build/srf_top_reva/results/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+except = ["net_*"]
+reason = "the network pins move to the east end of the arm in revision B, the one pin change that the requirements allow"
+
+# Revision A constraints, then the memory budgets of revision B
+[[mode]]
+name = "func"
+sdc = ["constraints/srf.sdc", "constraints/srf_revb.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/srf_shift.sdc"]
+
+# SRAM inside the banks
+[[macro]]
+name = "fakeram_256x128"
+
+# Hardened partitions of revision B
+[[macro]]
+name = "srf_bank"
+lef = "$views/srf_bank.lef"
+gds = "build/srf_bank_revb/results/6_final.gds"
+lib = { slow = "$views/srf_bank_slow.lib", typical = "$views/srf_bank_typ.lib", fast = "$views/srf_bank_fast.lib" }
+
+[[macro]]
+name = "srf_hub"
+lef = "$views/srf_hub.lef"
+gds = "build/srf_hub_revb/results/6_final.gds"
+lib = { slow = "$views/srf_hub_slow.lib", typical = "$views/srf_hub_typ.lib", fast = "$views/srf_hub_fast.lib" }
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis, and the RTL ties scan_out low"
+
+# Byte address bits below the 32-bit register word
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, and the interface specification (Registers) ignores address bits 1:0"
+
+# Low bit of the AXI responses
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register port answers only OKAY (2'b00) or SLVERR (2'b10), as the interface specification (Registers) gives, so synthesis ties bit 0 low"
