@@ -230,8 +230,12 @@ following.
      - ``srf_hub_fifo`` accepts any depth, but its pointers wrap correctly
        only at a power of two and its count holds at most 15. A depth of 1
        would lose words. The hub uses 8 and no FIFO at all.
-     - None yet. The RTL is not changed for a depth that is not used.
-     - open
+     - The RTL is not changed for a depth that is not used. A design check
+       binds a checker into every ``srf_hub_fifo`` of the top, and the
+       elaboration stops unless the depth is a power of two from 2 to 15.
+     - FIFO depth check of the top (``scripts/check_hub_fifo_depth.sh``,
+       in CI), which CI also runs on ``srf_hub_channel`` at depths 3 and 1,
+       where it must fail
 
 Closure findings
 ================

@@ -68,6 +68,13 @@ done
 step xprop_srf make --no-print-directory checks-xprop
 step xprop_srf_fault make --no-print-directory faults-xprop
 
+# Hold every hub FIFO to a depth that its pointers and count serve, and see the check fail on depths 3 and 1
+step hub_fifo_depth bash scripts/check_hub_fifo_depth.sh --out "$out/hub_fifo_depth"
+for depth in 3 1; do
+  step_fails "hub_fifo_depth_$depth" "HUB_FIFO_DEPTH FAIL depth $depth" bash scripts/check_hub_fifo_depth.sh \
+    --top srf_hub_channel -GFIFO_DEPTH=$depth --out "$out/hub_fifo_depth_$depth"
+done
+
 # Wait for the partitions, then synthesize the top on their views
 step flow_srf_bank wait "$bank_flow"
 step flow_srf_hub wait "$hub_flow"
