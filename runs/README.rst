@@ -305,6 +305,18 @@ Flow runs
      - as route-2
      - hub +16 cells
      - none
+   * - clock-3
+     - ``srf_bank``, ``srf_hub``
+     - c70874f (inputs of close-1), scratch folders
+     - clock tree with gate clones per 30 um, free-register groups of 40, a BUFx24 port trunk and three balance rounds, on copies of close-1's placements
+     - bank +7.1, hub +10.1
+     - 0
+     - bank +9.2, hub +10.0
+     - not routed
+     - not routed
+     - bank 52.6%, hub 50.0%
+     - bank 25,220, hub 31,068
+     - :doc:`clock-3`
    * - signoff-2
      - ``srf``
      - 3b652c7
@@ -436,3 +448,13 @@ Function runs
      - the top of top-route-1 merged again with the partitions' GDS copies whose via cells carry the partition's name, in a scratch folder; ``signoff run --only lvs``
      - 296 shorts, VDD to VSS among them, with no GDS metal left that the database lacks
      - :doc:`signoff-2`
+   * - clock-revb-1
+     - 92a41f0
+     - ``make clock-revb`` and ``make clock-revb-faults`` with the hub's close-1 clock tree database standing in for both revisions (placement parasitics, estimated)
+     - against an identical copy every one of 7,357 registers matches at both corners; with the tree buffer that clocks the most registers resized (BUFx12 to BUFx4), 19 registers are up to +10.5 ps late at the slow corner and 5 are +5.1 ps late at the fast corner, and the comparison fails as it must, while insertion and skew do not move
+     - none
+   * - fifo-depth-1
+     - 39e2ee4
+     - ``scripts/check_hub_fifo_depth.sh`` on the top and on ``srf_hub_channel`` with its depth overridden
+     - depth 8 (the top) and 2 and 4 pass; 3, 1 and 16 fail, and a channel without a FIFO fails for want of one to check
+     - none
