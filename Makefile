@@ -227,7 +227,6 @@ views: $(BUILD)/srf_bank/views.done $(BUILD)/srf_hub/views.done
 # Top level, with the partitions as macros
 include flow/srf/targets.mk
 include flow/srf/backend_targets.mk
-include flow/srf/revb_trial.mk
 include mk/ci.mk
 include mk/checks.mk
 include mk/handoff.mk

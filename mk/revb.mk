@@ -62,3 +62,98 @@ clock-revb-faults:
 		status=$$?; cat $(revb_fault)/compare.log; \
 		if [ $$status -eq 1 ]; then echo "faults: the clock comparison failed on a resized clock buffer, as it must"; \
 		else echo "faults: the clock comparison MISSED a resized clock buffer, exit status $$status where 1 was due"; exit 1; fi
+
+# Revision B ECO of the top
+
+# The ECO starts from the routed revision A top in $(BUILD)/$(REVB_FROM)
+# (results/6_final.odb and .spef) and writes revision B into
+# $(BUILD)/$(REVB_TO), whose views/ must hold the revision B partitions'
+# views. Each run empties the folder's results, logs, reports and objects.
+REVB_FROM ?= srf_top_reva
+REVB_TO ?= srf_top_revb
+REVB_ECO_CORES ?= 2
+REVB_ROUTE_LAST_PASS ?= $(ROUTE_LAST_PASS)
+revb_eco_from = $(CURDIR)/$(BUILD)/$(REVB_FROM)
+revb_eco_to = $(CURDIR)/$(BUILD)/$(REVB_TO)
+revb_eco_faults = $(CURDIR)/$(BUILD)/$(REVB_TO)_faults
+
+# Run ORFS in a revision B folder ($(1)) with the top's back end settings,
+# that folder's views and the revision B constraints
+orfs_revb = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/srf/backend.mk \
+	SRF_VIEWS=$(1)/views \
+	SRF_SDC=$(1)/objects/srf_revb_func.sdc \
+	SRF_REVA_DIR=$(revb_eco_from) \
+	WORK_HOME=$(1) \
+	RESULTS_DIR=$(1)/results \
+	LOG_DIR=$(1)/logs \
+	REPORTS_DIR=$(1)/reports \
+	OBJECTS_DIR=$(1)/objects \
+	NUM_CORES=$(REVB_ECO_CORES) 'DONT_USE_CELLS=$(BACKEND_DONT_USE)'
+
+# Prepare a revision B folder ($(1)) and run the change in it, with the
+# faults of a test script ($(2)) when one is named
+revb_eco_change = \
+	test -f $(revb_eco_from)/results/6_final.odb && test -f $(revb_eco_from)/results/6_final.spef \
+		|| { echo "srf: no routed revision A in $(revb_eco_from)/results"; exit 1; }; \
+	for partition in srf_bank srf_hub; do \
+		for view in $$partition.lef $${partition}_slow.lib $${partition}_fast.lib; do \
+			test -f $(1)/views/$$view || { echo "srf: $(1)/views/$$view is missing"; exit 1; }; \
+		done; \
+	done; \
+	rm -rf $(1)/results $(1)/logs $(1)/reports $(1)/objects; \
+	mkdir -p $(1)/objects; \
+	printf 'source %s\nsource %s\n' $(CURDIR)/constraints/srf.sdc $(CURDIR)/constraints/srf_revb.sdc \
+		> $(1)/objects/srf_revb_func.sdc; \
+	$(call orfs_revb,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/srf/revb_eco.tcl RUN_LOG_NAME_STEM=revb_eco \
+		SRF_REVB_FAULTS=$(2) > /dev/null; \
+	grep -h '^REVB \|^ECO: \|^fault:' $(1)/logs/revb_eco.log
+
+# Move the network pins, place the bus repeaters, repair and route globally
+# with the clock tree locked, route the changed nets alone, then extract and
+# check. ORFS's run target hides a script's failure, so each step's output
+# is tested for. The routing step runs again, up to three times, when the
+# router found a pin without access, since the step then adds that pin's
+# net to the changed nets.
+.PHONY: top-revb top-revb-faults
+top-revb:
+	@echo "srf: revision B ECO from $(BUILD)/$(REVB_FROM) into $(BUILD)/$(REVB_TO)"
+	@$(call revb_eco_change,$(revb_eco_to),)
+	@grep -q '^REVB result pass' $(revb_eco_to)/logs/revb_eco.log
+	@test -f $(revb_eco_to)/objects/5_4_eco_patched.def
+	@echo "srf: routing the changed nets"
+	@for attempt in 1 2 3; do \
+		$(call orfs_revb,$(revb_eco_to)) DETAILED_ROUTE_END_ITERATION=$(REVB_ROUTE_LAST_PASS) \
+			run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route > /dev/null; \
+		test -f $(revb_eco_to)/objects/5_4_eco_spliced.def && break; \
+		grep -q 'run this stage again' $(revb_eco_to)/logs/5_4_eco_route.log || exit 1; \
+	done
+	@test -f $(revb_eco_to)/objects/5_4_eco_spliced.def
+	@grep -h '^ECO: \|^SUMMARY' $(revb_eco_to)/logs/5_4_eco_route.log
+	@echo "srf: extracting the routed revision B"
+	@$(call orfs_revb,$(revb_eco_to)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_after SRF_ECO_INPUT=5_4_eco_spliced.def \
+		SRF_ECO_SPEF=$(revb_eco_to)/objects/5_4_eco_after.spef > /dev/null
+	@test -f $(revb_eco_to)/results/5_4_eco.odb
+	@grep -h '^SUMMARY' $(revb_eco_to)/logs/5_4_eco_after.log
+	@echo "srf: checking the routed revision B"
+	@$(call orfs_revb,$(revb_eco_to)) run RUN_SCRIPT=$(CURDIR)/flow/srf/revb_eco_check.tcl \
+		RUN_LOG_NAME_STEM=revb_check > /dev/null
+	@grep -h '^REVB ' $(revb_eco_to)/logs/revb_check.log
+	@grep -q '^REVB result pass' $(revb_eco_to)/logs/revb_check.log
+
+# Show that the change's checks fail on a pin off the east edge, a fourth
+# repeater, and a resized and a moved clocked cell
+REVB_ECO_FAULTS ?= tests/cases/revb_eco_faults.tcl
+top-revb-faults:
+	@echo "srf: revision B ECO with faults into $(BUILD)/$(REVB_TO)_faults"
+	@mkdir -p $(revb_eco_faults)/views
+	@cp $(revb_eco_to)/views/*.lef $(revb_eco_to)/views/*.lib $(revb_eco_faults)/views/
+	@$(call revb_eco_change,$(revb_eco_faults),$(CURDIR)/$(REVB_ECO_FAULTS)) | grep '^REVB check\|^fault:'
+	@if grep -q '^REVB result pass' $(revb_eco_faults)/logs/revb_eco.log; then \
+		echo "srf: the ECO passed with faults"; exit 1; fi
+	@grep -q '^REVB check east_pins FAIL' $(revb_eco_faults)/logs/revb_eco.log
+	@grep -q '^REVB check repeaters FAIL' $(revb_eco_faults)/logs/revb_eco.log
+	@grep -q '^REVB check clock_untouched FAIL' $(revb_eco_faults)/logs/revb_eco.log
+	@test ! -f $(revb_eco_faults)/objects/5_4_eco_patched.def
+	@echo "srf: the ECO failed on its faults, as it must"

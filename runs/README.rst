@@ -458,3 +458,8 @@ Function runs
      - ``scripts/check_hub_fifo_depth.sh`` on the top and on ``srf_hub_channel`` with its depth overridden
      - depth 8 (the top) and 2 and 4 pass; 3, 1 and 16 fail, and a channel without a FIFO fails for want of one to check
      - none
+   * - revb-eco-1
+     - c70874f, with the revision B stage before commit
+     - ``make top-revb`` and ``make top-revb-faults`` on a copy of top-route-1 (the earlier 460 um outline) as revision A, two threads, in a scratch folder
+     - the change step passed its checks in 3 minutes: 1,891 of 12,502 top cells changed (1,373 added, 518 resized, 516 moved) against 3,125, three repeaters a network net, no clocked cell changed, no overflow, bus guides 57.0% on M4 and 43.0% on M6 (each net on its hub pin's layer, since 467 M6 tracks in the band are free of straps for 516 wires); slow-corner setup on global-route estimates -29.1 ps at the network inputs and -8.8 ps at the memory inputs; detailed routing stopped at 60% of its first pass (31 minutes, 2,349 faults and rising, 8.8 GB), so extraction and the routed checks did not run; the fault case failed its east-pin, repeater and clock checks as it must
+     - none
