@@ -443,6 +443,11 @@ Function runs
      - ``bash .ci/run`` on a fresh clone with an empty HOME, beside the bank's route
      - 18 steps passed, 0 failed, 28 minutes in all; placed utilization bank 49.7% (band 49.4 to 50.4%), hub 44.5% (band 44.1 to 45.1%)
      - none
+   * - ci-11
+     - 43a0f78
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, beside both partitions' routes
+     - 21 steps passed, 0 failed (the FIFO depth check and its two fault cases are new), 24 minutes in all
+     - none
    * - lvs-1
      - de0ca12
      - the top of top-route-1 merged again with the partitions' GDS copies whose via cells carry the partition's name, in a scratch folder; ``signoff run --only lvs``
