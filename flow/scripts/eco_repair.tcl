@@ -99,7 +99,10 @@ est::set_parasitics_src detailed_routing
 # Repair slew and capacitance with scan_en free. Held low, the scan-enable
 # tree is constant and repair passes over it, while the shift mode checks
 # its slew.
+# Aim 20% under the slew limit, since the new wires of a repaired net come
+# out up to 12% slower once routed and extracted (hub, close-2).
 eco_free_scan_enable
+set ::env(SLEW_MARGIN) 20
 repair_design_helper
 eco_hold_scan_enable
 eco_progress "repaired slew and capacitance"
@@ -111,8 +114,15 @@ eco_progress "repaired setup"
 # Repair hold of both modes
 eco_free_scan_enable
 repair_timing_helper -hold -max_buffer_percent 5
-eco_hold_scan_enable
 eco_progress "repaired hold"
+
+# Repair slew again, then hold once more. Setup repair and the hold buffers
+# leave slew misses behind (bank, close-2: 16 pins), and a first hold round
+# can stop short of a few endpoints (RSZ-0064).
+repair_design_helper
+repair_timing_helper -hold -max_buffer_percent 5
+eco_hold_scan_enable
+eco_progress "repaired slew and hold again"
 
 # Legalize the new and resized cells. Every other cell is locked, so that
 # detailed placement cannot move it off its routed pins.

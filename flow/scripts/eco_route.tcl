@@ -196,7 +196,13 @@ append_env_var settings OR_K -or_k 1
 append_env_var settings VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var settings VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var settings DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var settings DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# Stop after 16 passes at most. A fault that is left by then lies against a
+# held wire, which the router cannot move, and the step below frees it.
+set last_pass 16
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  set last_pass [expr {min($last_pass, $::env(DETAILED_ROUTE_END_ITERATION))}]
+}
+lappend settings -droute_end_iter $last_pass
 lappend settings -verbose 1
 set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] $settings]
 
@@ -221,6 +227,34 @@ if {[catch {tee -variable route_log [list detailed_route {*}$arguments]} message
   error "ECO: pins without access point, run this stage again"
 }
 set faults [drt::detailed_route_num_drvs]
+
+# Add the held nets that the faults name to the changed nets, so that a
+# second run routes them too
+if {$faults > 0} {
+  set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set named [regexp -all -inline {net:(\S+)} [read $report]]
+  close $report
+  set added {}
+  foreach {match name} $named {
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      if {[dict exists $changed $candidate]} {
+        break
+      }
+      set net [$block findNet $candidate]
+      if {$net ne "NULL"} {
+        lappend added $candidate
+        break
+      }
+    }
+  }
+  if {[llength $added]} {
+    set names [open $::env(OBJECTS_DIR)/5_4_eco_nets.txt a]
+    puts $names [join [lsort -unique $added] \n]
+    close $names
+    puts "ECO: $faults faults lie against [llength [lsort -unique $added]] held nets, which join the changed nets: [lsort -unique $added]"
+    error "ECO: faults against held nets, run this stage again"
+  }
+}
 eco_progress "routed [dict size $changed] nets in detail, $faults faults left"
 write_def $::env(OBJECTS_DIR)/5_4_eco_routed.def
 
