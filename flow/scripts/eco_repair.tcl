@@ -90,7 +90,6 @@ puts "ECO: [llength $kept] nets and buffers of the clock tree kept"
 # Time the changed nets on their global routes and the rest on the SPEF
 set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
-unset_dont_use [get_lib_cells */HB*]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -111,15 +110,20 @@ eco_progress "repaired slew and capacitance"
 repair_timing_helper -setup
 eco_progress "repaired setup"
 
-# Repair hold of both modes
+# Repair hold of both modes. The hold buffers (HB*) serve here alone, since
+# slew repair otherwise takes them as weak wire buffers of 120 to 160 ps
+# (bank, close-2).
 eco_free_scan_enable
+unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold -max_buffer_percent 5
 eco_progress "repaired hold"
 
 # Repair slew again, then hold once more. Setup repair and the hold buffers
 # leave slew misses behind (bank, close-2: 16 pins), and a first hold round
 # can stop short of a few endpoints (RSZ-0064).
+set_dont_use [get_lib_cells */HB*]
 repair_design_helper
+unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold -max_buffer_percent 5
 eco_hold_scan_enable
 eco_progress "repaired slew and hold again"
