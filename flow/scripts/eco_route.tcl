@@ -15,6 +15,10 @@ if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
   }
 }
 read_def $::env(OBJECTS_DIR)/5_4_eco_patched.def
+
+# Hold the router to the level's layers. A design read from DEF has lost the
+# range that the floorplan stored, and the router then took M7 (hub, close-2).
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 set names [open $::env(OBJECTS_DIR)/5_4_eco_nets.txt]
 set changed {}
