@@ -154,9 +154,11 @@ foreach inst $macros {
   if {[string match *west* $name]} {
     set at_row [expr {[$box yMin] == [$core yMin]}]
   } else {
-    set at_row [expr {[$box yMin] == [$core yMin] + [$box yMax] - [$box yMin]}]
+    # Allow for place_macro's snap to the pin tracks above the 0.54 um seam
+    set seam [expr {[$box yMin] - [$core yMin] - ([$box yMax] - [$box yMin])}]
+    set at_row [expr {$seam >= [ord::microns_to_dbu 0.54] && $seam < [ord::microns_to_dbu 0.81]}]
   }
-  verdict "macro_row $name" $at_row "bits 127:0 at the core's foot, bits 255:128 above them"
+  verdict "macro_row $name" $at_row "bits 127:0 at the core's foot, bits 255:128 above them past a seam of 0.54 to 0.81 um"
   verdict "macro_status $name" [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] \
     "[$inst getPlacementStatus]"
 }

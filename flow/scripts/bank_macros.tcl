@@ -25,6 +25,11 @@ if {[llength $srams] != 4} {
 # 84 um between the pairs on M3 and M5, and global routing overflowed on the
 # vertical layers across the channel. The west column is mirrored so that
 # all pins face the datapath between the columns.
+# Leave two rows between the SRAMs of a column. Abutted, the upper SRAM's
+# lowest read pin lies 48 nm above the lower one's obstruction on M4, and
+# the router cannot reach it without a spacing fault (close-2).
+set seam 0.54
+
 foreach inst $srams {
   set name [$inst getName]
   if {![regexp {sram([01])_(west|east)} $name -> pair half]} {
@@ -32,7 +37,7 @@ foreach inst $srams {
   }
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-  set y [expr {$core_bottom + ($half eq "east" ? $height : 0.0)}]
+  set y [expr {$core_bottom + ($half eq "east" ? $height + $seam : 0.0)}]
   if {$pair == 0} {
     set x $core_left
     set orientation MY
