@@ -8,7 +8,7 @@ picoseconds at the slow corner for setup and the fast corner for hold, with
 a record of its own, linked in the last column. Figures that rest on the SRAM's
 typical-only Liberty view are estimates. runs/signoff.csv is written by
 ``signoff run --record`` and holds the main figures of the last recorded run
-of each level (so far the top's, signoff-2), against which the record check
+of each level (the top's from signoff-2, the hub's from signoff-3), against which the record check
 compares later runs.
 
 Flow runs
@@ -293,6 +293,42 @@ Flow runs
      - 49.4%
      - 30,996 after global route
      - :doc:`close-1`
+   * - close-2
+     - ``srf_bank``
+     - 3a9b1ed (route), fa82743 (repair, not routed)
+     - detailed routing from close-1's global route, six threads, 3 h 41 min, 14.1 GB; repair after routing up to its placement
+     - routed -54.6 (TNS -1,029); repaired +10.2, estimated
+     - see record
+     - routed -8.5; repaired +10.0, estimated
+     - 0
+     - 2 faults after 64 passes, at an SRAM column's seam (8,933 after the first pass)
+     - 51.9% (global route)
+     - 22,355 placed
+     - :doc:`close-2`
+   * - close-2
+     - ``srf_hub``
+     - aead9ab (route), 535b15e (repair)
+     - detailed routing from close-1's global route, six threads, 2 h 25 min, 13.6 GB; repair after routing (288 nets, second attempt), final report, GDS and views
+     - +10.9 (stage's own timing, extracted)
+     - 0
+     - +9.7
+     - 0
+     - 0 after the router; 6 nets above M6 and 15 end-of-line faults by sign-off's checker
+     - 49.7%
+     - 31,147
+     - :doc:`close-2`
+   * - signoff-3
+     - ``srf_hub``
+     - 535b15e
+     - ``signoff run --record`` on close-2's repaired hub, both modes
+     - met
+     - 0
+     - met
+     - 0
+     - routing (6 nets above M6, 15 end-of-line faults), drc (31 markers on 36 of 119 windows), clocks (clock slew 63.2 ps on 2 pins); 20 checks pass
+     - 49.7%
+     - 31,147
+     - :doc:`close-2`
    * - eco-2
      - ``srf_hub``, ``srf_bank``
      - 6d2edc9 (scripts), on copies of route-2
@@ -447,6 +483,11 @@ Function runs
      - 43a0f78
      - ``bash .ci/run`` on a fresh clone with an empty HOME, beside both partitions' routes
      - 21 steps passed, 0 failed (the FIFO depth check and its two fault cases are new), 24 minutes in all
+     - none
+   * - ci-12
+     - fa82743
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, with the top's grant registers fixed at the banks' pins
+     - 21 steps passed, 0 failed, 20 minutes in all
      - none
    * - lvs-1
      - de0ca12

@@ -24,3 +24,28 @@ srf,setup_slack_ns,-0.003782
 srf,synth_cells,5570
 srf,timed_endpoints,17410
 srf,wire_length_um,498372
+srf_hub,bench_bank_busy_pct,75.16
+srf_hub,bench_cluster_stall_cycles,0
+srf_hub,bench_cycles,2135
+srf_hub,bench_hold_lead_max_words,17
+srf_hub,bench_lockstep_cluster_stall_cycles,0
+srf_hub,bench_lockstep_memory_stall_cycles,0
+srf_hub,bench_lockstep_window_cycles,496
+srf_hub,bench_memory_stall_cycles,0
+srf_hub,bench_store_best_words_per_cycle,1
+srf_hub,bench_store_credit_loop_cycles,8
+srf_hub,bench_store_credits_best_rate,10
+srf_hub,bench_store_credits_full_rate,10
+srf_hub,bench_stream_bits_per_cycle,768
+srf_hub,cell_area_um2,4931.16
+srf_hub,core_area_um2,10031.4
+srf_hub,die_area_um2,10494
+srf_hub,excepted_endpoints,0
+srf_hub,exceptions,1
+srf_hub,hold_slack_ns,0.010516
+srf_hub,period_ns,1.06667
+srf_hub,power_mw,3.7428
+srf_hub,setup_slack_ns,0.030862
+srf_hub,synth_cells,24945
+srf_hub,timed_endpoints,40077
+srf_hub,wire_length_um,348371

@@ -17,8 +17,8 @@ The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
 are the port zones. The routed levels are drawn in doc/figures/srf_route.png
 (run top-route-1, with the partitions merged), doc/figures/srf_bank_route.png
-and doc/figures/srf_hub_route.png (run route-2): macros, pins and wiring on
-M4 and above.
+(run route-2) and doc/figures/srf_hub_route.png (run close-2, repaired):
+macros, pins and wiring on M4 and above.
 
 ## Status
 
@@ -26,17 +26,16 @@ The RTL, testbench, models and constraints are complete at full size, and
 the RTL is frozen, with two changes since the freeze, each called for by a
 report or by the specification (runs/rtl-freeze). Every level has been taken
 once through placement, clock tree, routing and GDS and judged by a full
-`signoff` run in both modes (signoff-1, signoff-2), with routes stopped early
-and no repair after routing. The closure pass (close-1) has begun: the
-partitions' outlines now follow from the utilization targets (bank 101 x 185
-um, hub 63.6 x 165 um), the hub's `mem0` inbound FIFO is gone, every stage
-estimates wires with layer figures fitted to extraction, the bank's SRAM
-pairs stand in a column each, the hub's memory pins lie level with its
-lanes, and both partitions route globally without overflow. No detailed
-route has converged yet. A repair stage after routing (make's `eco.done`)
-is in the flow.
-The top's floorplan is redrawn for the new outlines and waits for the routed
-partitions.
+`signoff` run in both modes (signoff-1, signoff-2). In the closure pass the
+partitions' outlines follow from the utilization targets (bank 101 x 185 um,
+hub 63.6 x 165 um), the hub's `mem0` inbound FIFO is gone, and both
+partitions' detailed routes have converged (close-2): the hub's to no fault,
+the bank's to two spacing faults at an SRAM seam, whose cause is in the
+bank's floorplan. The hub was repaired after routing and judged by a full
+`signoff run --record` (signoff-3): every check passes but routing, which
+found repaired nets above M6 and a few end-of-line faults; the layer range of
+the repair's router is mended since. The top waits for the routed
+partitions, and its grant registers now sit at the banks' grant pins.
 **The design is not signed off**: only a `SIGNOFF PASS` from the `signoff`
 command counts as sign-off.
 
@@ -47,19 +46,19 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock | 937.5 MHz (1,066.7 ps) | flow's final report: bank setup -51.8 ps, hub -33.5 ps, top -3.8 ps; hold +3.5, +1.5 and -12.1 ps | route-2 (6e328e3), top-route-1 (5fa07c1) |
-| Sign-off slack | none negative | bank setup -49.3 ps (106 endpoints), hold +3.4 ps; hub setup met, hold -0.8 ps (one endpoint); top setup -3.8 ps (one endpoint), hold -22.5 ps (36 endpoints, `cmd_data` inputs) | signoff-1 (0b652dc, 740d15d), signoff-2 (3b652c7) |
+| Sign-off slack | none negative | hub met in both modes after its repair (slack check passes); bank setup -49.3 ps (106 endpoints), hold +3.4 ps; top setup -3.8 ps (one endpoint), hold -22.5 ps (36 endpoints, `cmd_data` inputs) | signoff-3 (535b15e), signoff-1 (0b652dc, 740d15d), signoff-2 (3b652c7) |
 | Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -74.4 ps slow (270 endpoints, arbiter through bank 3 to an SRAM), hold -15.9 ps fast (35 endpoints); shift mode: hold -17.0 ps fast (10 endpoints) | signoff-2 (5fa07c1) |
-| Routing faults | none | bank 1,422, hub 1,552 after the router's second pass; top 6,293 after its first pass (3,837 by sign-off's checker) | route-2 (6e328e3), top-route-1 (0b652dc), signoff-2 (3b652c7) |
+| Routing faults | none | routes converged: hub 0, bank 2 at an SRAM column's seam (mended in the floorplan, not yet routed); hub after its repair, by sign-off's checker: 6 nets above M6 (mended in the repair's router) and 15 end-of-line faults; top 6,293 after its first pass (3,837 by sign-off's checker) | close-2 (3a9b1ed, aead9ab), signoff-3 (535b15e), top-route-1 (0b652dc), signoff-2 (3b652c7) |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
-| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | after global route and repair: bank 51.9%, hub 49.4% (63.6 um; 50.6% at 63 um with the old pins); routed in route-2 at the old outlines: bank 49.4%, hub 51.7% | close-1 (bdeb4a5; hub aead9ab), route-2 (6e328e3) |
+| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | hub routed and repaired 49.7%; bank 51.9% after global route and repair | close-2 (535b15e), close-1 (bdeb4a5) |
 | SLVT share | at most 25% of cells | routed: bank 10.0%, hub 19.6%, top 10.7%, whole 12.5% (own script) | signoff-2 (5fa07c1) |
 | Insertion delay inside a partition | at most 280 ps | sign-off's clock latency: bank 283.3 ps (over), hub 258.3 ps; own script, latest arrival with the clock port's driving cell and late derate: bank 326.0 ps, hub 311.7 ps (both over) | signoff-1 (0b652dc, 740d15d), route-2 (6e328e3) |
 | Skew inside a level | at most 40 ps | own script, slow / fast: bank 54.5 / 40.2 ps, hub 52.9 / 41.8 ps (over); the top's own 26.3 / 27.2 ps at global route | route-2 (6e328e3), top-grt-2 (0b652dc) |
 | Port registers from the top's mean | within 30 ps | top's own registers, final report: -21.5 ps slow, +17.0 ps fast; own script through the routed hierarchy: 42 buses at 30.1 to 65.0 ps slow, 17 at 30.7 to 43.1 ps fast, all with their registers inside the partitions (over) | top-route-1 (5fa07c1), signoff-2 (5fa07c1) |
 | Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | own script through the routed hierarchy, slow / fast: core_clk latest 565.4 / 369.9 ps, ctl_clk 504.4 / 328.4 ps, skew 104.4 ps (over) / 62.5 ps; partition pins 206.8 to 253.7 ps slow (share 280) | signoff-2 (5fa07c1) |
-| Revision B network bus on the revision A floorplan | routable on the spine, at most 3 repeaters a net | no overflow, 3 repeaters, +6.1 ps at the inputs, 58% of the bus on M6 | revb-1 (d355ff0) |
+| Revision B network bus on the revision A floorplan | routable on the spine, at most 3 repeaters a net | no overflow, 3 repeaters a net; each net on its hub pin's layer, 57% on M4 and 43% on M6 (M6 has 467 free tracks in the band for 516 wires); 1,891 of 12,502 top cells changed against 3,125; detailed route not finished | revb-eco-1 (c70874f, on top-route-1's outline) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | srf 27 / 18, srf_hub 28 / 16, srf_bank 30 / 20 | mutants-2 (4314a73) |
 | Cluster stall cycles after the first row | 0 | 0 | bench-3 (4314a73) |
 | Memory stall cycles | 0 | 0 | bench-3 (4314a73) |
@@ -103,33 +102,38 @@ Closed:
   parasitics (`make layer-rc`, close-1).
 - The bank routes globally without overflow at the stock M3 reservation, its
   SRAM pairs in a column each (close-1).
+- Both partitions' detailed routes converge within a session on six threads
+  each (close-2). The repair stage after routing times in the sign-off
+  modes, routes only the changed nets, and frees a held wire that a fault
+  names; on the hub it cleared 479 slew pins and took hold from +2.7 to
+  +9.7 ps, for setup slack going from +37.2 to +10.9 ps (close-2).
+- The hub FIFOs' depth parameter is checked at elaboration, in CI (DR-19).
 
 Open, each with its figure in runs/, and the sign-off misses also in signoff/pending:
-- No converged route yet: the bank's detailed route on its new outline went
-  from 8,933 faults after its first pass to 1,059 after its second and
-  ended with the session in its third (close-1); then the repair after routing (`eco.done`), the final
-  report, views and a full `signoff run --record` of each partition, and
-  then the top on the routed partitions. Until then routing, drc, lvs,
-  slack, electrical and record fail at every level as in signoff-1 and
-  signoff-2.
-- The hub's memory pins now lie level with its lanes, which took its global
-  route from 29 overflowed gcell edges to none and its clock spread there
-  from 147 to 47 ps. On its 63.6 um outline it is 49.4% after global route
-  and repair, setup -9.7 ps, hold +10.0 ps, no overflow (close-1, aead9ab);
-  its detailed route has not started.
-- The top's hold at `cmd_data` (-22.5 ps, signoff-2) and its 296 lvs
-  shorts wait for the top's next route; the top's equiv, macros and
-  electrical causes are mended and show at that run.
-- Clock budgets: the partitions' insertion delay (bank mean 324.5 ps at the
-  slow corner after its tree, estimated) and skew (46.0 ps) are over their
-  shares of 280 ps and 40 ps, and the skew over all levels was 104.4 ps
-  against 100 (signoff-2). An attempt to shorten the clock gates' branches was
-  not taken (close-1).
-- The partition repair after routing routes only the changed nets, but the
-  bank's first trial held nearly every wire and was stopped at 10.6 GB
-  (eco-2).
-- Only 58% of the revision B network bus lies on M6 (revb-1).
-- Revision B (the ECO).
+- The hub's sign-off (signoff-3) fails on routing, drc and clocks only: its
+  repair routed six nets above M6 (the repair's router now holds the layer
+  range, 8556a09), sign-off's checker finds 15 end-of-line faults and the
+  deck 31 spacing markers not yet traced, and two clock pins reach 63.2 ps
+  of slew against 60. The repair and a sign-off run come next.
+- The bank's route converged to two faults at the seam of an SRAM column;
+  the floorplan now leaves two rows there (f05e6a8), so the bank is routed
+  again from its floorplan, then repaired, reported and signed off. Its
+  repair stage gives setup +10.2 ps, hold +10.0 ps and no slew miss on the
+  close-2 route before its nets are routed.
+- The top on the routed partitions. Its grant registers are fixed at the
+  banks' grant pins (0dfb568), which took a scratch placement from -50.6 to
+  +35.7 ps; its hold at `cmd_data` (-22.5 ps, signoff-2) and its 296 lvs
+  shorts wait for its next route.
+- Clock budgets: the partitions' insertion and skew are over their shares of
+  280 ps and 40 ps (bank mean 324.5 ps, skew 46.0 ps after its tree, close-1)
+  and the skew over all levels was 104.4 ps against 100 (signoff-2). A third
+  structure (gate clones, free-register groups, a port trunk; clock-3) meets
+  both shares in the hub and the skew in the bank, whose insertion stays
+  21.9 ps over; it is not in the flow.
+- Revision B: its sign-off configurations, the clock comparison against
+  revision A (`make clock-revb`) and the top's ECO stage (`make top-revb`)
+  exist; the stage's routed half has not run to the end (revb-eco-1), and
+  nothing has run on a closed revision A.
 
 ## Tools
 
