@@ -489,6 +489,11 @@ Function runs
      - ``bash .ci/run`` on a fresh clone with an empty HOME, with the top's grant registers fixed at the banks' pins
      - 21 steps passed, 0 failed, 20 minutes in all
      - none
+   * - ci-13
+     - f05e6a8
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, with the bank's SRAM seam in its floorplan and the floorplan check that holds it
+     - 21 steps passed, 0 failed, 19 minutes in all
+     - none
    * - lvs-1
      - de0ca12
      - the top of top-route-1 merged again with the partitions' GDS copies whose via cells carry the partition's name, in a scratch folder; ``signoff run --only lvs``
