@@ -210,25 +210,32 @@ lappend settings -droute_end_iter $last_pass
 lappend settings -verbose 1
 set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] $settings]
 
-# Stop when the router finds a pin without access (DRT-1231). The pin's net
-# is added to the changed nets, so that a second run routes it too.
+# Add nets to the changed nets and stop, so that a second run routes them too
+proc route_again {nets reason} {
+  set names [open $::env(OBJECTS_DIR)/5_4_eco_nets.txt a]
+  puts $names [join $nets \n]
+  close $names
+  error "ECO: $reason, run this stage again"
+}
+
+# Stop when the router finds a pin without access (DRT-1231), and route the
+# pin's net again
 puts "detailed_route $arguments"
 if {[catch {tee -variable route_log [list detailed_route {*}$arguments]} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
   if {![llength $pins]} {
     error "ECO: detailed routing failed: $message"
   }
-  set names [open $::env(OBJECTS_DIR)/5_4_eco_nets.txt a]
+  set nets {}
   foreach {match pin} $pins {
     set iterm [$block findITerm $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       error "ECO: detailed routing failed at $pin, which has no net"
     }
-    puts $names [[$iterm getNet] getName]
+    lappend nets [[$iterm getNet] getName]
     puts "ECO: $pin has no access point, so [[$iterm getNet] getName] joins the changed nets"
   }
-  close $names
-  error "ECO: pins without access point, run this stage again"
+  route_again $nets "pins without access point"
 }
 set faults [drt::detailed_route_num_drvs]
 
@@ -251,12 +258,10 @@ if {$faults > 0} {
       }
     }
   }
+  set added [lsort -unique $added]
   if {[llength $added]} {
-    set names [open $::env(OBJECTS_DIR)/5_4_eco_nets.txt a]
-    puts $names [join [lsort -unique $added] \n]
-    close $names
-    puts "ECO: $faults faults lie against [llength [lsort -unique $added]] held nets, which join the changed nets: [lsort -unique $added]"
-    error "ECO: faults against held nets, run this stage again"
+    puts "ECO: $faults faults lie against [llength $added] held nets, which join the changed nets: $added"
+    route_again $added "faults against held nets"
   }
 }
 eco_progress "routed [dict size $changed] nets in detail, $faults faults left"
