@@ -608,50 +608,113 @@ SRAM's typical-only Liberty view gives. The figures above come from the
 route-2 partitions and the top-route-1 top, and the power of the final layout
 is not yet measured.
 
-Hand-off views
-==============
+Hand-off
+========
 
-``make handoff`` collects the views of every level of the routed
-revision A into build/handoff/LEVEL/, for the levels ``srf``, ``srf_bank``
-and ``srf_hub``. It first writes the partitions' views and the top's own
-views, so it needs the routed databases of all three levels.
+``make handoff`` collects both revisions of every level into
+build/handoff, one folder for each revision and level. It first builds what
+is out of date, which is the routed revision A with its views, and then
+revision B (``make revb``). Revision A is taken from the folders that its
+sign-off configurations judge (build/srf_bank, build/srf_hub and
+build/srf_top), and revision B from build/srf_bank_revb, build/srf_hub_revb
+and build/srf_top_revb::
+
+    build/handoff/
+      MANIFEST.tsv
+      reva/srf/        srf.gds  srf.lef  srf_slow.lib  srf_typ.lib  srf_fast.lib
+                       srf.v  srf.spef  srf_func.sdc  srf_shift.sdc
+      reva/srf_bank/   the same files, named srf_bank
+      reva/srf_hub/    the same files, named srf_hub
+      revb/srf/, revb/srf_bank/, revb/srf_hub/
 
 .. list-table::
    :header-rows: 1
-   :widths: 32 68
+   :widths: 30 70
 
    * - File
      - Contents
    * - LEVEL.gds
-     - layout. ``srf.gds`` holds both partitions merged in, with their via
-       cells renamed by partition so that the merge does not join them with
-       the top's.
+     - layout. ``srf.gds`` is the merged GDS that the top's flow writes, with
+       both partitions in it and their via cells renamed by partition so that
+       the merge does not join them with the top's.
    * - LEVEL.lef
-     - abstract of the routed layout, with obstructions over the layers
-       that it uses
+     - abstract of the routed layout, with obstructions over the layers that
+       it uses
    * - LEVEL_slow.lib, LEVEL_typ.lib, LEVEL_fast.lib
-     - timing model at each corner, written from the extracted parasitics
-       one corner a session and without a driving cell on the clock ports.
-       The ``srf`` models include the partitions through their own views.
+     - timing model at each corner, written from the extracted parasitics one
+       corner a session and without a driving cell on the clock ports. The
+       ``srf`` models include the partitions through their own views.
    * - LEVEL.v
-     - final netlist. ``srf.v`` instantiates ``srf_bank`` and ``srf_hub``
-       as blocks.
+     - final netlist. ``srf.v`` instantiates ``srf_bank`` and ``srf_hub`` as
+       blocks.
    * - LEVEL.spef
-     - extracted parasitics of that level alone
-   * - LEVEL.sdc
-     - the functional mode's constraints as the flow writes them at its
-       final stage
+     - extracted parasitics of that level alone. The flow extracts with the
+       kit's single RC model and times every corner on the same file, so each
+       level has one SPEF.
+   * - LEVEL_func.sdc, LEVEL_shift.sdc
+     - constraints of the functional and the scan shift mode. Each file joins
+       the mode's constraint files in the order that the level's sign-off
+       configuration reads them, and its header names them. In revision B the
+       functional mode of ``srf`` and ``srf_hub`` reads the revision A
+       constraints first and then the 555 ps memory budgets.
+
+The constraints source the SDC procedures of the ``signoff`` installation
+(sdc.tcl), which count every port budget from the mean clock arrival at the
+level's own registers in the layout being timed. Read them in OpenROAD or
+OpenSTA with that file present.
 
 To place the block you need ``srf.lef``, ``srf.gds`` and the three ``srf``
-Liberty files. For flat timing or a gate-level simulation you need the
-netlists and parasitics of all three levels. The SRAM has no view in the
-hand-off, so take the LEF and Liberty of ``fakeram_256x128`` from the ASAP7
-platform. Its Liberty is typical only, so the SRAM's timing in every corner's
-view rests on the typical figures and is an estimate. The scan shift
-constraints are not in the hand-off, since it carries the functional mode
-alone.
+Liberty files of the revision that you use. For flat timing or a gate-level
+simulation you need the netlists and parasitics of all three levels. The SRAM
+has no view in the hand-off, so take the LEF and Liberty of
+``fakeram_256x128`` from the ASAP7 platform. Its Liberty is typical only, so
+the SRAM's timing in every corner's view rests on the typical figures and is
+an estimate.
 
-The hand-off holds revision A only. Revision B has no views yet.
+MANIFEST.tsv has a header row and one row for each file, with these columns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Column
+     - Value
+   * - revision
+     - ``reva`` or ``revb``
+   * - level
+     - ``srf``, ``srf_bank`` or ``srf_hub``
+   * - kind
+     - ``gds``, ``lef``, ``liberty``, ``netlist``, ``spef`` or ``sdc``
+   * - corner
+     - ``slow``, ``typ`` or ``fast`` for Liberty, ``all`` for SPEF, the mode
+       (``func`` or ``shift``) for SDC, and ``-`` otherwise
+   * - path
+     - the file, relative to build/handoff
+   * - bytes
+     - size of the file
+   * - sha256
+     - SHA-256 of the file
+   * - commit
+     - the checkout's commit when the collection was made
+   * - tree
+     - ``clean`` if the checkout had no change against that commit, else
+       ``modified``
+
+The commit and tree columns describe the checkout at collection time. The
+views were built earlier by make, which redoes a stage whenever the content
+of its inputs changes.
+
+The collection checks every file before it copies any. If a view is missing
+or empty, it names each such file, exits with status 1 and writes no
+manifest, and it removes an earlier collection first, so a manifest in
+build/handoff always belongs to a complete collection. ``make
+handoff-faults`` runs it on fake build folders, once whole and once each with
+a missing and with an empty view.
+
+No collection of both revisions has been made yet. The revision B top's ECO
+(``make top-revb``) ends with a routed and extracted database, and no stage
+yet writes its final layout, GDS and own views, so ``make revb`` and
+``make handoff`` stop and name those files.
 
 Revision B
 ==========

@@ -157,3 +157,120 @@ top-revb-faults:
 	@grep -q '^REVB check clock_untouched FAIL' $(revb_eco_faults)/logs/revb_eco.log
 	@test ! -f $(revb_eco_faults)/objects/5_4_eco_patched.def
 	@echo "srf: the ECO failed on its faults, as it must"
+
+# Revision folders
+
+# Revision A is copied out of the flow's folders, so that a later run of the
+# flow leaves the start of revision B and its sign-off intact. Each copy is
+# redone only when the content of its sources changes.
+revb_results = 6_final.odb 6_final.gds 6_final.spef 6_final.sdc 6_final.v
+revb_views = $(1).lef $(foreach corner,$(srf_corners),$(1)_$(corner).lib)
+revb_partition_files = $(addprefix $(BUILD)/$(1)/results/,$(revb_results) 1_2_yosys.v) \
+	$(addprefix $(BUILD)/$(1)/views/,$(call revb_views,$(1)))
+revb_top_views = $(foreach partition,$(srf_partitions),$(call revb_views,$(partition)))
+revb_top_files = $(addprefix $(srf_backend)/results/,$(revb_results)) $(BUILD)/srf/results/1_2_yosys.v \
+	$(addprefix $(srf_backend)/own_views/,$(call revb_views,srf)) $(addprefix $(srf_backend_views)/,$(revb_top_views))
+revb_partition_views = $(foreach partition,$(srf_partitions),$(addprefix $(BUILD)/$(partition)_revb/views/,$(call revb_views,$(partition))))
+
+# A partition's revision B is a copy of its revision A. A target named in
+# REVB_ECO_srf_bank or REVB_ECO_srf_hub runs after the copy, and must rewrite
+# the copy's results and views. The copy, and the target, run again when
+# revision A or the name changes.
+REVB_ECO_srf_bank ?=
+REVB_ECO_srf_hub ?=
+
+define revb_partition
+$(BUILD)/$(1)_reva/copy.sha: $(BUILD)/$(1)/views.done FORCE
+	@$$(call stamp,$$@,$$(call revb_partition_files,$(1)))
+
+$(BUILD)/$(1)_reva/copy.done: $(BUILD)/$(1)_reva/copy.sha
+	@echo "$(1): revision A into $(BUILD)/$(1)_reva"
+	rm -rf $(BUILD)/$(1)_reva/results $(BUILD)/$(1)_reva/views
+	mkdir -p $(BUILD)/$(1)_reva/results $(BUILD)/$(1)_reva/views
+	cp $(addprefix $(BUILD)/$(1)/results/,$(revb_results) 1_2_yosys.v) $(BUILD)/$(1)_reva/results/
+	cp $(addprefix $(BUILD)/$(1)/views/,$(call revb_views,$(1))) $(BUILD)/$(1)_reva/views/
+	touch $$@
+
+$(BUILD)/$(1)_revb/eco.name: FORCE
+	@mkdir -p $$(dir $$@)
+	@echo '$$(REVB_ECO_$(1))' | cmp -s - $$@ || echo '$$(REVB_ECO_$(1))' > $$@
+
+$(BUILD)/$(1)_revb/revb.done: $(BUILD)/$(1)_reva/copy.done $(BUILD)/$(1)_revb/eco.name
+	@echo "$(1): revision B from revision A$$(if $$(REVB_ECO_$(1)), and $$(REVB_ECO_$(1)))"
+	rm -rf $(BUILD)/$(1)_revb/results $(BUILD)/$(1)_revb/views
+	cp -r $(BUILD)/$(1)_reva/results $(BUILD)/$(1)_reva/views $(BUILD)/$(1)_revb/
+	$$(if $$(REVB_ECO_$(1)),$$(MAKE) --no-print-directory $$(REVB_ECO_$(1)))
+	touch $$@
+endef
+
+$(foreach partition,$(srf_partitions),$(eval $(call revb_partition,$(partition))))
+
+# Copy the routed top with its synthesized netlist, its own views and the
+# partition views that it was built on
+$(BUILD)/srf_top_reva/copy.sha: $(srf_backend)/own_views.done FORCE
+	@$(call stamp,$@,$(revb_top_files))
+
+$(BUILD)/srf_top_reva/copy.done: $(BUILD)/srf_top_reva/copy.sha
+	@echo "srf: revision A into $(BUILD)/srf_top_reva"
+	rm -rf $(BUILD)/srf_top_reva/results $(BUILD)/srf_top_reva/own_views $(BUILD)/srf_top_reva/views
+	mkdir -p $(BUILD)/srf_top_reva/results $(BUILD)/srf_top_reva/own_views $(BUILD)/srf_top_reva/views
+	cp $(addprefix $(srf_backend)/results/,$(revb_results)) $(BUILD)/srf/results/1_2_yosys.v $(BUILD)/srf_top_reva/results/
+	cp $(addprefix $(srf_backend)/own_views/,$(call revb_views,srf)) $(BUILD)/srf_top_reva/own_views/
+	cp $(addprefix $(srf_backend_views)/,$(revb_top_views)) $(BUILD)/srf_top_reva/views/
+	touch $@
+
+# Take the revision B partitions' views
+$(BUILD)/srf_top_revb/views.done: $(foreach partition,$(srf_partitions),$(BUILD)/$(partition)_revb/revb.done)
+	@echo "srf: revision B partition views"
+	rm -rf $(BUILD)/srf_top_revb/views
+	mkdir -p $(BUILD)/srf_top_revb/views
+	cp $(revb_partition_views) $(BUILD)/srf_top_revb/views/
+	touch $@
+
+# Run the top's ECO when revision A, the revision B views, or the ECO's
+# scripts and constraints change. A copy with the same content does not
+# start it again, since it takes hours.
+revb_eco_inputs = flow/srf/config.mk flow/srf/backend.mk flow/srf/revb_eco.tcl flow/srf/revb_network.tcl \
+	flow/srf/revb_eco_check.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/eco_extract.tcl \
+	flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl constraints/srf.sdc constraints/srf_revb.sdc
+
+$(BUILD)/srf_top_revb/eco.sha: $(BUILD)/srf_top_reva/copy.done $(BUILD)/srf_top_revb/views.done FORCE
+	@$(call stamp,$@,$(revb_eco_inputs) $(BUILD)/srf_top_reva/results/6_final.odb \
+		$(BUILD)/srf_top_reva/results/6_final.spef $(addprefix $(BUILD)/srf_top_revb/views/,$(revb_top_views)))
+
+$(BUILD)/srf_top_revb/eco.done: $(BUILD)/srf_top_revb/eco.sha
+	$(MAKE) --no-print-directory top-revb REVB_FROM=srf_top_reva REVB_TO=srf_top_revb
+	touch $@
+
+# Revision B of every level
+
+# The top's ECO ends with a routed and extracted database. No stage yet
+# writes the final report, merged GDS and own views of the revision B top,
+# so revb stops here and names those files.
+revb_levels = $(foreach partition,$(srf_partitions),$(BUILD)/$(partition)_revb/revb.done) $(BUILD)/srf_top_revb/eco.done
+revb_files = $(foreach partition,$(srf_partitions),$(addprefix $(BUILD)/$(partition)_revb/results/,$(revb_results))) \
+	$(revb_partition_views) \
+	$(addprefix $(BUILD)/srf_top_revb/results/,$(revb_results)) \
+	$(addprefix $(BUILD)/srf_top_revb/own_views/,$(call revb_views,srf))
+
+.PHONY: revb signoff-revb
+revb: $(revb_levels)
+	@missing=""; \
+	for file in $(revb_files); do \
+		test -s $$file || { echo "revb: $$file is missing or empty"; missing=yes; }; \
+	done; \
+	test -f $(BUILD)/srf_top_revb/results/6_final.odb \
+		|| echo "revb: no stage yet writes the final report, merged GDS and own views of the revision B top"; \
+	test -z "$$missing"
+	@echo "revb: every level of revision B is in place"
+
+# Sign off every level of revision B and compare the clock trees with
+# revision A. Every run goes on after a failed one, and the target fails if
+# any did.
+signoff-revb: $(revb_levels)
+	@failed=""; \
+	for level in $(REVB_LEVELS); do \
+		$(SIGNOFF) run signoff/$${level}_revb.toml --out $(BUILD)/signoff/$${level}_revb || failed="$$failed $${level}_revb"; \
+	done; \
+	$(MAKE) --no-print-directory clock-revb || failed="$$failed clock-revb"; \
+	if [ -n "$$failed" ]; then echo "signoff-revb: failed:$$failed"; exit 1; fi
