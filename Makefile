@@ -8,6 +8,9 @@ CORES = 4
 # Detailed routing, fill, final report and GDS run on more threads. The count
 # is fixed, since the router's result depends on it.
 ROUTE_CORES = 6
+# The bank routes on 10 threads, which its recorded route used
+ROUTE_CORES_srf_bank = 10
+route_cores = $(or $(ROUTE_CORES_$(1)),$(ROUTE_CORES))
 # Last pass of the detailed router, counted from 0, the stock 64 unless a run
 # gives an earlier one. A run that stops early keeps its faults, which
 # sign-off then reports.
@@ -111,9 +114,56 @@ orfs_backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 cts_scripts = flow/backend.mk flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl flow/scripts/cts_detach_srams.tcl \
 	flow/scripts/cts_repair.tcl flow/scripts/report_stage.tcl
 eco_scripts = flow/scripts/eco_timing.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl \
-	flow/scripts/eco_route.tcl constraints/$(1).sdc
+	flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl constraints/$(1).sdc
 final_scripts = flow/scripts/final_parasitics.tcl flow/scripts/route_image.tcl
 view_scripts = flow/scripts/partition_views.tcl
+
+# Repair timing and slew on a routed database: extract it, repair in the
+# sign-off modes with the clock tree and unchanged cells held, route the
+# changed nets alone, check the whole design, and take the result as
+# 5_route.odb. The routed
+# database is kept as 5_route_unrepaired.odb, which a repeated repair starts
+# from. The last extraction restores the via resistance that the first one
+# recorded, since the database it reads from DEF has none. ORFS's run target
+# hides a script's failure, so each step's output is tested for. The routing
+# step runs again, up to five times, when the router found a pin without
+# access or a fault against a held wire, or when the check found a fault
+# between a changed net and a held one, since the step then adds the other
+# nets to the changed nets. Arguments: the variable that runs ORFS on the level,
+# the level, its build folder and the routing thread count.
+define eco_steps
+	rm -f $(3)/objects/5_4_eco_* $(3)/results/5_4_eco.odb
+	test -f $(3)/results/5_route_unrepaired.odb || \
+		cp $(3)/results/5_route.odb $(3)/results/5_route_unrepaired.odb
+	$(call $(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_extract SRF_ECO_INPUT=5_route_unrepaired.odb \
+		SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/5_4_eco_before.spef
+	test -f $(3)/objects/5_4_eco_before.spef
+	test -f $(3)/objects/5_4_eco_technology.tcl
+	$(call $(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_repair SRF_ECO_INPUT=5_route_unrepaired.odb \
+		SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/5_4_eco_before.spef
+	test -f $(3)/objects/5_4_eco_patched.def
+	for attempt in 1 2 3 4 5; do \
+		$(call $(1),$(2)) NUM_CORES=$(4) \
+			run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; \
+		if test -f $(3)/objects/5_4_eco_spliced.def; then \
+			$(call $(1),$(2)) NUM_CORES=$(4) \
+				run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check; \
+			test -f $(3)/objects/5_4_eco_spliced.def && break; \
+			grep -q 'run this stage again' $(3)/logs/5_4_eco_check.log || exit 1; \
+		else \
+			grep -q 'run this stage again' $(3)/logs/5_4_eco_route.log || exit 1; \
+		fi; \
+	done
+	test -f $(3)/objects/5_4_eco_spliced.def
+	$(call $(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+		RUN_LOG_NAME_STEM=5_4_eco_after SRF_ECO_INPUT=5_4_eco_spliced.def \
+		SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/5_4_eco_after.spef
+	test -f $(3)/results/5_4_eco.odb
+	cp $(3)/results/5_4_eco.odb $(3)/results/5_route.odb
+	@grep -h SUMMARY $(3)/logs/5_4_eco_repair.log $(3)/logs/5_4_eco_route.log $(3)/logs/5_4_eco_check.log
+endef
 
 # Clock tree, routing, GDS and views of one partition. Each stage leaves a
 # summary in its log (lines that start with SUMMARY).
@@ -149,52 +199,20 @@ $(BUILD)/$(1)/grt.done: $(BUILD)/$(1)/cts.done $(BUILD)/$(1)/grt.sha
 $(BUILD)/$(1)/route.done: $(BUILD)/$(1)/grt.done
 	@echo "$(1): detailed routing and fill cells"
 	rm -f $(BUILD)/$(1)/results/5_route_unrepaired.odb
-	$$(call orfs_backend,$(1)) NUM_CORES=$(ROUTE_CORES) \
+	$$(call orfs_backend,$(1)) NUM_CORES=$$(call route_cores,$(1)) \
 		DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $$@
 
-# Repair timing and slew on the routed database: extract it, repair in the
-# sign-off modes with the clock tree and unchanged cells held, route the
-# changed nets alone, and take the result as 5_route.odb. The routed
-# database is kept as 5_route_unrepaired.odb, which a repeated repair starts
-# from. The last extraction restores the via resistance that the first one
-# recorded, since the database it reads from DEF has none. ORFS's run target
-# hides a script's failure, so each step's output is tested for. The routing
-# step runs again, up to three times, when the router found a pin without
-# access, since the step then adds that pin's net to the changed nets.
+# Repair after routing, for a partition
 $(BUILD)/$(1)/eco.done: $(BUILD)/$(1)/route.done $(BUILD)/$(1)/eco.sha
 	@echo "$(1): repair after routing"
-	rm -f $(BUILD)/$(1)/objects/5_4_eco_* $(BUILD)/$(1)/results/5_4_eco.odb
-	test -f $(BUILD)/$(1)/results/5_route_unrepaired.odb || \
-		cp $(BUILD)/$(1)/results/5_route.odb $(BUILD)/$(1)/results/5_route_unrepaired.odb
-	$$(call orfs_backend,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_extract SRF_ECO_INPUT=5_route_unrepaired.odb \
-		SRF_ECO_SPEF=$(CURDIR)/$(BUILD)/$(1)/objects/5_4_eco_before.spef
-	test -f $(BUILD)/$(1)/objects/5_4_eco_before.spef
-	test -f $(BUILD)/$(1)/objects/5_4_eco_technology.tcl
-	$$(call orfs_backend,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_repair SRF_ECO_INPUT=5_route_unrepaired.odb \
-		SRF_ECO_SPEF=$(CURDIR)/$(BUILD)/$(1)/objects/5_4_eco_before.spef
-	test -f $(BUILD)/$(1)/objects/5_4_eco_patched.def
-	for attempt in 1 2 3; do \
-		$$(call orfs_backend,$(1)) NUM_CORES=$(ROUTE_CORES) \
-			run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; \
-		test -f $(BUILD)/$(1)/objects/5_4_eco_spliced.def && break; \
-		grep -q 'run this stage again' $(BUILD)/$(1)/logs/5_4_eco_route.log || exit 1; \
-	done
-	test -f $(BUILD)/$(1)/objects/5_4_eco_spliced.def
-	$$(call orfs_backend,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_after SRF_ECO_INPUT=5_4_eco_spliced.def \
-		SRF_ECO_SPEF=$(CURDIR)/$(BUILD)/$(1)/objects/5_4_eco_after.spef
-	test -f $(BUILD)/$(1)/results/5_4_eco.odb
-	cp $(BUILD)/$(1)/results/5_4_eco.odb $(BUILD)/$(1)/results/5_route.odb
-	@grep -h SUMMARY $(BUILD)/$(1)/logs/5_4_eco_repair.log $(BUILD)/$(1)/logs/5_4_eco_route.log
+	$$(call eco_steps,orfs_backend,$(1),$(BUILD)/$(1),$$(call route_cores,$(1)))
 	touch $$@
 
 $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/eco.done $(BUILD)/$(1)/final.sha
 	@echo "$(1): final report and GDS"
-	$$(call orfs_backend,$(1)) NUM_CORES=$(ROUTE_CORES) do-finish
-	$$(call orfs_backend,$(1)) NUM_CORES=$(ROUTE_CORES) do-gds
+	$$(call orfs_backend,$(1)) NUM_CORES=$$(call route_cores,$(1)) do-finish
+	$$(call orfs_backend,$(1)) NUM_CORES=$$(call route_cores,$(1)) do-gds
 	@grep SUMMARY $(BUILD)/$(1)/logs/6_report.log
 	QT_QPA_PLATFORM=offscreen SRF_ODB=$(CURDIR)/$(BUILD)/$(1)/results/6_final.odb \
 		SRF_IMAGE=$(CURDIR)/doc/figures/$(1)_route.png \

@@ -711,10 +711,11 @@ build/handoff always belongs to a complete collection. ``make
 handoff-faults`` runs it on fake build folders, once whole and once each with
 a missing and with an empty view.
 
-No collection of both revisions has been made yet. The revision B top's ECO
-(``make top-revb``) ends with a routed and extracted database, and no stage
-yet writes its final layout, GDS and own views, so ``make revb`` and
-``make handoff`` stop and name those files.
+No collection of both revisions has been made yet. The revision B top's final
+stage takes the ECO's routed database through the stock final report, merges
+the revision B partitions' GDS and writes the top's own views from the
+revision A constraints followed by the revision B memory budgets. It has not
+run yet.
 
 Revision B
 ==========

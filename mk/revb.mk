@@ -122,14 +122,20 @@ top-revb:
 	@grep -q '^REVB result pass' $(revb_eco_to)/logs/revb_eco.log
 	@test -f $(revb_eco_to)/objects/5_4_eco_patched.def
 	@echo "srf: routing the changed nets"
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4 5; do \
 		$(call orfs_revb,$(revb_eco_to)) DETAILED_ROUTE_END_ITERATION=$(REVB_ROUTE_LAST_PASS) \
 			run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route > /dev/null; \
-		test -f $(revb_eco_to)/objects/5_4_eco_spliced.def && break; \
-		grep -q 'run this stage again' $(revb_eco_to)/logs/5_4_eco_route.log || exit 1; \
+		if test -f $(revb_eco_to)/objects/5_4_eco_spliced.def; then \
+			$(call orfs_revb,$(revb_eco_to)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl \
+				RUN_LOG_NAME_STEM=5_4_eco_check > /dev/null; \
+			test -f $(revb_eco_to)/objects/5_4_eco_spliced.def && break; \
+			grep -q 'run this stage again' $(revb_eco_to)/logs/5_4_eco_check.log || exit 1; \
+		else \
+			grep -q 'run this stage again' $(revb_eco_to)/logs/5_4_eco_route.log || exit 1; \
+		fi; \
 	done
 	@test -f $(revb_eco_to)/objects/5_4_eco_spliced.def
-	@grep -h '^ECO: \|^SUMMARY' $(revb_eco_to)/logs/5_4_eco_route.log
+	@grep -h '^ECO: \|^SUMMARY' $(revb_eco_to)/logs/5_4_eco_route.log $(revb_eco_to)/logs/5_4_eco_check.log
 	@echo "srf: extracting the routed revision B"
 	@$(call orfs_revb,$(revb_eco_to)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_after SRF_ECO_INPUT=5_4_eco_spliced.def \
@@ -231,7 +237,8 @@ $(BUILD)/srf_top_revb/views.done: $(foreach partition,$(srf_partitions),$(BUILD)
 # scripts and constraints change. A copy with the same content does not
 # start it again, since it takes hours.
 revb_eco_inputs = flow/srf/config.mk flow/srf/backend.mk flow/srf/revb_eco.tcl flow/srf/revb_network.tcl \
-	flow/srf/revb_eco_check.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/eco_extract.tcl \
+	flow/srf/revb_eco_check.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl \
+	flow/scripts/eco_extract.tcl \
 	flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl constraints/srf.sdc constraints/srf_revb.sdc
 
 $(BUILD)/srf_top_revb/eco.sha: $(BUILD)/srf_top_reva/copy.done $(BUILD)/srf_top_revb/views.done FORCE
@@ -242,12 +249,45 @@ $(BUILD)/srf_top_revb/eco.done: $(BUILD)/srf_top_revb/eco.sha
 	$(MAKE) --no-print-directory top-revb REVB_FROM=srf_top_reva REVB_TO=srf_top_revb
 	touch $@
 
-# Revision B of every level
+# Copy the revision B partitions' GDS with their via cells renamed, as for
+# revision A
+revb_partition_gds = $(foreach partition,$(srf_partitions),$(BUILD)/srf_top_revb/partition_gds/$(partition).gds)
+$(BUILD)/srf_top_revb/partition_gds/%.gds: $(BUILD)/%_revb/revb.done flow/scripts/gds_partition_copy.py
+	mkdir -p $(dir $@)
+	klayout -zz -r flow/scripts/gds_partition_copy.py \
+		-rd input=$(BUILD)/$*_revb/results/6_final.gds -rd output=$@ -rd prefix=$*
 
-# The top's ECO ends with a routed and extracted database. No stage yet
-# writes the final report, merged GDS and own views of the revision B top,
-# so revb stops here and names those files.
-revb_levels = $(foreach partition,$(srf_partitions),$(BUILD)/$(partition)_revb/revb.done) $(BUILD)/srf_top_revb/eco.done
+# Final report, merged GDS, picture and own views of the revision B top. The
+# stock report times the revision A constraints, which the top's 6_final.sdc
+# holds; sign-off reads revision B's.
+$(BUILD)/srf_top_revb/final.sha: FORCE
+	@$(call stamp,$@,$(final_scripts) flow/srf/final_obstructions.tcl flow/scripts/partition_views.tcl \
+		constraints/srf.sdc constraints/srf_revb.sdc)
+
+$(BUILD)/srf_top_revb/final.done: $(BUILD)/srf_top_revb/eco.done $(BUILD)/srf_top_revb/final.sha $(revb_partition_gds)
+	@echo "srf: final report, GDS and views of revision B"
+	cp $(BUILD)/srf_top_revb/results/5_4_eco.odb $(BUILD)/srf_top_revb/results/5_route.odb
+	cp $(BUILD)/srf_top_reva/results/6_final.sdc $(BUILD)/srf_top_revb/results/5_route.sdc
+	$(call orfs_revb,$(revb_eco_to)) NUM_CORES=$(call route_cores,srf) \
+		'ADDITIONAL_GDS=$(addprefix $(CURDIR)/,$(revb_partition_gds))' do-finish do-gds
+	@grep SUMMARY $(BUILD)/srf_top_revb/logs/6_report.log
+	QT_QPA_PLATFORM=offscreen SRF_ODB=$(revb_eco_to)/results/6_final.odb \
+		SRF_IMAGE=$(CURDIR)/doc/figures/srf_revb_route.png \
+		$(OPENROAD) -gui -no_init -no_splash $(CURDIR)/flow/scripts/route_image.tcl
+	rm -rf $(BUILD)/srf_top_revb/own_views
+	mkdir -p $(BUILD)/srf_top_revb/own_views
+	cat constraints/srf.sdc constraints/srf_revb.sdc | grep -v '^set_driving_cell' \
+		> $(BUILD)/srf_top_revb/own_views/srf_views.sdc
+	for corner in slow typ fast; do \
+		$(call orfs_revb,$(revb_eco_to)) NUM_CORES=$(call route_cores,srf) \
+			run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner SRF_CORNER=$$corner \
+			SRF_VIEW_DIR=$(revb_eco_to)/own_views || exit 1; \
+	done
+	touch $@
+
+# Revision B of every level
+revb_levels = $(foreach partition,$(srf_partitions),$(BUILD)/$(partition)_revb/revb.done) $(BUILD)/srf_top_revb/final.done
 revb_files = $(foreach partition,$(srf_partitions),$(addprefix $(BUILD)/$(partition)_revb/results/,$(revb_results))) \
 	$(revb_partition_views) \
 	$(addprefix $(BUILD)/srf_top_revb/results/,$(revb_results)) \
@@ -259,8 +299,6 @@ revb: $(revb_levels)
 	for file in $(revb_files); do \
 		test -s $$file || { echo "revb: $$file is missing or empty"; missing=yes; }; \
 	done; \
-	test -f $(BUILD)/srf_top_revb/results/6_final.odb \
-		|| echo "revb: no stage yet writes the final report, merged GDS and own views of the revision B top"; \
 	test -z "$$missing"
 	@echo "revb: every level of revision B is in place"
 

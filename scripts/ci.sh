@@ -75,6 +75,9 @@ for depth in 3 1; do
     --top srf_hub_channel -GFIFO_DEPTH=$depth --out "$out/hub_fifo_depth_$depth"
 done
 
+# See the hand-off collection pass on a whole fake tree and fail on a missing and an empty view
+step handoff_faults make --no-print-directory handoff-faults
+
 # Wait for the partitions, then synthesize the top on their views
 step flow_srf_bank wait "$bank_flow"
 step flow_srf_hub wait "$hub_flow"

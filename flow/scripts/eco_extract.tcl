@@ -12,14 +12,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 if {[file extension $::env(SRF_ECO_INPUT)] eq ".def"} {
   # Take the spliced design from the routing session as the repaired database
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
-    foreach lef $::env(ADDITIONAL_LEFS) {
-      read_lef $lef
-    }
-  }
-  read_def $::env(OBJECTS_DIR)/$::env(SRF_ECO_INPUT)
+  eco_read_def $::env(OBJECTS_DIR)/$::env(SRF_ECO_INPUT)
 
   # Restore the technology's stored parasitics from the routed database
   source $::env(OBJECTS_DIR)/5_4_eco_technology.tcl

@@ -7,25 +7,13 @@ eco_progress "loading the patched design"
 
 # Read the patched design from DEF. Turning nets special crashes the router
 # on a design read from the database.
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
-  foreach lef $::env(ADDITIONAL_LEFS) {
-    read_lef $lef
-  }
-}
-read_def $::env(OBJECTS_DIR)/5_4_eco_patched.def
+eco_read_def $::env(OBJECTS_DIR)/5_4_eco_patched.def
 
 # Hold the router to the level's layers. A design read from DEF has lost the
 # range that the floorplan stored, and the router then took M7 (hub, close-2).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
-set names [open $::env(OBJECTS_DIR)/5_4_eco_nets.txt]
-set changed {}
-foreach name [split [string trim [read $names]] \n] {
-  dict set changed $name 1
-}
-close $names
+set changed [eco_changed_nets]
 eco_progress "read the design, [dict size $changed] nets to route"
 
 # Turn a net's wire into special wires, so that the router sees the net as
@@ -200,23 +188,17 @@ append_env_var settings OR_K -or_k 1
 append_env_var settings VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var settings VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var settings DISABLE_VIA_GEN -disable_via_gen 0
-# Stop after 16 passes at most. A fault that is left by then lies against a
-# held wire, which the router cannot move, and the step below frees it.
-set last_pass 16
+# Stop after 8 passes at most. A fault that is left by then lies against a
+# held wire, which the router cannot move, and the step below frees it. In
+# the hub's repair, 7 faults stood from the sixth pass to the sixteenth,
+# which took 25 minutes (close-3).
+set last_pass 8
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   set last_pass [expr {min($last_pass, $::env(DETAILED_ROUTE_END_ITERATION))}]
 }
 lappend settings -droute_end_iter $last_pass
 lappend settings -verbose 1
 set arguments [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt] $settings]
-
-# Add nets to the changed nets and stop, so that a second run routes them too
-proc route_again {nets reason} {
-  set names [open $::env(OBJECTS_DIR)/5_4_eco_nets.txt a]
-  puts $names [join $nets \n]
-  close $names
-  error "ECO: $reason, run this stage again"
-}
 
 # Stop when the router finds a pin without access (DRT-1231), and route the
 # pin's net again
@@ -235,7 +217,7 @@ if {[catch {tee -variable route_log [list detailed_route {*}$arguments]} message
     lappend nets [[$iterm getNet] getName]
     puts "ECO: $pin has no access point, so [[$iterm getNet] getName] joins the changed nets"
   }
-  route_again $nets "pins without access point"
+  eco_route_again $nets "pins without access point"
 }
 set faults [drt::detailed_route_num_drvs]
 
@@ -261,7 +243,7 @@ if {$faults > 0} {
   set added [lsort -unique $added]
   if {[llength $added]} {
     puts "ECO: $faults faults lie against [llength $added] held nets, which join the changed nets: $added"
-    route_again $added "faults against held nets"
+    eco_route_again $added "faults against held nets"
   }
 }
 eco_progress "routed [dict size $changed] nets in detail, $faults faults left"

@@ -166,3 +166,35 @@ proc eco_summary {when figures} {
     }
   }
 }
+
+# Read the technology, the cells and a design from DEF
+proc eco_read_def {path} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
+    foreach lef $::env(ADDITIONAL_LEFS) {
+      read_lef $lef
+    }
+  }
+  read_def $path
+}
+
+# Return the changed nets as a dictionary
+proc eco_changed_nets {} {
+  set file [open $::env(OBJECTS_DIR)/5_4_eco_nets.txt]
+  set changed {}
+  foreach name [split [string trim [read $file]] \n] {
+    dict set changed $name 1
+  }
+  close $file
+  return $changed
+}
+
+# Add nets to the changed nets and stop, so that a second run of the
+# routing step routes them too
+proc eco_route_again {nets reason} {
+  set file [open $::env(OBJECTS_DIR)/5_4_eco_nets.txt a]
+  puts $file [join $nets \n]
+  close $file
+  error "ECO: $reason, run this stage again"
+}

@@ -22,6 +22,9 @@ $(srf_backend)/views.sha: $(foreach p,$(srf_partitions),$(BUILD)/$(p)/views.done
 $(srf_backend)/cts.sha: FORCE
 	@$(call stamp,$@,$(srf_backend_scripts) constraints/srf.sdc)
 
+$(srf_backend)/eco.sha: FORCE
+	@$(call stamp,$@,$(call eco_scripts,srf))
+
 $(srf_backend)/final.sha: FORCE
 	@$(call stamp,$@,$(final_scripts) flow/srf/final_obstructions.tcl)
 
@@ -57,8 +60,16 @@ $(srf_backend)/grt.done: $(srf_backend)/cts.done
 # layouts merged in
 $(srf_backend)/route.done: $(srf_backend)/grt.done
 	@echo "srf: detailed routing and fill cells"
-	$(call orfs_top_backend) NUM_CORES=$(ROUTE_CORES) \
+	$(call orfs_top_backend) NUM_CORES=$(call route_cores,srf) \
 		DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Repair timing and slew after routing, as in the partitions: extract,
+# repair in the sign-off modes with the clock tree held, and route the
+# changed nets alone
+$(srf_backend)/eco.done: $(srf_backend)/route.done $(srf_backend)/eco.sha
+	@echo "srf: repair after routing"
+	$(call eco_steps,orfs_top_backend,srf,$(srf_backend),$(call route_cores,srf))
 	touch $@
 
 # Copy the partitions' GDS with their via cells renamed, since the merge adds
@@ -69,10 +80,10 @@ $(srf_backend)/partition_gds/%.gds: $(BUILD)/%/final.done flow/scripts/gds_parti
 	klayout -zz -r flow/scripts/gds_partition_copy.py \
 		-rd input=$(BUILD)/$*/results/6_final.gds -rd output=$@ -rd prefix=$*
 
-$(srf_backend)/final.done: $(srf_backend)/route.done $(srf_backend)/final.sha $(srf_partition_gds)
+$(srf_backend)/final.done: $(srf_backend)/eco.done $(srf_backend)/final.sha $(srf_partition_gds)
 	@echo "srf: final report and GDS"
-	$(call orfs_top_backend) NUM_CORES=$(ROUTE_CORES) do-finish
-	$(call orfs_top_backend) NUM_CORES=$(ROUTE_CORES) do-gds
+	$(call orfs_top_backend) NUM_CORES=$(call route_cores,srf) do-finish
+	$(call orfs_top_backend) NUM_CORES=$(call route_cores,srf) do-gds
 	@grep SUMMARY $(srf_backend)/logs/6_report.log
 	QT_QPA_PLATFORM=offscreen SRF_ODB=$(CURDIR)/$(srf_backend)/results/6_final.odb \
 		SRF_IMAGE=$(CURDIR)/doc/figures/srf_route.png \
@@ -85,14 +96,15 @@ $(srf_backend)/own_views.done: $(srf_backend)/final.done flow/scripts/partition_
 	mkdir -p $(srf_backend)/own_views
 	grep -v '^set_driving_cell' constraints/srf.sdc > $(srf_backend)/own_views/srf_views.sdc
 	for corner in slow typ fast; do \
-		$(call orfs_top_backend) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl \
+		$(call orfs_top_backend) NUM_CORES=$(call route_cores,srf) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner SRF_CORNER=$$corner \
 			SRF_VIEW_DIR=$(CURDIR)/$(srf_backend)/own_views || exit 1; \
 	done
 	touch $@
 
-.PHONY: top-views-routed top-cts top-grt top-route
+.PHONY: top-views-routed top-cts top-grt top-eco top-route
 top-views-routed: $(srf_backend)/views.done
 top-cts: $(srf_backend)/cts.done
 top-grt: $(srf_backend)/grt.done
+top-eco: $(srf_backend)/eco.done
 top-route: $(srf_backend)/final.done

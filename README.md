@@ -171,8 +171,12 @@ Other targets:
 | `make layer-rc LAYER_RC_SOURCE='runs and commit'` | fits the layer RC of flow/scripts/layer_rc.tcl to the routed levels' extracted parasitics |
 | `make views` | the routed partitions' abstracts and Liberty views, one corner a session |
 | `make top-grt`, `make top-route` | the top's clock tree and global route, then its routing and GDS, on the routed partitions' views |
-| `make top-revb-trial`, `make top-revb-trial-faults` | the revision B network bus on a copy of the top's global routes, and its checks on their fault case |
-| `make handoff` | GDS, netlist, SPEF, SDC, LEF and Liberty of every level in build/handoff |
+| `make top-eco` | the top's repair after routing |
+| `make top-revb`, `make top-revb-faults` | the top's revision B ECO from build/srf_top_reva into build/srf_top_revb, and its checks on their fault case |
+| `make revb` | revision A copied into the revision folders, the partitions' revision B, and the top's ECO, final report, GDS and views |
+| `make signoff-revb` | `signoff run` on every level's revision B configuration, then `make clock-revb` |
+| `make clock-revb`, `make clock-revb-faults` | every register's clock arrival in revision B against revision A, and the comparison on a resized clock buffer |
+| `make handoff`, `make handoff-faults` | GDS, LEF, Liberty, netlist, SPEF and each mode's SDC of both revisions of every level in build/handoff with MANIFEST.tsv, and the collection on fake trees with a missing and an empty view |
 | `make bench` | the design checks and the testbench through `signoff` |
 | `bash tb/run.sh [TEST ...]` | the testbench alone, with Verilator |
 | `make model` | the Murphi models (outside CI) |
@@ -181,7 +185,8 @@ Other targets:
 | `make signoff` | every level to GDS, `signoff run` on each, then the project's own checks on the routed levels |
 
 Runs use four threads (`CORES=4`) up to global routing and six
-(`ROUTE_CORES=6`) from detailed routing on. A stage is redone when the
+(`ROUTE_CORES=6`) from detailed routing on, ten for the bank
+(`ROUTE_CORES_srf_bank`). A stage is redone when the
 content of its inputs changes, and the thread count up to global routing is
 part of those inputs, since runs repeat exactly only at a fixed count.
 `ROUTE_LAST_PASS` (default 64) stops the detailed router after an earlier
