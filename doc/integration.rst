@@ -622,7 +622,10 @@ and build/srf_top_revb::
     build/handoff/
       MANIFEST.tsv
       reva/srf/        srf.gds  srf.lef  srf_slow.lib  srf_typ.lib  srf_fast.lib
-                       srf.v  srf.spef  srf_func.sdc  srf_shift.sdc
+                       srf.v  srf.spef
+                       srf_func_slow.sdc  srf_func_typ.sdc  srf_func_fast.sdc
+                       srf_shift_slow.sdc  srf_shift_typ.sdc  srf_shift_fast.sdc
+                       srf_func_signoff.sdc  srf_shift_signoff.sdc
       reva/srf_bank/   the same files, named srf_bank
       reva/srf_hub/    the same files, named srf_hub
       revb/srf/, revb/srf_bank/, revb/srf_hub/
@@ -651,17 +654,56 @@ and build/srf_top_revb::
      - extracted parasitics of that level alone. The flow extracts with the
        kit's single RC model and times every corner on the same file, so each
        level has one SPEF.
-   * - LEVEL_func.sdc, LEVEL_shift.sdc
-     - constraints of the functional and the scan shift mode. Each file joins
-       the mode's constraint files in the order that the level's sign-off
-       configuration reads them, and its header names them. In revision B the
-       functional mode of ``srf`` and ``srf_hub`` reads the revision A
-       constraints first and then the 555 ps memory budgets.
+   * - LEVEL_MODE_CORNER.sdc
+     - plain constraints of the functional (``func``) or scan shift
+       (``shift``) mode at the slow, typical or fast corner, which OpenSTA
+       reads without any script
+   * - LEVEL_MODE_signoff.sdc
+     - the mode's constraint files as the level's sign-off configuration
+       reads them, joined in its order with a header that names them. In
+       revision B the functional mode of ``srf`` and ``srf_hub`` reads the
+       revision A constraints first and then the 555 ps memory budgets.
 
-The constraints source the SDC procedures of the ``signoff`` installation
-(sdc.tcl), which count every port budget from the mean clock arrival at the
-level's own registers in the layout being timed. Read them in OpenROAD or
-OpenSTA with that file present.
+Use the plain constraints. The project's own constraint files, joined in the
+``signoff`` files, source the SDC procedures of the ``signoff`` installation
+(sdc.tcl), which you will not have. Those procedures count every port budget
+from the mean clock arrival at the level's own registers in the layout being
+timed. After the clock tree they do this by naming one register clock pin,
+the one whose arrival lies nearest the mean at the corner being timed, as
+the ``-reference_pin`` of every input and output delay of that clock. The
+timer then takes the arrival at that pin afresh at whatever corner it runs,
+but the choice of pin was made at one corner, and the register nearest the
+mean differs from corner to corner. The budgets of one corner's file are
+therefore a little off at another corner, so the hand-off carries one plain
+file for each mode and corner. Read each at its own corner only, with the
+Liberty of that corner.
+
+scripts/handoff_sdc.tcl writes each plain file in an OpenROAD session of its
+own. It reads the routed database, the extracted SPEF, the Liberty of one
+corner (at the top, with the partitions' views of the same corner), and the
+mode's constraint files in the order of the level's sign-off configuration,
+against the built tree with the clocks propagated, as the flow does after
+clock tree synthesis. It writes the constraints back with OpenSTA's
+``write_sdc``, and the file keeps ``set_propagated_clock`` for each clock.
+It then reads the written file alone in a fresh session and compares the
+two timings. The file is kept only if:
+
+* it sources no script,
+* the worst setup and hold slack agree within 0.1 ps,
+* the same number of endpoints and ports have a setup and a hold check, and
+* the setup and hold slack of every endpoint and of every port agree within
+  0.1 ps. A port's slack is that of the worst path through it, so a budget
+  that moved on a port whose paths are not the worst at their endpoints
+  still shows.
+
+The plain files give times in ps and capacitances in fF, the units of the
+ASAP7 Liberty. They name instances, pins and library cells as the delivered
+netlist and Liberty do, so use them with those files. The SRAM derates name
+the library cell ``fakeram_256x128/fakeram_256x128``, which is the library
+and cell name of the ASAP7 platform's view. Sign-off extracts its own
+parasitics rather than reading the delivered SPEF, so its slacks differ from
+those that the plain files give with the delivered SPEF, and the register
+that it takes as nearest the mean can be another one.
 
 To place the block you need ``srf.lef``, ``srf.gds`` and the three ``srf``
 Liberty files of the revision that you use. For flat timing or a gate-level
@@ -684,10 +726,14 @@ MANIFEST.tsv has a header row and one row for each file, with these columns:
    * - level
      - ``srf``, ``srf_bank`` or ``srf_hub``
    * - kind
-     - ``gds``, ``lef``, ``liberty``, ``netlist``, ``spef`` or ``sdc``
+     - ``gds``, ``lef``, ``liberty``, ``netlist``, ``spef``, ``sdc`` for
+       the plain constraints or ``sdc_signoff`` for the joined constraint
+       files
    * - corner
-     - ``slow``, ``typ`` or ``fast`` for Liberty, ``all`` for SPEF, the mode
-       (``func`` or ``shift``) for SDC, and ``-`` otherwise
+     - ``slow``, ``typ`` or ``fast`` for Liberty and plain constraints,
+       ``all`` for SPEF and the joined constraint files, and ``-`` otherwise
+   * - mode
+     - ``func`` or ``shift`` for constraints, and ``-`` otherwise
    * - path
      - the file, relative to build/handoff
    * - bytes
@@ -702,14 +748,22 @@ MANIFEST.tsv has a header row and one row for each file, with these columns:
 
 The commit and tree columns describe the checkout at collection time. The
 views were built earlier by make, which redoes a stage whenever the content
-of its inputs changes.
+of its inputs changes. The plain constraints are written by the collection
+itself into build/handoff_sdc, with a log for each file there.
 
-The collection checks every file before it copies any. If a view is missing
-or empty, it names each such file, exits with status 1 and writes no
-manifest, and it removes an earlier collection first, so a manifest in
+The collection checks every file before it copies any. If a view or an input
+of the plain constraints is missing or empty, if a plain file fails its
+comparison, is older than anything that it is written from or sources a
+script, it names each such file, exits with status 1 and writes no
+manifest. It removes an earlier collection first, so a manifest in
 build/handoff always belongs to a complete collection. ``make
-handoff-faults`` runs it on fake build folders, once whole and once each with
-a missing and with an empty view.
+handoff-faults`` runs the collection on fake build folders, once whole and
+once each with a missing view, an empty view, a stale plain file and a plain
+file that sources a script. ``make handoff-sdc-faults`` writes the hub's
+plain functional constraints at the slow and fast corners and shows that the
+comparison fails on a copy that sources a script, on one with a budget 1 ps
+off, on one with a lost budget, and on the slow file read at the fast
+corner.
 
 No collection of both revisions has been made yet. The revision B top's final
 stage takes the ECO's routed database through the stock final report, merges

@@ -2,7 +2,9 @@
 # Hand-off collection
 
 import argparse
+import concurrent.futures
 import hashlib
+import os
 import shutil
 import subprocess
 import sys
@@ -13,6 +15,8 @@ root = Path(__file__).resolve().parents[1]
 levels = ["srf_bank", "srf_hub", "srf"]
 configurations = {"reva": "signoff/{}.toml", "revb": "signoff/{}_revb.toml"}
 corners = ["slow", "typ", "fast"]
+liberty_keys = {"slow": "slow", "typ": "typical", "fast": "fast"}
+plain_script = root / "scripts" / "handoff_sdc.tcl"
 
 
 def cannot_run(message):
@@ -31,39 +35,124 @@ def git(*arguments):
 parser = argparse.ArgumentParser()
 parser.add_argument("--build", default=str(root / "build"))
 parser.add_argument("--out", default=None)
+parser.add_argument("--write-sdc", action="store_true",
+                    help="write the plain constraints with OpenROAD before collecting them")
+parser.add_argument("--jobs", type=int, default=1)
+parser.add_argument("--threads", type=int, default=2)
+parser.add_argument("--openroad", default="openroad")
 options = parser.parse_args()
 build = Path(options.build).resolve()
 out = Path(options.out).resolve() if options.out else build / "handoff"
+plain_folder = build / "handoff_sdc"
 
 
 # Take a configuration's path, with build/ standing for the build folder
-def locate(path):
+# and $NAME for an entry of its [vars]
+def locate(path, variables=None):
+    for name, value in (variables or {}).items():
+        path = path.replace(f"${name}", value)
     parts = Path(path).parts
     return build.joinpath(*parts[1:]) if parts[0] == "build" else root / path
 
 
-# List the views of one level and revision as (kind, corner or mode, sources, name)
+# List the views of one level and revision. A plain SDC comes with the
+# inputs that it is written from.
 def views(revision, level):
     configuration = root / configurations[revision].format(level)
     try:
         with open(configuration, "rb") as file:
             settings = tomllib.load(file)
+        variables = settings.get("vars", {})
         gds = locate(settings["files"]["gds"])
         modes = [(mode["name"], mode["sdc"]) for mode in settings["mode"]]
+        partitions = [macro["lib"] for macro in settings.get("macro", []) if "lib" in macro]
     except (OSError, tomllib.TOMLDecodeError, KeyError, TypeError) as error:
         cannot_run(f"cannot read the files and modes of {configuration}: {error!r}")
     folder = gds.parent.parent
     abstract = folder / ("own_views" if level == "srf" else "views")
-    listed = [("gds", "-", [gds], f"{level}.gds"),
-              ("lef", "-", [abstract / f"{level}.lef"], f"{level}.lef")]
+    database = folder / "results" / "6_final.odb"
+    parasitics = folder / "results" / "6_final.spef"
+    listed = [dict(kind="gds", corner="-", mode="-", sources=[gds], name=f"{level}.gds"),
+              dict(kind="lef", corner="-", mode="-", sources=[abstract / f"{level}.lef"], name=f"{level}.lef")]
     for corner in corners:
-        listed.append(("liberty", corner, [abstract / f"{level}_{corner}.lib"], f"{level}_{corner}.lib"))
-    listed.append(("netlist", "-", [folder / "results" / "6_final.v"], f"{level}.v"))
+        listed.append(dict(kind="liberty", corner=corner, mode="-", sources=[abstract / f"{level}_{corner}.lib"],
+                           name=f"{level}_{corner}.lib"))
+    listed.append(dict(kind="netlist", corner="-", mode="-", sources=[folder / "results" / "6_final.v"],
+                       name=f"{level}.v"))
     # The flow extracts with the kit's one RC model and reads the same SPEF at every corner
-    listed.append(("spef", "all", [folder / "results" / "6_final.spef"], f"{level}.spef"))
-    for name, files in modes:
-        listed.append(("sdc", name, [root / path for path in files], f"{level}_{name}.sdc"))
+    listed.append(dict(kind="spef", corner="all", mode="-", sources=[parasitics], name=f"{level}.spef"))
+    for mode, files in modes:
+        constraints = [root / path for path in files]
+        listed.append(dict(kind="sdc_signoff", corner="all", mode=mode, sources=constraints,
+                           name=f"{level}_{mode}_signoff.sdc"))
+        for corner in corners:
+            try:
+                libraries = [locate(lib[liberty_keys[corner]], variables) for lib in partitions]
+            except (KeyError, TypeError) as error:
+                cannot_run(f"no {corner} view of a partition in {configuration}: {error!r}")
+            name = f"{level}_{mode}_{corner}.sdc"
+            recipe = dict(database=database, parasitics=parasitics, constraints=files, libraries=libraries)
+            listed.append(dict(kind="sdc", corner=corner, mode=mode, sources=[plain_folder / revision / name],
+                               name=name, recipe=recipe))
     return listed
+
+
+# Name a view by its revision, level, kind, corner and mode
+def title(view):
+    words = [view["revision"], view["level"], view["kind"], view["corner"], view["mode"]]
+    return " ".join(word for word in words if word not in ("-", "all"))
+
+
+# Return the files that a plain SDC is written from
+def recipe_inputs(recipe):
+    return [recipe["database"], recipe["parasitics"], *recipe["libraries"],
+            *[root / path for path in recipe["constraints"]], plain_script]
+
+
+# Name every file in the list that is missing or empty, once, with the
+# first view that needs it
+reported = set()
+
+
+def missing_files(view, files):
+    found = []
+    for source in files:
+        if source in reported:
+            continue
+        if not source.is_file():
+            found.append(f"{title(view)}: {source} is missing")
+        elif source.stat().st_size == 0:
+            found.append(f"{title(view)}: {source} is empty")
+        else:
+            continue
+        reported.add(source)
+    return found
+
+
+# Write one plain SDC with OpenROAD and return its verdict line
+def write_plain(view):
+    recipe = view["recipe"]
+    target = view["sources"][0]
+    target.parent.mkdir(parents=True, exist_ok=True)
+    environment = dict(os.environ,
+                       SRF_HANDOFF_CORNER=view["corner"],
+                       SRF_HANDOFF_OUT=str(target),
+                       SRF_HANDOFF_ODB=str(recipe["database"]),
+                       SRF_HANDOFF_SPEF=str(recipe["parasitics"]),
+                       SRF_HANDOFF_SDC=" ".join(recipe["constraints"]),
+                       SRF_HANDOFF_LIBS=" ".join(str(library) for library in recipe["libraries"]))
+    environment.pop("SRF_HANDOFF_STEP", None)
+    log = target.with_suffix(".log")
+    command = [options.openroad, "-exit", "-no_init", "-no_splash", "-threads", str(options.threads), str(plain_script)]
+    with open(log, "w") as file:
+        try:
+            status = subprocess.run(command, cwd=root, env=environment, stdout=file, stderr=subprocess.STDOUT).returncode
+        except OSError as error:
+            return False, f"{title(view)}: cannot start {options.openroad}: {error}"
+    verdicts = [line for line in log.read_text(errors="replace").splitlines() if line.startswith("HANDOFF_SDC ")]
+    verdict = verdicts[-1] if verdicts else f"no verdict in {log}"
+    passed = status == 0 and verdict.startswith("HANDOFF_SDC PASS") and target.is_file()
+    return passed, f"{title(view)}: {verdict}, exit status {status}"
 
 
 # Remove an earlier collection, so that a failed run leaves no manifest
@@ -72,21 +161,57 @@ manifest.unlink(missing_ok=True)
 for revision in configurations:
     shutil.rmtree(out / revision, ignore_errors=True)
 
-# Check every source before copying any
-collection = [(revision, level, *view) for revision in configurations for level in levels
+# Check every source before copying any. A plain SDC is checked once it is
+# written.
+collection = [dict(view, revision=revision, level=level) for revision in configurations for level in levels
               for view in views(revision, level)]
 missing = []
-for revision, level, kind, corner, sources, name in collection:
-    view = " ".join(word for word in [revision, level, kind, corner] if word != "-")
-    for source in sources:
-        if not source.is_file():
-            missing.append(f"{view}: {source} is missing")
-        elif source.stat().st_size == 0:
-            missing.append(f"{view}: {source} is empty")
+for view in collection:
+    if "recipe" in view:
+        missing += missing_files(view, recipe_inputs(view["recipe"]))
+    else:
+        missing += missing_files(view, view["sources"])
 for line in missing:
     print(f"handoff: {line}")
 if missing:
     print(f"HANDOFF FAIL {len(missing)} files missing or empty, no manifest written")
+    sys.exit(1)
+
+# Write the plain constraints, each checked against the original in a
+# session of its own
+plain = [view for view in collection if "recipe" in view]
+if options.write_sdc:
+    print(f"handoff: writing {len(plain)} plain SDC files, {options.jobs} at a time")
+    for view in plain:
+        view["sources"][0].unlink(missing_ok=True)
+    failed = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, options.jobs)) as pool:
+        for passed, line in pool.map(write_plain, plain):
+            print(f"handoff: {line}")
+            if not passed:
+                failed.append(line)
+    if failed:
+        print(f"HANDOFF FAIL {len(failed)} plain SDC files not written or not equal to the original, no manifest written")
+        sys.exit(1)
+
+# Hold every plain SDC to be present, newer than what it was written from,
+# and free of sourced scripts
+faults = []
+for view in plain:
+    faults += missing_files(view, view["sources"])
+    target = view["sources"][0]
+    if not target.is_file() or target.stat().st_size == 0:
+        continue
+    for source in recipe_inputs(view["recipe"]):
+        if source.stat().st_mtime > target.stat().st_mtime:
+            faults.append(f"{title(view)}: {target} is older than {source}")
+    for number, line in enumerate(target.read_text(errors="replace").splitlines(), 1):
+        if line.lstrip().startswith("source ") or "/opt/signoff" in line:
+            faults.append(f"{title(view)}: {target} line {number} reads a script")
+for line in faults:
+    print(f"handoff: {line}")
+if faults:
+    print(f"HANDOFF FAIL {len(faults)} faults in the plain SDC files, no manifest written")
     sys.exit(1)
 
 commit = git("rev-parse", "HEAD").strip()
@@ -94,13 +219,15 @@ tree = "clean" if git("status", "--porcelain").strip() == "" else "modified"
 
 # Copy each view, and join each mode's constraints in the configuration's order
 rows = []
-for revision, level, kind, corner, sources, name in collection:
-    target = out / revision / level / name
+for view in collection:
+    revision, level, kind, corner, mode, sources = (view[key] for key in
+                                                    ("revision", "level", "kind", "corner", "mode", "sources"))
+    target = out / revision / level / view["name"]
     target.parent.mkdir(parents=True, exist_ok=True)
-    if kind == "sdc":
+    if kind == "sdc_signoff":
         listed = " then ".join(str(source.relative_to(root)) for source in sources)
         with open(target, "w") as joined:
-            joined.write(f"# {level}, {revision}, {corner} mode: {listed}, in that order\n")
+            joined.write(f"# {level}, {revision}, {mode} mode: {listed}, in that order\n")
             joined.write("# Written by scripts/handoff.py from the sign-off configuration's list\n")
             for source in sources:
                 joined.write(f"\n# {source.relative_to(root)}\n")
@@ -113,12 +240,12 @@ for revision, level, kind, corner, sources, name in collection:
     with open(target, "rb") as file:
         for block in iter(lambda: file.read(1 << 20), b""):
             digest.update(block)
-    rows.append([revision, level, kind, corner, str(target.relative_to(out)),
+    rows.append([revision, level, kind, corner, mode, str(target.relative_to(out)),
                  str(target.stat().st_size), digest.hexdigest(), commit, tree])
-    print(f"handoff: {revision} {level} {kind} {corner} {target.relative_to(out)}")
+    print(f"handoff: {title(view)} {target.relative_to(out)}")
 
 # Write the manifest last, under its own name only once it is whole
-header = ["revision", "level", "kind", "corner", "path", "bytes", "sha256", "commit", "tree"]
+header = ["revision", "level", "kind", "corner", "mode", "path", "bytes", "sha256", "commit", "tree"]
 partial = out / "MANIFEST.tsv.partial"
 with open(partial, "w") as file:
     for row in [header] + rows:
