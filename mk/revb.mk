@@ -183,7 +183,9 @@ revb_partition_views = $(foreach partition,$(srf_partitions),$(addprefix $(BUILD
 # the copy's results and views. The copy, and the target, run again when
 # revision A or the name changes.
 REVB_ECO_srf_bank ?=
-REVB_ECO_srf_hub ?=
+REVB_ECO_srf_hub ?= hub-revb-eco
+revb_eco_inputs_srf_bank = constraints/srf_bank.sdc
+revb_eco_inputs_srf_hub = $(call eco_scripts,srf_hub) constraints/srf_hub_revb.sdc $(final_scripts) $(view_scripts)
 
 define revb_partition
 $(BUILD)/$(1)_reva/copy.sha: $(BUILD)/$(1)/views.done FORCE
@@ -201,7 +203,10 @@ $(BUILD)/$(1)_revb/eco.name: FORCE
 	@mkdir -p $$(dir $$@)
 	@echo '$$(REVB_ECO_$(1))' | cmp -s - $$@ || echo '$$(REVB_ECO_$(1))' > $$@
 
-$(BUILD)/$(1)_revb/revb.done: $(BUILD)/$(1)_reva/copy.done $(BUILD)/$(1)_revb/eco.name
+$(BUILD)/$(1)_revb/eco.sha: FORCE
+	@$$(call stamp,$$@,$$(revb_eco_inputs_$(1)))
+
+$(BUILD)/$(1)_revb/revb.done: $(BUILD)/$(1)_reva/copy.done $(BUILD)/$(1)_revb/eco.name $(BUILD)/$(1)_revb/eco.sha
 	@echo "$(1): revision B from revision A$$(if $$(REVB_ECO_$(1)), and $$(REVB_ECO_$(1)))"
 	rm -rf $(BUILD)/$(1)_revb/results $(BUILD)/$(1)_revb/views
 	cp -r $(BUILD)/$(1)_reva/results $(BUILD)/$(1)_reva/views $(BUILD)/$(1)_revb/
@@ -210,6 +215,41 @@ $(BUILD)/$(1)_revb/revb.done: $(BUILD)/$(1)_reva/copy.done $(BUILD)/$(1)_revb/ec
 endef
 
 $(foreach partition,$(srf_partitions),$(eval $(call revb_partition,$(partition))))
+
+# Repair the hub's copy of revision A under the revision B memory budgets,
+# with the clock tree and the unchanged cells held as in revision A's own
+# repair, then write its final report, GDS and views. Revision A's routed
+# database is the start, and its constraints the stock report's.
+hub_revb = $(BUILD)/srf_hub_revb
+orfs_hub_revb = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/backend.mk SRF_LEVEL=srf_hub \
+	SRF_SDC=$(CURDIR)/$(hub_revb)/objects/srf_hub_revb_func.sdc \
+	WORK_HOME=$(CURDIR)/$(hub_revb) \
+	RESULTS_DIR=$(CURDIR)/$(hub_revb)/results \
+	LOG_DIR=$(CURDIR)/$(hub_revb)/logs \
+	REPORTS_DIR=$(CURDIR)/$(hub_revb)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(hub_revb)/objects \
+	NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(BACKEND_DONT_USE)'
+
+.PHONY: hub-revb-eco
+hub-revb-eco:
+	@echo "srf_hub: revision B repair in $(hub_revb)"
+	rm -rf $(hub_revb)/logs $(hub_revb)/reports $(hub_revb)/objects
+	mkdir -p $(hub_revb)/objects
+	printf 'source %s\nsource %s\n' $(CURDIR)/constraints/srf_hub.sdc $(CURDIR)/constraints/srf_hub_revb.sdc \
+		> $(hub_revb)/objects/srf_hub_revb_func.sdc
+	cp $(hub_revb)/results/6_final.odb $(hub_revb)/results/5_route_unrepaired.odb
+	cp $(hub_revb)/results/6_final.sdc $(hub_revb)/results/5_route.sdc
+	$(call eco_steps,orfs_hub_revb,srf_hub,$(hub_revb),$(call route_cores,srf_hub))
+	$(call orfs_hub_revb) NUM_CORES=$(call route_cores,srf_hub) do-finish do-gds
+	@grep SUMMARY $(hub_revb)/logs/6_report.log
+	cat constraints/srf_hub.sdc constraints/srf_hub_revb.sdc | grep -v '^set_driving_cell' \
+		> $(hub_revb)/views/srf_hub_views.sdc
+	for corner in slow typ fast; do \
+		$(call orfs_hub_revb) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner SRF_CORNER=$$corner \
+			SRF_VIEWS=$(CURDIR)/$(hub_revb)/views || exit 1; \
+	done
 
 # Copy the routed top with its synthesized netlist, its own views and the
 # partition views that it was built on

@@ -81,9 +81,21 @@ puts "SUMMARY eco_check_faults_changed_alone $alone"
 puts "SUMMARY eco_check_faults_elsewhere $other"
 
 # Route the held nets that such faults name with the changed nets, in the
-# next run of the routing step
-if {[llength $freed]} {
+# next run of the routing step, for SRF_ECO_CHECK_ROUNDS rounds (none by
+# default). Each round costs a routing run and a check, and the freed nets
+# meet new held neighbours, so the faults that are left go to sign-off.
+set rounds [expr {[info exists ::env(SRF_ECO_CHECK_ROUNDS)] ? $::env(SRF_ECO_CHECK_ROUNDS) : 0}]
+set counter $::env(OBJECTS_DIR)/5_4_eco_check_rounds
+set done [expr {[file exists $counter] ? [string trim [read [open $counter]]] : 0}]
+if {[llength $freed] && $done < $rounds} {
+  set file [open $counter w]
+  puts $file [expr {$done + 1}]
+  close $file
   file delete $::env(OBJECTS_DIR)/5_4_eco_spliced.def
   eco_route_again $freed "$against faults lie between changed nets and [llength $freed] held nets, which join the changed nets"
 }
-eco_progress "no fault between a changed net and a held one"
+if {$against} {
+  puts "ECO: $against faults between changed nets and held ones are left, after $done rounds"
+} else {
+  eco_progress "no fault between a changed net and a held one"
+}
