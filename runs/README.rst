@@ -8,7 +8,7 @@ picoseconds at the slow corner for setup and the fast corner for hold, with
 a record of its own, linked in the last column. Figures that rest on the SRAM's
 typical-only Liberty view are estimates. runs/signoff.csv is written by
 ``signoff run --record`` and holds the main figures of the last recorded run
-of each level (the top's from signoff-2, the hub's from signoff-3), against which the record check
+of each level (the top's from signoff-2, the hub's from signoff-4), against which the record check
 compares later runs.
 
 Flow runs
@@ -329,6 +329,42 @@ Flow runs
      - 49.7%
      - 31,147
      - :doc:`close-2`
+   * - close-3
+     - ``srf_hub``
+     - de4f6a0 (first check), e8abb5e (later steps)
+     - repair after routing on close-2's route with the whole-design check: three routing attempts (278, 285 and 430 nets), one round of routing the held nets that the check named; final report, GDS and views
+     - +27.6 (final report, scan_en held low)
+     - 0
+     - +7.0
+     - 0
+     - 0 after the router; 142 between changed and held nets by the router's checker
+     - 49.7%
+     - 31,141
+     - :doc:`close-3`
+   * - close-3
+     - ``srf_bank``
+     - e8abb5e
+     - floorplan with a seam of two rows between the SRAMs of each column, clock tree, global and detailed routing on ten threads (1 h 59 min, 16.1 GB), repair after routing
+     - routed -38.6; repaired +10.5 (stage's own timing)
+     - 0
+     - routed +0.1; repaired +10.0
+     - 0
+     - 0 after the router, in 1 h 59 min
+     - 51.8% (global route)
+     - 25,013 (global route)
+     - :doc:`close-3`
+   * - signoff-4
+     - ``srf_hub``
+     - e8abb5e
+     - ``signoff run --record -j 4`` on close-3's hub, both modes
+     - +33.1
+     - 0
+     - +10.5
+     - 0
+     - routing (135 rule faults, 131 at repaired nets), drc (33 corner-spacing markers), clocks (slew 63.16 ps on 2 pins); 24 checks pass
+     - 49.7%
+     - 31,141
+     - :doc:`close-3`
    * - eco-2
      - ``srf_hub``, ``srf_bank``
      - 6d2edc9 (scripts), on copies of route-2
@@ -493,6 +529,11 @@ Function runs
      - f05e6a8
      - ``bash .ci/run`` on a fresh clone with an empty HOME, with the bank's SRAM seam in its floorplan and the floorplan check that holds it
      - 21 steps passed, 0 failed, 19 minutes in all
+     - none
+   * - ci-14
+     - e8abb5e
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, with the hand-off collection's fault case added
+     - 22 steps passed, 0 failed, 20 minutes in all
      - none
    * - lvs-1
      - de0ca12

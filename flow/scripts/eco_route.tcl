@@ -191,7 +191,7 @@ append_env_var settings DISABLE_VIA_GEN -disable_via_gen 0
 # Stop after 8 passes at most. A fault that is left by then lies against a
 # held wire, which the router cannot move, and the step below frees it. In
 # the hub's repair, 7 faults stood from the sixth pass to the sixteenth,
-# which took 25 minutes (close-3).
+# which took 12 minutes (close-3).
 set last_pass 8
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   set last_pass [expr {min($last_pass, $::env(DETAILED_ROUTE_END_ITERATION))}]

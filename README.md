@@ -29,13 +29,14 @@ once through placement, clock tree, routing and GDS and judged by a full
 `signoff` run in both modes (signoff-1, signoff-2). In the closure pass the
 partitions' outlines follow from the utilization targets (bank 101 x 185 um,
 hub 63.6 x 165 um), the hub's `mem0` inbound FIFO is gone, and both
-partitions' detailed routes have converged (close-2): the hub's to no fault,
-the bank's to two spacing faults at an SRAM seam, whose cause is in the
-bank's floorplan. The hub was repaired after routing and judged by a full
-`signoff run --record` (signoff-3): every check passes but routing, which
-found repaired nets above M6 and a few end-of-line faults; the layer range of
-the repair's router is mended since. The top waits for the routed
-partitions, and its grant registers now sit at the banks' grant pins.
+partitions' detailed routes converge to no fault (hub close-2, bank close-3,
+after a seam between the SRAMs of each column). Both partitions are repaired
+after routing. The hub's `signoff run --record` (signoff-4) passes 24 checks
+and stays open on routing and drc, whose faults lie where the repair's
+routing step met wires that it held as special wires, and on the clock slew
+of two register pins. The top waits for the routed partitions; its flow now
+has the same repair stage after routing, and its grant registers sit at the
+banks' grant pins.
 **The design is not signed off**: only a `SIGNOFF PASS` from the `signoff`
 command counts as sign-off.
 
