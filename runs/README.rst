@@ -344,14 +344,14 @@ Flow runs
    * - close-3
      - ``srf_bank``
      - e8abb5e
-     - floorplan with a seam of two rows between the SRAMs of each column, clock tree, global and detailed routing on ten threads (1 h 59 min, 16.1 GB), repair after routing
-     - routed -38.6; repaired +10.5 (stage's own timing)
+     - floorplan with a seam of two rows between the SRAMs of each column, clock tree, global and detailed routing on ten threads (1 h 59 min, 16.1 GB), repair after routing (756 nets, second attempt), final report, GDS and views
+     - routed -38.6; repaired +10.5 estimated; -79.7 in the final report (grant_slot to an SRAM's write data)
+     - -2,952.6
+     - routed +0.1; +7.5 in the final report
      - 0
-     - routed +0.1; repaired +10.0
-     - 0
-     - 0 after the router, in 1 h 59 min
-     - 51.8% (global route)
-     - 25,013 (global route)
+     - 0 after the router; 331 between changed and held nets by the router's checker
+     - 52.0%
+     - 25,386
      - :doc:`close-3`
    * - signoff-4
      - ``srf_hub``

@@ -112,3 +112,36 @@ cropped design (5_4_eco_routed.def) in place of the spliced one, so its
 final report showed hold -42.5 ps and a clock mean of 193.8 ps on a design
 with the held nets as special wires. That result was thrown away and the
 stage ran again.
+
+The second repair run (commit e8abb5e, ten routing threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Repair (slow setup, fast hold, slew pins)
+     - -38.6 ps, +0.1 ps, 331 before; +10.5 ps, +10.0 ps, 0 after
+       (estimated parasitics on the changed nets). 373 cells added, 22
+       resized, 745 nets to route
+   * - Routing, first attempt
+     - 11 faults against 11 held nets after 8 passes, a clock leaf net among
+       them; those nets added
+   * - Routing, second attempt
+     - 756 nets, 0 faults, 14.4 minutes
+   * - Check of the spliced design
+     - 331 faults between changed and held nets, 19 on changed nets alone,
+       323 elsewhere; no round of freeing (the default)
+   * - Extraction of the spliced design
+     - setup -70.7 ps slow, hold +7.5 ps fast, 22 slew pins (worst 382.8 ps
+       against 320), clock arrivals up to 7.3 ps from the repair's
+   * - Final report (scan_en held low)
+     - setup -79.7 ps slow (TNS -2,952.6 ps), hold +7.5 ps fast, 25,386
+       cells, 52.0% utilization, 10.0% SLVT, clock mean 290.2 ps and spread
+       67.6 ps slow
+
+The repair's estimate did not hold on the bank. Its worst path after routing
+runs from grant_slot[0] (300 ps of input delay) through a BUFx5 driving a
+long net (163.9 ps) and an OA211 (135.2 ps) to an SRAM's write data, and the
+hold round put two BUFx2 hold buffers on it (30.9 and 66.1 ps). At the
+repair the same path read -38.6 ps before and within +10.5 ps after.

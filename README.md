@@ -17,7 +17,7 @@ The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
 are the port zones. The routed levels are drawn in doc/figures/srf_route.png
 (run top-route-1, with the partitions merged), doc/figures/srf_bank_route.png
-(run route-2) and doc/figures/srf_hub_route.png (run close-2, repaired):
+and doc/figures/srf_hub_route.png (run close-3, repaired):
 macros, pins and wiring on M4 and above.
 
 ## Status
@@ -46,14 +46,14 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report: bank setup -51.8 ps, hub -33.5 ps, top -3.8 ps; hold +3.5, +1.5 and -12.1 ps | route-2 (6e328e3), top-route-1 (5fa07c1) |
-| Sign-off slack | none negative | hub met in both modes after its repair (slack check passes); bank setup -49.3 ps (106 endpoints), hold +3.4 ps; top setup -3.8 ps (one endpoint), hold -22.5 ps (36 endpoints, `cmd_data` inputs) | signoff-3 (535b15e), signoff-1 (0b652dc, 740d15d), signoff-2 (3b652c7) |
+| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +27.6 ps, hold +7.0 ps; bank -79.7 ps and +7.5 ps; top -3.8 ps and -12.1 ps | close-3 (e8abb5e), top-route-1 (5fa07c1) |
+| Sign-off slack | none negative | hub setup +33.1 ps, hold +10.5 ps (slack check passes in both modes); bank setup -49.3 ps (106 endpoints), hold +3.4 ps before its repair; top setup -3.8 ps (one endpoint), hold -22.5 ps (36 endpoints, `cmd_data` inputs) | signoff-4 (e8abb5e), signoff-1 (0b652dc, 740d15d), signoff-2 (3b652c7) |
 | Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -74.4 ps slow (270 endpoints, arbiter through bank 3 to an SRAM), hold -15.9 ps fast (35 endpoints); shift mode: hold -17.0 ps fast (10 endpoints) | signoff-2 (5fa07c1) |
-| Routing faults | none | routes converged: hub 0, bank 2 at an SRAM column's seam (mended in the floorplan, not yet routed); hub after its repair, by sign-off's checker: 6 nets above M6 (mended in the repair's router) and 15 end-of-line faults; top 6,293 after its first pass (3,837 by sign-off's checker) | close-2 (3a9b1ed, aead9ab), signoff-3 (535b15e), top-route-1 (0b652dc), signoff-2 (3b652c7) |
+| Routing faults | none | routes converged to 0: hub, and bank on its SRAM seam; hub after its repair, by sign-off's checker: 135 rule faults (123 corner spacing, 12 end-of-line), 131 of them at nets that the repair routed; top 6,293 after its first pass (3,837 by sign-off's checker) | close-2 (aead9ab), close-3 (e8abb5e), signoff-4 (e8abb5e), top-route-1 (0b652dc), signoff-2 (3b652c7) |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
-| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | hub routed and repaired 49.7%; bank 51.9% after global route and repair | close-2 (535b15e), close-1 (bdeb4a5) |
+| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired: hub 49.7%, bank 52.0% | close-3 (e8abb5e) |
 | SLVT share | at most 25% of cells | routed: bank 10.0%, hub 19.6%, top 10.7%, whole 12.5% (own script) | signoff-2 (5fa07c1) |
 | Insertion delay inside a partition | at most 280 ps | sign-off's clock latency: bank 283.3 ps (over), hub 258.3 ps; own script, latest arrival with the clock port's driving cell and late derate: bank 326.0 ps, hub 311.7 ps (both over) | signoff-1 (0b652dc, 740d15d), route-2 (6e328e3) |
 | Skew inside a level | at most 40 ps | own script, slow / fast: bank 54.5 / 40.2 ps, hub 52.9 / 41.8 ps (over); the top's own 26.3 / 27.2 ps at global route | route-2 (6e328e3), top-grt-2 (0b652dc) |
@@ -103,24 +103,32 @@ Closed:
   parasitics (`make layer-rc`, close-1).
 - The bank routes globally without overflow at the stock M3 reservation, its
   SRAM pairs in a column each (close-1).
-- Both partitions' detailed routes converge within a session on six threads
-  each (close-2). The repair stage after routing times in the sign-off
-  modes, routes only the changed nets, and frees a held wire that a fault
-  names; on the hub it cleared 479 slew pins and took hold from +2.7 to
-  +9.7 ps, for setup slack going from +37.2 to +10.9 ps (close-2).
+- Both partitions' detailed routes converge to no fault: the hub's on six
+  threads (close-2), the bank's on ten in 1 h 59 min once its SRAMs have a
+  seam (close-3). The repair stage after routing times in the sign-off
+  modes, routes only the changed nets and checks the whole spliced design
+  with the router's checker; on the hub it cleared 479 slew pins and took
+  hold from +2.7 to +10.0 ps with setup unchanged at +37.2 ps, on the bank
+  331 slew pins, setup from -38.6 to +10.5 ps and hold from +0.1 to
+  +10.0 ps on its estimate, which routing did not hold (close-3). The top's
+  flow has the same stage.
 - The hub FIFOs' depth parameter is checked at elaboration, in CI (DR-19).
 
 Open, each with its figure in runs/, and the sign-off misses also in signoff/pending:
-- The hub's sign-off (signoff-3) fails on routing, drc and clocks only: its
-  repair routed six nets above M6 (the repair's router now holds the layer
-  range, 8556a09), sign-off's checker finds 15 end-of-line faults and the
-  deck 31 spacing markers not yet traced, and two clock pins reach 63.2 ps
-  of slew against 60. The repair and a sign-off run come next.
-- The bank's route converged to two faults at the seam of an SRAM column;
-  the floorplan now leaves two rows there (f05e6a8), so the bank is routed
-  again from its floorplan, then repaired, reported and signed off. Its
-  repair stage gives setup +10.2 ps, hold +10.0 ps and no slew miss on the
-  close-2 route before its nets are routed.
+- The repair after routing leaves rule faults where its routing step meets
+  wires that it holds as special wires, since the router does not check
+  corner spacing and end-of-line rules against them: 135 in the hub by
+  sign-off's checker (signoff-4), which also fail its drc check. The step's
+  own check now finds them with the router's checker (142 in the hub), and
+  one round of routing the named neighbours took 174 to 142 (close-3). The
+  fix is in the routing step, which must route in a design where every
+  neighbour is a normal net.
+- The hub's clock slew is 63.16 ps against 60 ps at the typical corner on two
+  register clock pins of one inbound FIFO entry (signoff-3, signoff-4); the
+  repair did not touch that net, so the fix lies in the clock tree stage.
+- The bank's repair did not hold once its nets were routed: the final
+  report reads setup -79.7 ps on grant_slot to an SRAM's write data, where
+  the hold round put two buffers, and 22 slew pins (close-3).
 - The top on the routed partitions. Its grant registers are fixed at the
   banks' grant pins (0dfb568), which took a scratch placement from -50.6 to
   +35.7 ps; its hold at `cmd_data` (-22.5 ps, signoff-2) and its 296 lvs
@@ -132,9 +140,14 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   both shares in the hub and the skew in the bank, whose insertion stays
   21.9 ps over; it is not in the flow.
 - Revision B: its sign-off configurations, the clock comparison against
-  revision A (`make clock-revb`) and the top's ECO stage (`make top-revb`)
-  exist; the stage's routed half has not run to the end (revb-eco-1), and
-  nothing has run on a closed revision A.
+  revision A (`make clock-revb`), the top's ECO stage and final stage, the
+  hub's repair under the 578 ps memory budgets (`hub-revb-eco`), the
+  revision folders (`make revb`) and the hand-off of both revisions with
+  plain per-corner constraints and a manifest (`make handoff`) exist. The
+  top's ECO has not run to the end (revb-eco-1), and nothing has run on a
+  closed revision A. On the hub of signoff-3 and the flow's parasitics, the
+  revision B budgets miss setup by 20.0 ps (`mem1_in_valid` to the input
+  clock gate), which the hub's revision B repair is for.
 
 ## Tools
 
