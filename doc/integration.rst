@@ -799,7 +799,8 @@ the memory controller's new budget is approved.
      - along the spine's reserved tracks, with at most 3 LVT repeaters a net
    * - Hub and banks
      - as built
-     - unchanged, pins included
+     - pins unchanged; the banks' layout unchanged, the hub's repaired where
+       the memory budgets need it
    * - Clock tree
      - as built
      - unchanged, with insertion delays within 5 ps of revision A
@@ -810,9 +811,15 @@ the memory controller's new budget is approved.
      - as built
      - unchanged
 
-Revision B has been tried only as a global route of its network bus on a
-copy of the revision A top, on the earlier outline (revb-1). Its ECO script,
-its sign-off configuration, its routed layout and its views do not exist yet.
+Revision B has been tried as a global route of its network bus on a copy of
+the revision A top, on the earlier outline (revb-1), and its ECO stage
+(``make top-revb``) passed its change step on a copy of top-route-1
+(revb-eco-1). Its sign-off configurations exist for every level. Its routed
+layout and its views do not exist yet. The hub keeps its layout unless its
+revision B sign-off needs a repair under the 578 ps memory budgets
+(``hub-revb-eco``, within 2% of its instances); with the flow's parasitics
+on the hub of signoff-3 those budgets miss setup by 20.0 ps at the
+``mem1_in_valid`` input (handoff-sdc-1).
 
 .. list-table::
    :header-rows: 1

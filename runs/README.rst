@@ -535,6 +535,11 @@ Function runs
      - ``bash .ci/run`` on a fresh clone with an empty HOME, with the hand-off collection's fault case added
      - 22 steps passed, 0 failed, 20 minutes in all
      - none
+   * - handoff-sdc-1
+     - ba99688, with its scripts before commit
+     - ``scripts/handoff_sdc.tcl`` on copies of the hub of signoff-3 and the top of top-route-1 (earlier outline), both modes, three corners each, and on the hub with the revision B constraints; ``make handoff-sdc-faults``
+     - all 24 plain files reproduce the project constraints' slack on every endpoint and port to 0.0000 ps; a file read at the wrong corner differs by 0.80 ps and fails; the check fails on a sourced script, a budget 1 ps off and a lost output delay; with the revision B memory budgets (578 ps) the hub misses setup by 19.96 ps at the slow corner (``mem1_in_valid`` to the input clock gate's enable, through a 153 ps hold buffer) and by 5.08 ps at ``mem1_out_data[230]`` (flow's parasitics)
+     - none
    * - lvs-1
      - de0ca12
      - the top of top-route-1 merged again with the partitions' GDS copies whose via cells carry the partition's name, in a scratch folder; ``signoff run --only lvs``

@@ -147,7 +147,7 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   top's ECO has not run to the end (revb-eco-1), and nothing has run on a
   closed revision A. On the hub of signoff-3 and the flow's parasitics, the
   revision B budgets miss setup by 20.0 ps (`mem1_in_valid` to the input
-  clock gate), which the hub's revision B repair is for.
+  clock gate, handoff-sdc-1), which the hub's revision B repair is for.
 
 ## Tools
 
