@@ -7,6 +7,69 @@ proc chain_buffer {inst} {
   return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
+# Return the pin that the end of a chain may move to a new last flop: the
+# input of the last buffers before a scan output that drive nothing else, or
+# the port itself. The first pin after the old last flop can be a buffer that
+# also drives logic, and moving it moved a functional input of the bank onto
+# another flop (close-3, found by sign-off's equivalence check).
+proc scan_out_lead {bterm} {
+  set path [scan_out_path $bterm]
+  return [expr {[llength $path] ? [lindex $path end] : $bterm}]
+}
+
+# Return the inputs of the buffers before a scan output that drive nothing
+# else, from the port back
+proc scan_out_path {bterm} {
+  set path {}
+  set net [$bterm getNet]
+  while 1 {
+    set sinks [expr {[llength [$net getBTerms]] - 1}]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks != 1 || $driver eq "" || ![chain_buffer [$driver getInst]]} {
+      return $path
+    }
+    set lead [[$driver getInst] findITerm A]
+    lappend path $lead
+    set net [$lead getNet]
+  }
+}
+
+# Return the driver of every input pin other than a scan input, by pin name
+proc functional_drivers {block} {
+  set drivers {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set source ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set source [[$candidate getInst] getName]/[[$candidate getMTerm] getName]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set source [$bterm getName]
+        }
+      }
+      dict set drivers [$inst getName]/[[$iterm getMTerm] getName] $source
+    }
+  }
+  return $drivers
+}
+
 # Follow a net through buffers to the next scan input or scan output. The
 # answer is the sink, the net that feeds it, the pin on the start net that
 # leads to it, and the buffers passed.
@@ -40,6 +103,7 @@ proc chain_next {net} {
 }
 
 # Walk every chain from scan_in to scan_out
+set functional [functional_drivers $block]
 set chain_count $::env(SRF_SCAN_CHAINS)
 set flops {}
 set buffers {}
@@ -55,7 +119,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign $next sink feed lead passed
     lappend buffers {*}$passed
     if {[string match *dbBTerm* $sink]} {
-      set tail($chain) $lead
+      set tail($chain) [scan_out_lead $sink]
       break
     }
     if {$head($chain) eq ""} {
@@ -188,3 +252,28 @@ while {$changed} {
   }
 }
 puts "Scan reorder removed $removed buffers"
+
+# Check that every input other than a scan input keeps its driver, apart from
+# the buffers that lead to a scan output and to nothing else
+set leads {}
+foreach bterm [$block getBTerms] {
+  if {[string match scan_out* [$bterm getName]]} {
+    foreach pin [scan_out_path $bterm] {
+      dict set leads [[$pin getInst] getName]/[[$pin getMTerm] getName] 1
+    }
+  }
+}
+set moved 0
+dict for {pin source} [functional_drivers $block] {
+  if {[dict exists $leads $pin]} {
+    continue
+  }
+  if {[dict exists $functional $pin] && [dict get $functional $pin] ne $source} {
+    puts "Scan reorder moved $pin from [dict get $functional $pin] to $source"
+    incr moved
+  }
+}
+if {$moved} {
+  utl::error FLW 852 "scan reorder changed the driver of $moved functional inputs"
+}
+puts "Scan reorder kept the driver of every functional input"
