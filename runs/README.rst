@@ -8,7 +8,7 @@ picoseconds at the slow corner for setup and the fast corner for hold, with
 a record of its own, linked in the last column. Figures that rest on the SRAM's
 typical-only Liberty view are estimates. runs/signoff.csv is written by
 ``signoff run --record`` and holds the main figures of the last recorded run
-of each level (the top's from signoff-2, the hub's from signoff-4), against which the record check
+of each level (the top's from signoff-2, the hub's from signoff-4, the bank's from signoff-5), against which the record check
 compares later runs.
 
 Flow runs
@@ -364,6 +364,18 @@ Flow runs
      - routing (135 rule faults, 131 at repaired nets), drc (33 corner-spacing markers), clocks (slew 63.16 ps on 2 pins); 24 checks pass
      - 49.7%
      - 31,141
+     - :doc:`close-3`
+   * - signoff-5
+     - ``srf_bank``
+     - 453e583
+     - ``signoff run --record -j 12`` on close-3's bank, both modes
+     - -19.2 (12 endpoints)
+     - see record
+     - met
+     - 0
+     - routing (307 rule faults, 303 at repaired nets), drc (61 corner-spacing markers); equiv, rtl, gatesim, power and ir fail on one output that the scan reorder rewired; 18 checks pass
+     - 52.0%
+     - 25,386
      - :doc:`close-3`
    * - eco-2
      - ``srf_hub``, ``srf_bank``

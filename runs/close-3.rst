@@ -145,3 +145,35 @@ runs from grant_slot[0] (300 ps of input delay) through a BUFx5 driving a
 long net (163.9 ps) and an OA211 (135.2 ps) to an SRAM's write data, and the
 hold round put two BUFx2 hold buffers on it (30.9 and 66.1 ps). At the
 repair the same path read -38.6 ps before and within +10.5 ps after.
+
+signoff-5 judged this bank (``signoff run --record -j 12``): SIGNOFF FAIL
+with 18 checks passing, lvs and electrical among them. Setup is -19.2 ps at
+the slow corner on 12 of 9,308 endpoints, on the same path through the two
+hold buffers. Routing holds 307 rule faults, 303 of them at nets that the
+repair routed, and the deck 61 corner-spacing markers, each within 0.3 um of
+one of them.
+
+equiv and rtl found one output, ``cl_rd_data[116]``, that differs from the
+synthesized netlist and the RTL, and the gate-level simulation of the final
+netlist failed 10 of 22 tests on bit 20 of a cluster's read word (power and
+ir failed on the same workload). The inverter that drives that output was
+fed through a placement buffer from the flop ``g_channel[2]...piece_data[15]``
+in place of ``g_cluster[3].u_slot.rd_data[20]``. The databases of the stages
+show where it happened: 3_place.odb has the buffer on ``rd_data[20]``, and
+4_cts.odb on ``piece_data[15]``.
+
+The clock tree stage orders the scan chains by clock leaf
+(scan_reorder.tcl). At the end of a chain it moved the first pin on the path
+from the chain's old last flop to its scan output onto the new last flop.
+That path may pass a buffer that also drives logic, and here it did. The
+reorder now moves only the pins of buffers that lead to the scan output
+alone, and it checks that every input other than a scan input keeps its
+driver, stopping the stage (FLW-0852) if one does not. The bank's clock tree
+stage, run again in a scratch folder with the mended chain end, keeps the
+buffer on ``rd_data[20]``. ``make scan-reorder-faults`` reorders the placed
+bank twice: the mended reorder keeps every functional input, and the earlier
+chain end moves ``place5998/A`` from ``rd_data[20]`` to ``rd_data[16]`` and
+two output buffers' inputs onto other flops, which the check reports before
+it stops the run with FLW-0852. Every level with
+scan runs again from its clock tree stage: the script is now part of that
+stage's inputs, which it was not before.

@@ -24,6 +24,30 @@ srf,setup_slack_ns,-0.003782
 srf,synth_cells,5570
 srf,timed_endpoints,17410
 srf,wire_length_um,498372
+srf_bank,bench_bank_busy_pct,75.16
+srf_bank,bench_cluster_stall_cycles,0
+srf_bank,bench_cycles,2135
+srf_bank,bench_hold_lead_max_words,17
+srf_bank,bench_lockstep_cluster_stall_cycles,0
+srf_bank,bench_lockstep_memory_stall_cycles,0
+srf_bank,bench_lockstep_window_cycles,496
+srf_bank,bench_memory_stall_cycles,0
+srf_bank,bench_store_best_words_per_cycle,1
+srf_bank,bench_store_credit_loop_cycles,8
+srf_bank,bench_store_credits_best_rate,10
+srf_bank,bench_store_credits_full_rate,10
+srf_bank,bench_stream_bits_per_cycle,768
+srf_bank,cell_area_um2,3685.02
+srf_bank,core_area_um2,17995.8
+srf_bank,die_area_um2,18685
+srf_bank,excepted_endpoints,0
+srf_bank,exceptions,1
+srf_bank,hold_slack_ns,0.008126
+srf_bank,period_ns,1.06667
+srf_bank,setup_slack_ns,-0.019166
+srf_bank,synth_cells,21307
+srf_bank,timed_endpoints,23743
+srf_bank,wire_length_um,401411
 srf_hub,bench_bank_busy_pct,75.16
 srf_hub,bench_cluster_stall_cycles,0
 srf_hub,bench_cycles,2135

@@ -47,9 +47,9 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +27.6 ps, hold +7.0 ps; bank -79.7 ps and +7.5 ps; top -3.8 ps and -12.1 ps | close-3 (e8abb5e), top-route-1 (5fa07c1) |
-| Sign-off slack | none negative | hub setup +33.1 ps, hold +10.5 ps (slack check passes in both modes); bank setup -49.3 ps (106 endpoints), hold +3.4 ps before its repair; top setup -3.8 ps (one endpoint), hold -22.5 ps (36 endpoints, `cmd_data` inputs) | signoff-4 (e8abb5e), signoff-1 (0b652dc, 740d15d), signoff-2 (3b652c7) |
+| Sign-off slack | none negative | hub setup +33.1 ps, hold +10.5 ps (slack check passes in both modes); bank setup -19.2 ps (12 endpoints), hold met; top setup -3.8 ps (one endpoint), hold -22.5 ps (36 endpoints, `cmd_data` inputs) | signoff-4 (e8abb5e), signoff-5 (453e583), signoff-2 (3b652c7) |
 | Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -74.4 ps slow (270 endpoints, arbiter through bank 3 to an SRAM), hold -15.9 ps fast (35 endpoints); shift mode: hold -17.0 ps fast (10 endpoints) | signoff-2 (5fa07c1) |
-| Routing faults | none | routes converged to 0: hub, and bank on its SRAM seam; hub after its repair, by sign-off's checker: 135 rule faults (123 corner spacing, 12 end-of-line), 131 of them at nets that the repair routed; top 6,293 after its first pass (3,837 by sign-off's checker) | close-2 (aead9ab), close-3 (e8abb5e), signoff-4 (e8abb5e), top-route-1 (0b652dc), signoff-2 (3b652c7) |
+| Routing faults | none | routes converged to 0: hub, and bank on its SRAM seam; after the repair, by sign-off's checker: hub 135 rule faults (123 corner spacing, 12 end-of-line), 131 of them at nets that the repair routed, bank 307, 303 of them at such nets; top 6,293 after its first pass (3,837 by sign-off's checker) | close-2 (aead9ab), close-3 (e8abb5e), signoff-4 (e8abb5e), signoff-5 (453e583), top-route-1 (0b652dc), signoff-2 (3b652c7) |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
@@ -126,9 +126,14 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
 - The hub's clock slew is 63.16 ps against 60 ps at the typical corner on two
   register clock pins of one inbound FIFO entry (signoff-3, signoff-4); the
   repair did not touch that net, so the fix lies in the clock tree stage.
-- The bank's repair did not hold once its nets were routed: the final
-  report reads setup -79.7 ps on grant_slot to an SRAM's write data, where
-  the hold round put two buffers, and 22 slew pins (close-3).
+- The bank's layout of close-3 is wrong in one output: the scan reorder in
+  its clock tree stage moved a buffer that drives `cl_rd_data[116]` onto
+  another flop, which sign-off's equiv, rtl and gate-level simulation found
+  (signoff-5). The reorder is mended and now checks every functional input;
+  the bank runs again from its clock tree stage. Its repair did not hold once
+  routed either: setup -19.2 ps by sign-off (-79.7 ps in the flow's report)
+  on grant_slot to an SRAM's write data, through two hold buffers that the
+  repair added (close-3, signoff-5).
 - The top on the routed partitions. Its grant registers are fixed at the
   banks' grant pins (0dfb568), which took a scratch placement from -50.6 to
   +35.7 ps; its hold at `cmd_data` (-22.5 ps, signoff-2) and its 296 lvs
