@@ -124,8 +124,8 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   fix is in the routing step, which must route in a design where every
   neighbour is a normal net.
 - The hub's clock slew is 63.16 ps against 60 ps at the typical corner on two
-  register clock pins of one inbound FIFO entry (signoff-3, signoff-4); the
-  repair did not touch that net, so the fix lies in the clock tree stage.
+  register clock pins of one inbound FIFO entry (signoff-3, signoff-4): its
+  leaf buffer drives 10 registers spread over 80 um of the west edge.
 - The bank's layout of close-3 is wrong in one output: the scan reorder in
   its clock tree stage moved a buffer that drives `cl_rd_data[116]` onto
   another flop, which sign-off's equiv, rtl and gate-level simulation found
@@ -176,7 +176,8 @@ The test command, which CI runs from a clean checkout, is:
 It runs `make ci`: the function checks with coverage and mutants of every
 level, the four-state reset simulation and its fault case, the flow of both
 partitions through placement and of the top through synthesis, the
-placed-design and floorplan checks with the floorplan check's fault case, and
+placed-design and floorplan checks with the floorplan check's fault case, the
+hub FIFO depth check and the hand-off collection with their fault cases, and
 `signoff run --early` on every level.
 
 Other targets:
@@ -186,6 +187,8 @@ Other targets:
 | `make bank`, `make hub` | synthesis, floorplan and placement of a partition in build/LEVEL |
 | `make top` | the top through placement, on the placed partitions' views for timing and the routed partitions' abstracts for its database |
 | `make checks`, `make checks-faults` | the project's own checks, and each on its bad input |
+| `make scan-reorder-faults` | the scan reorder on the placed bank, mended and with its earlier chain end, whose functional moves its check must stop |
+| `make handoff-sdc-faults` | the check of the plain hand-off constraints on a routed partition, with a sourced script, a changed and a lost budget and a wrong corner |
 | `make bank-route`, `make hub-route` | a partition's clock tree, routing, repair after routing, final report and GDS |
 | `make layer-rc LAYER_RC_SOURCE='runs and commit'` | fits the layer RC of flow/scripts/layer_rc.tcl to the routed levels' extracted parasitics |
 | `make views` | the routed partitions' abstracts and Liberty views, one corner a session |
