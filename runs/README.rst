@@ -547,6 +547,11 @@ Function runs
      - ``bash .ci/run`` on a fresh clone with an empty HOME, with the hand-off collection's fault case added
      - 22 steps passed, 0 failed, 20 minutes in all
      - none
+   * - ci-15
+     - 1259af1
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, with the scan reorder's chain end and check mended
+     - 22 steps passed, 0 failed, 17 minutes in all
+     - none
    * - handoff-sdc-1
      - ba99688, with its scripts before commit
      - ``scripts/handoff_sdc.tcl`` on copies of the hub of signoff-3 and the top of top-route-1 (earlier outline), both modes, three corners each, and on the hub with the revision B constraints; ``make handoff-sdc-faults``
