@@ -199,13 +199,8 @@ foreach entry $buffers {
 global_connect
 estimate_parasitics -placement
 
-# Order each scan chain by clock leaf. SRF_SCAN_REORDER names a faulty
-# reorder for the check's fault case.
-if {[info exists ::env(SRF_SCAN_REORDER)]} {
-  source $::env(SRF_SCAN_REORDER)
-} else {
-  source [file join [file dirname [info script]] scan_reorder.tcl]
-}
+# Order each scan chain by clock leaf
+source [file join [file dirname [info script]] scan_reorder.tcl]
 estimate_parasitics -placement
 
 # Repair setup, then hold with its margin. Hold needs about one cell at

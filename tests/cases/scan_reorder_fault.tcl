@@ -1,10 +1,10 @@
 # Scan reorder with its earlier chain end
 
-# Stand in for flow/scripts/scan_reorder.tcl (make scan-reorder-faults, or
-# SRF_SCAN_REORDER in the clock tree stage). It runs the reorder with the
-# chain end that it took before close-3, the first pin on the path from a
-# chain's old last flop to its scan output, which can be a buffer that also
-# drives logic. The reorder's own check must then stop it.
+# Stand in for flow/scripts/scan_reorder.tcl in make scan-reorder-faults. It
+# runs the reorder with the chain end that it took before close-3, the first
+# pin on the path from a chain's old last flop to its scan output, which can
+# be a buffer that also drives logic. The reorder's own check must then stop
+# it.
 set script [file join [file dirname [info script]] .. .. flow scripts scan_reorder.tcl]
 set file [open $script]
 set text [read $file]
