@@ -43,6 +43,14 @@ Two forms of the fix were tried:
        machine has 47); in bands 20 um high it takes 5.4 GB and about two
        minutes a band.
 
+Two other trials on the hub's spliced design were stopped or led nowhere.
+A single-step router run (``detailed_route -single_step_dr`` and three
+``drt::step_dr`` steps that rip up by fault) changed nothing, since the router
+knows no fault at its start. A full ``detailed_route`` on the spliced design,
+where every net has its wires and the router leaves them in its first three
+passes, was stopped at 40% of its first pass after 25 minutes on three
+threads, with 251 faults seen so far; it is the form to try next.
+
 The routing step also stops after 8 passes, not 16: in the hub, 7 faults
 against held wires stood from the sixth pass to the sixteenth, for 12
 minutes.
