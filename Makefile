@@ -114,55 +114,57 @@ orfs_backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 cts_scripts = flow/backend.mk flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl flow/scripts/cts_detach_srams.tcl \
 	flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/report_stage.tcl
 eco_scripts = flow/scripts/eco_timing.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl \
-	flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl constraints/$(1).sdc
+	flow/scripts/eco_route.tcl constraints/$(1).sdc
 final_scripts = flow/scripts/final_parasitics.tcl flow/scripts/route_image.tcl
 view_scripts = flow/scripts/partition_views.tcl
 
 # Repair timing and slew on a routed database: extract it, repair in the
 # sign-off modes with the clock tree and unchanged cells held, route the
-# changed nets alone, check the whole design, and take the result as
-# 5_route.odb. The routed
-# database is kept as 5_route_unrepaired.odb, which a repeated repair starts
-# from. The last extraction restores the via resistance that the first one
-# recorded, since the database it reads from DEF has none. ORFS's run target
-# hides a script's failure, so each step's output is tested for. The routing
-# step runs again, up to five times, when the router found a pin without
-# access or a fault against a held wire, or when the check found a fault
-# between a changed net and a held one, since the step then adds the other
-# nets to the changed nets. Arguments: the variable that runs ORFS on the level,
-# the level, its build folder and the routing thread count.
+# whole design again with the changed nets unwired, extract and time it, and
+# take the result as 5_route.odb. The routed database is kept as
+# 5_route_unrepaired.odb, which a repeated repair starts from. ORFS's run
+# target hides a script's failure, so each step's output is tested for. The
+# routing step runs again, up to three times, when the router found a pin
+# without access, since the step then adds that pin's net to the changed
+# nets. The repair estimates the changed nets' delays from their global
+# routes; where the routed result still misses timing or slew, a second pass
+# repairs it again on its own extraction (ECO_PASSES). Arguments: the
+# variable that runs ORFS on the level, the level, its build folder and the
+# routing thread count.
+ECO_PASSES = 2
 define eco_steps
-	rm -f $(3)/objects/5_4_eco_* $(3)/results/5_4_eco.odb
+	rm -f $(3)/objects/5_4_eco_* $(3)/results/5_4_eco*.odb $(3)/logs/5_4_eco_*
 	test -f $(3)/results/5_route_unrepaired.odb || \
 		cp $(3)/results/5_route.odb $(3)/results/5_route_unrepaired.odb
 	$(call $(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
 		RUN_LOG_NAME_STEM=5_4_eco_extract SRF_ECO_INPUT=5_route_unrepaired.odb \
 		SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/5_4_eco_before.spef
 	test -f $(3)/objects/5_4_eco_before.spef
-	test -f $(3)/objects/5_4_eco_technology.tcl
-	$(call $(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_repair SRF_ECO_INPUT=5_route_unrepaired.odb \
-		SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/5_4_eco_before.spef
-	test -f $(3)/objects/5_4_eco_patched.def
-	for attempt in 1 2 3 4 5; do \
-		$(call $(1),$(2)) NUM_CORES=$(4) \
-			run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route; \
-		if test -f $(3)/objects/5_4_eco_spliced.def; then \
-			$(call $(1),$(2)) NUM_CORES=$(4) \
-				run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check; \
-			test -f $(3)/objects/5_4_eco_spliced.def && break; \
-			grep -q 'run this stage again' $(3)/logs/5_4_eco_check.log || exit 1; \
-		else \
-			grep -q 'run this stage again' $(3)/logs/5_4_eco_route.log || exit 1; \
-		fi; \
+	input=5_route_unrepaired.odb; spef=5_4_eco_before.spef; \
+	for pass in $$(seq $(ECO_PASSES)); do \
+		rm -f $(3)/objects/5_4_eco_patched.odb $(3)/results/5_4_eco.odb; \
+		$(call $(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
+			RUN_LOG_NAME_STEM=5_4_eco_repair_$$pass SRF_ECO_INPUT=$$input \
+			SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/$$spef; \
+		test -f $(3)/objects/5_4_eco_patched.odb || exit 1; \
+		for attempt in 1 2 3; do \
+			$(call $(1),$(2)) NUM_CORES=$(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+				RUN_LOG_NAME_STEM=5_4_eco_route_$$pass; \
+			test -f $(3)/results/5_4_eco.odb && break; \
+			grep -q 'run this stage again' $(3)/logs/5_4_eco_route_$$pass.log || exit 1; \
+		done; \
+		test -f $(3)/results/5_4_eco.odb || exit 1; \
+		$(call $(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
+			RUN_LOG_NAME_STEM=5_4_eco_after_$$pass SRF_ECO_INPUT=5_4_eco.odb \
+			SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/5_4_eco_after_$$pass.spef; \
+		test -f $(3)/objects/5_4_eco_after_$$pass.spef || exit 1; \
+		grep -h SUMMARY $(3)/logs/5_4_eco_repair_$$pass.log $(3)/logs/5_4_eco_route_$$pass.log \
+			$(3)/logs/5_4_eco_after_$$pass.log; \
+		grep -q '^SUMMARY eco_5_4_eco_violations 0$$' $(3)/logs/5_4_eco_after_$$pass.log && break; \
+		cp $(3)/results/5_4_eco.odb $(3)/results/5_4_eco_pass$$pass.odb; \
+		input=5_4_eco_pass$$pass.odb; spef=5_4_eco_after_$$pass.spef; \
 	done
-	test -f $(3)/objects/5_4_eco_spliced.def
-	$(call $(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_after SRF_ECO_INPUT=5_4_eco_spliced.def \
-		SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/5_4_eco_after.spef
-	test -f $(3)/results/5_4_eco.odb
 	cp $(3)/results/5_4_eco.odb $(3)/results/5_route.odb
-	@grep -h SUMMARY $(3)/logs/5_4_eco_repair.log $(3)/logs/5_4_eco_route.log $(3)/logs/5_4_eco_check.log
 endef
 
 # Clock tree, routing, GDS and views of one partition. Each stage leaves a

@@ -16,6 +16,14 @@ export SRF_SDC := $(SDC_FILE)
 # constraints have been read again against the built tree.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL \
                   -macro_clustering_size 4 -macro_clustering_max_diameter 20
+# The hub's gated FIFO entries each clock 256 registers in a column 110 um
+# tall along the west edge. With the builder's own choice of cluster
+# diameter (50) one leaf of entry 6 spanned 80 um and its routed slew was
+# 63.2 ps against the 60 ps limit (signoff-4). Its leaves are kept within
+# 30 um.
+ifeq ($(SRF_LEVEL),srf_hub)
+CTS_ARGS += -sink_clustering_max_diameter 30
+endif
 export PRE_CTS_TCL = $(SRF_SCRIPTS)/cts_detach_srams.tcl
 export POST_CTS_TCL = $(SRF_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -106,6 +106,10 @@ step_fails floorplan_srf_bank_faults "CHECK FAIL orientation u_sram0_west" \
   env SRF_LEVEL=srf_bank SRF_ODB="$out/bank_faults.odb" SRF_CONFIG=flow/srf_bank/config.mk \
   openroad -exit -no_splash scripts/check_floorplan.tcl
 
+# Run the clock tree stage's scan reorder on the placed bank, and see its
+# check stop a reorder that moves a functional input
+step scan_reorder_faults make --no-print-directory CORES=4 scan-reorder-faults
+
 # Judge constraints and taps early, on the placed partitions and the synthesized top
 step early_srf_bank signoff run signoff/srf_bank.toml --early build/srf_bank/results/3_place.odb \
   -j "$cores" --out "$out/early_srf_bank"

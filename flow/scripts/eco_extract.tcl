@@ -10,25 +10,7 @@ eco_progress "loading $::env(SRF_ECO_INPUT)"
 # back as faults all over the die.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-if {[file extension $::env(SRF_ECO_INPUT)] eq ".def"} {
-  # Take the spliced design from the routing session as the repaired database
-  eco_read_def $::env(OBJECTS_DIR)/$::env(SRF_ECO_INPUT)
-
-  # Restore the technology's stored parasitics from the routed database
-  source $::env(OBJECTS_DIR)/5_4_eco_technology.tcl
-  set vias {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT"} {
-      lappend vias [$layer getName]=[$layer getResistance]
-    }
-  }
-  puts "ECO: via resistance restored, $vias"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-  eco_progress "wrote 5_4_eco.odb"
-} else {
-  read_db $::env(RESULTS_DIR)/$::env(SRF_ECO_INPUT)
-  eco_write_technology $::env(OBJECTS_DIR)/5_4_eco_technology.tcl
-}
+read_db $::env(RESULTS_DIR)/$::env(SRF_ECO_INPUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(SRF_ECO_SPEF)
@@ -39,21 +21,29 @@ eco_read_constraints $::env(SRF_ECO_SPEF)
 set figures [eco_report [file rootname $::env(SRF_ECO_INPUT)]]
 eco_progress "timed $::env(SRF_ECO_INPUT)"
 
-# Compare the clock arrivals with the repair's own run on the routed database
+# Compare the clock arrivals with those of the routed database before repair
 set when [file rootname $::env(SRF_ECO_INPUT)]
-if {[file exists $::env(REPORTS_DIR)/5_4_eco_clock_before.txt] && $when ne "5_route_unrepaired"} {
-  dict set figures clock_change [eco_clock_change before $when]
+if {[file exists $::env(REPORTS_DIR)/5_4_eco_clock_5_route_unrepaired.txt] && $when ne "5_route_unrepaired"} {
+  dict set figures clock_change [eco_clock_change 5_route_unrepaired $when]
 }
 
 eco_summary $when $figures
 
-# Count the router's markers. A design read from DEF carries none, and the
-# routing session reports the faults of its new wires itself.
-if {[file extension $::env(SRF_ECO_INPUT)] ne ".def"} {
-  set faults 0
-  set category [[ord::get_db_block] findMarkerCategory DRC]
-  if {$category ne "NULL"} {
-    set faults [$category getMarkerCount]
+# Count the checks that the database misses: setup and hold at each corner
+# in both modes, and slew and capacitance. None left ends the repair.
+set violations 0
+dict for {name value} $figures {
+  if {([regexp {_wns_} $name] && $value < 0) || ([string match *_pins $name] && $value > 0)} {
+    puts "ECO: $when misses $name ($value)"
+    incr violations
   }
-  puts "SUMMARY eco_faults_recorded $faults"
 }
+puts "SUMMARY eco_${when}_violations $violations"
+
+# Count the router's markers
+set faults 0
+set category [[ord::get_db_block] findMarkerCategory DRC]
+if {$category ne "NULL"} {
+  set faults [$category getMarkerCount]
+}
+puts "SUMMARY eco_faults_recorded $faults"

@@ -34,62 +34,19 @@ proc placement_snapshot {block} {
   return $snapshot
 }
 
-# Record the pins and the wire of each signal and clock net. A change that
-# repair takes back restores the net's pins but not its routed wire (hold
-# repair does this to scan inputs), so the length of the wire's encoding is
-# recorded too.
-proc net_snapshot {block} {
-  set snapshot {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    set wire [$net getWire]
-    set encoding [expr {$wire eq "NULL" ? 0 : [$wire length]}]
-    dict set snapshot [$net getName] [list [lsort $pins] $encoding]
-  }
-  return $snapshot
-}
-
 # Take out the fill, which the repair would otherwise have to move
 remove_fillers
 set placed [placement_snapshot $block]
-set connected [net_snapshot $block]
+set connected [eco_net_snapshot $block]
 eco_progress "removed the fill cells"
 
-# Keep the clock tree as it is. Its nets and the buffers that drive them
-# are left out of the repair. Flops and clock gates keep their cells through
-# the list of unused cells below, because a dont_touch sink would also stop
-# repair from buffering its data inputs (RSZ-3006).
-set kept {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  lappend kept $net
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] && ![$master isSequential] && ![$master isBlock]} {
-      lappend kept [$iterm getInst]
-    }
-  }
-}
-set kept [lsort -unique $kept]
-foreach object $kept {
-  $object setDoNotTouch 1
-}
+# Keep the clock tree and the clocked cells as they are
+set kept [eco_keep_clock_tree $block]
 puts "ECO: [llength $kept] nets and buffers of the clock tree kept"
 
+eco_keep_clocked_cells
+
 # Time the changed nets on their global routes and the rest on the SPEF
-set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -178,7 +135,7 @@ set removed [expr {[dict size $placed] + $added - [llength [$block getInsts]]}]
 # Find the nets whose pins or wires changed, or whose pins moved
 set rerouted {}
 set unwired 0
-dict for {name state} [net_snapshot $block] {
+dict for {name state} [eco_net_snapshot $block] {
   if {![dict exists $connected $name]} {
     dict set rerouted $name 1
   } elseif {[dict get $connected $name] ne $state} {
@@ -250,8 +207,6 @@ foreach net [$block getNets] {
 set names [open $::env(OBJECTS_DIR)/5_4_eco_nets.txt w]
 puts $names [join [lsort [dict keys $rerouted]] \n]
 close $names
-write_def $::env(OBJECTS_DIR)/5_4_eco_patched.def
-write_guides $::env(OBJECTS_DIR)/5_4_eco.guide
 orfs_write_db $::env(OBJECTS_DIR)/5_4_eco_patched.odb
 eco_progress "wrote the patched design"
 

@@ -133,29 +133,6 @@ proc eco_clock_change {before after} {
   return $largest
 }
 
-# Write the parasitics that set_layer_rc stored in the technology. A
-# database read from LEF and DEF has none, so RCX would extract every via
-# without resistance and the repaired database would time too fast.
-proc eco_write_technology {path} {
-  set tech [ord::get_db_tech]
-  set file [open $path w]
-  puts $file "set tech \[ord::get_db_tech\]"
-  foreach layer [$tech getLayers] {
-    set name [$layer getName]
-    puts $file "\[\$tech findLayer $name\] setResistance [$layer getResistance]"
-    puts $file "\[\$tech findLayer $name\] setCapacitance [$layer getCapacitance]"
-    if {[$layer getType] eq "ROUTING"} {
-      puts $file "\[\$tech findLayer $name\] setEdgeCapacitance [$layer getEdgeCapacitance]"
-    }
-  }
-  foreach via [$tech getVias] {
-    if {[$via getResistance] != 0} {
-      puts $file "\[\$tech findVia [$via getName]\] setResistance [$via getResistance]"
-    }
-  }
-  close $file
-}
-
 # Print one SUMMARY line for each figure
 proc eco_summary {when figures} {
   dict for {name value} $figures {
@@ -165,18 +142,6 @@ proc eco_summary {when figures} {
       puts [format "SUMMARY eco_%s_%s_ps %.1f" $when $name $value]
     }
   }
-}
-
-# Read the technology, the cells and a design from DEF
-proc eco_read_def {path} {
-  read_lef $::env(TECH_LEF)
-  read_lef $::env(SC_LEF)
-  if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
-    foreach lef $::env(ADDITIONAL_LEFS) {
-      read_lef $lef
-    }
-  }
-  read_def $path
 }
 
 # Return the changed nets as a dictionary
@@ -197,4 +162,59 @@ proc eco_route_again {nets reason} {
   puts $file [join $nets \n]
   close $file
   error "ECO: $reason, run this stage again"
+}
+
+# Keep the clock tree as it is: its nets and the buffers and gates that drive
+# them are dont_touch. Return them, for release after the repair.
+proc eco_keep_clock_tree {block} {
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    lappend kept $net
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal] && ![$master isSequential] && ![$master isBlock]} {
+        lappend kept [$iterm getInst]
+      }
+    }
+  }
+  set kept [lsort -unique $kept]
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+  return $kept
+}
+
+# Keep the flops, latches and clock gates in their cells, through the list of
+# unused cells, since a dont_touch sink would also stop the repair of its
+# data inputs (RSZ-3006). The flow's own unused cells stay unused.
+proc eco_keep_clocked_cells {} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
+}
+
+# Record the pins and the wire of each signal and clock net. A change that
+# repair takes back restores the net's pins but not its routed wire (hold
+# repair does this to scan inputs), so the length of the wire's encoding is
+# recorded too.
+proc eco_net_snapshot {block} {
+  set snapshot {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    set wire [$net getWire]
+    set encoding [expr {$wire eq "NULL" ? 0 : [$wire length]}]
+    dict set snapshot [$net getName] [list [lsort $pins] $encoding]
+  }
+  return $snapshot
 }

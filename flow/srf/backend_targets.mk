@@ -65,8 +65,8 @@ $(srf_backend)/route.done: $(srf_backend)/grt.done
 	touch $@
 
 # Repair timing and slew after routing, as in the partitions: extract,
-# repair in the sign-off modes with the clock tree held, and route the
-# changed nets alone
+# repair in the sign-off modes with the clock tree held, and route the whole
+# design again with the changed nets unwired
 $(srf_backend)/eco.done: $(srf_backend)/route.done $(srf_backend)/eco.sha
 	@echo "srf: repair after routing"
 	$(call eco_steps,orfs_top_backend,srf,$(srf_backend),$(call route_cores,srf))

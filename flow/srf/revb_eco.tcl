@@ -14,7 +14,6 @@ read_db $reva/results/6_final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-eco_write_technology $::env(OBJECTS_DIR)/5_4_eco_technology.tcl
 eco_read_constraints $reva/results/6_final.spef
 eco_progress "read revision A"
 
@@ -36,7 +35,7 @@ eco_progress "timed revision A, $faults_before router faults recorded"
 # Take out the fill and record the design as it was
 remove_fillers
 set own_before [revb_own_cells $block]
-set connected [revb_net_pins $block]
+set connected [eco_net_snapshot $block]
 set clock_before [revb_clock_pins $block]
 set clock_cells [revb_clock_cells $block]
 set file [open $::env(OBJECTS_DIR)/revb_clock_cells.txt w]
@@ -46,36 +45,16 @@ dict for {name state} $clock_cells {
 close $file
 puts "ECO: [dict size $own_before] own cells, [dict size $clock_cells] clock cells, [llength $clock_before] clock pins"
 
-# Lock the clock tree
-# Its nets and buffers are dont_touch and every clocked cell is locked in
-# place. Flops and clock gates keep their cells through the unused cells
-# below, since a dont_touch sink would also stop the repair of its data
-# inputs (RSZ-3006).
-set kept {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  lappend kept $net
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal] && ![$master isSequential] && ![$master isBlock]} {
-      lappend kept [$iterm getInst]
-    }
-  }
-}
-set kept [lsort -unique $kept]
-foreach object $kept {
-  $object setDoNotTouch 1
-}
+# Lock the clock tree: its nets and buffers are dont_touch, every clocked
+# cell is locked in place and keeps its cell
+set kept [eco_keep_clock_tree $block]
 set clock_status {}
 foreach name [dict keys $clock_cells] {
   set inst [$block findInst $name]
   dict set clock_status $name [$inst getPlacementStatus]
   $inst setPlacementStatus LOCKED
 }
-set_dont_use $::env(DONT_USE_CELLS)
-set_dont_use [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
+eco_keep_clocked_cells
 puts "ECO: [llength $kept] clock nets and buffers dont_touch, [dict size $clock_status] clocked cells locked"
 
 # Find the network ports and the hub pins they serve
@@ -457,7 +436,7 @@ if {[llength $::revb_failures]} {
 
 # Find the nets whose pins or wires changed
 set rerouted $bus_nets
-dict for {name state} [revb_net_pins $block] {
+dict for {name state} [eco_net_snapshot $block] {
   if {![dict exists $connected $name] || [dict get $connected $name] ne $state} {
     dict set rerouted $name 1
   }
@@ -527,7 +506,6 @@ proc gcell_span {lines a b limit} {
   return [list $from $to]
 }
 
-write_guides $::env(OBJECTS_DIR)/5_4_eco_router.guide
 set routing_layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
@@ -563,29 +541,12 @@ dict for {name track} $bus_nets {
   lappend rects "$run_low $row_low $run_high $row_high $layer_name"
   dict set bus_guides $name $rects
 }
-set input [open $::env(OBJECTS_DIR)/5_4_eco_router.guide]
-set output [open $::env(OBJECTS_DIR)/5_4_eco.guide w]
-set name ""
 set replaced 0
-while {[gets $input line] >= 0} {
-  if {$name eq "" && $line ne "(" && $line ne ")"} {
-    set name $line
-    puts $output $line
-  } elseif {$line eq "("} {
-    puts $output $line
-    if {[dict exists $bus_guides $name]} {
-      puts $output [join [dict get $bus_guides $name] \n]
-      incr replaced
-    }
-  } elseif {$line eq ")"} {
-    puts $output $line
-    set name ""
-  } elseif {![dict exists $bus_guides $name]} {
-    puts $output $line
+dict for {name rects} $bus_guides {
+  if {[llength [[$block findNet $name] getGuides]]} {
+    incr replaced
   }
 }
-close $input
-close $output
 if {$replaced != [dict size $bus_guides]} {
   utl::error FLW 915 "$replaced of [dict size $bus_guides] bus nets had a global route to replace"
 }
@@ -611,7 +572,15 @@ dict for {name track} $bus_nets {
   puts $file [list $name {*}$track]
 }
 close $file
-write_def $::env(OBJECTS_DIR)/5_4_eco_patched.def
+# Give the bus nets their guides in the database, which the routing session
+# reads
+set file [open $::env(OBJECTS_DIR)/revb_bus.guide w]
+dict for {name rects} $bus_guides {
+  puts $file "$name\n(\n[join $rects \n]\n)"
+  [$block findNet $name] clearGuides
+}
+close $file
+read_guides $::env(OBJECTS_DIR)/revb_bus.guide
 orfs_write_db $::env(OBJECTS_DIR)/5_4_eco_patched.odb
 eco_progress "wrote the patched design"
 

@@ -142,26 +142,6 @@ proc revb_pin_shape {iterm} {
   return [list $layer [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Record the pins and the wire encoding's length of each signal and clock net
-proc revb_net_pins {block} {
-  set snapshot {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins {}
-    foreach iterm [$net getITerms] {
-      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [$bterm getName]
-    }
-    set wire [$net getWire]
-    dict set snapshot [$net getName] [list [lsort $pins] [expr {$wire eq "NULL" ? 0 : [$wire length]}]]
-  }
-  return $snapshot
-}
-
 # Return the worst slack in ps of the paths from or to a group of ports
 proc revb_port_slack {side ports check scene} {
   set paths [find_timing_paths -$side $ports -path_delay $check -group_path_count 1 -sort_by_slack \
