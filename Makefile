@@ -114,7 +114,7 @@ orfs_backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 cts_scripts = flow/backend.mk flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl flow/scripts/cts_detach_srams.tcl \
 	flow/scripts/cts_repair.tcl flow/scripts/scan_reorder.tcl flow/scripts/report_stage.tcl
 eco_scripts = flow/scripts/eco_timing.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl \
-	flow/scripts/eco_route.tcl constraints/$(1).sdc
+	flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl constraints/$(1).sdc
 final_scripts = flow/scripts/final_parasitics.tcl flow/scripts/route_image.tcl
 view_scripts = flow/scripts/partition_views.tcl
 
@@ -147,20 +147,29 @@ define eco_steps
 			RUN_LOG_NAME_STEM=5_4_eco_repair_$$pass SRF_ECO_INPUT=$$input \
 			SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/$$spef; \
 		test -f $(3)/objects/5_4_eco_patched.odb || exit 1; \
-		for attempt in 1 2 3; do \
+		rm -f $(3)/objects/5_4_eco_check_rounds; \
+		for attempt in 1 2 3 4 5; do \
+			rm -f $(3)/objects/5_4_eco_spliced.def; \
 			$(call $(1),$(2)) NUM_CORES=$(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 				RUN_LOG_NAME_STEM=5_4_eco_route_$$pass; \
-			test -f $(3)/results/5_4_eco.odb && break; \
-			grep -q 'run this stage again' $(3)/logs/5_4_eco_route_$$pass.log || exit 1; \
+			if test -f $(3)/objects/5_4_eco_spliced.def; then \
+				$(call $(1),$(2)) NUM_CORES=$(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl \
+					RUN_LOG_NAME_STEM=5_4_eco_check_$$pass; \
+				test -f $(3)/objects/5_4_eco_spliced.def && break; \
+				grep -q 'run this stage again' $(3)/logs/5_4_eco_check_$$pass.log || exit 1; \
+			else \
+				grep -q 'run this stage again' $(3)/logs/5_4_eco_route_$$pass.log || exit 1; \
+			fi; \
 		done; \
-		test -f $(3)/results/5_4_eco.odb || exit 1; \
+		test -f $(3)/objects/5_4_eco_spliced.def || exit 1; \
 		$(call $(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
-			RUN_LOG_NAME_STEM=5_4_eco_after_$$pass SRF_ECO_INPUT=5_4_eco.odb \
+			RUN_LOG_NAME_STEM=5_4_eco_after_$$pass SRF_ECO_INPUT=5_4_eco_spliced.def \
 			SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/5_4_eco_after_$$pass.spef; \
+		test -f $(3)/results/5_4_eco.odb || exit 1; \
 		test -f $(3)/objects/5_4_eco_after_$$pass.spef || exit 1; \
 		grep -h SUMMARY $(3)/logs/5_4_eco_repair_$$pass.log $(3)/logs/5_4_eco_route_$$pass.log \
-			$(3)/logs/5_4_eco_after_$$pass.log; \
-		grep -q '^SUMMARY eco_5_4_eco_violations 0$$' $(3)/logs/5_4_eco_after_$$pass.log && break; \
+			$(3)/logs/5_4_eco_check_$$pass.log $(3)/logs/5_4_eco_after_$$pass.log; \
+		grep -q '^SUMMARY eco_5_4_eco_spliced_violations 0$$' $(3)/logs/5_4_eco_after_$$pass.log && break; \
 		cp $(3)/results/5_4_eco.odb $(3)/results/5_4_eco_pass$$pass.odb; \
 		input=5_4_eco_pass$$pass.odb; spef=5_4_eco_after_$$pass.spef; \
 	done

@@ -110,31 +110,37 @@ revb_eco_change = \
 	grep -h '^REVB \|^ECO: \|^fault:' $(1)/logs/revb_eco.log
 
 # Move the network pins, place the bus repeaters, repair and route globally
-# with the clock tree locked, route the whole design with the changed nets
-# unwired, then extract and check. ORFS's run target hides a script's
-# failure, so each step's output is tested for. The routing step runs again,
-# up to three times, when the router found a pin without access, since the
-# step then adds that pin's net to the changed nets.
+# with the clock tree locked, route the changed nets alone, then extract and
+# check. ORFS's run target hides a script's failure, so each step's output
+# is tested for. The routing step runs again, up to three times, when the
+# router found a pin without access, since the step then adds that pin's
+# net to the changed nets.
 .PHONY: top-revb top-revb-faults
 top-revb:
 	@echo "srf: revision B ECO from $(BUILD)/$(REVB_FROM) into $(BUILD)/$(REVB_TO)"
 	@$(call revb_eco_change,$(revb_eco_to),)
 	@grep -q '^REVB result pass' $(revb_eco_to)/logs/revb_eco.log
-	@test -f $(revb_eco_to)/objects/5_4_eco_patched.odb
+	@test -f $(revb_eco_to)/objects/5_4_eco_patched.def
 	@echo "srf: routing the changed nets"
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4 5; do \
 		$(call orfs_revb,$(revb_eco_to)) DETAILED_ROUTE_END_ITERATION=$(REVB_ROUTE_LAST_PASS) \
 			run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route > /dev/null; \
-		test -f $(revb_eco_to)/results/5_4_eco.odb && break; \
-		grep -q 'run this stage again' $(revb_eco_to)/logs/5_4_eco_route.log || exit 1; \
+		if test -f $(revb_eco_to)/objects/5_4_eco_spliced.def; then \
+			$(call orfs_revb,$(revb_eco_to)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl \
+				RUN_LOG_NAME_STEM=5_4_eco_check > /dev/null; \
+			test -f $(revb_eco_to)/objects/5_4_eco_spliced.def && break; \
+			grep -q 'run this stage again' $(revb_eco_to)/logs/5_4_eco_check.log || exit 1; \
+		else \
+			grep -q 'run this stage again' $(revb_eco_to)/logs/5_4_eco_route.log || exit 1; \
+		fi; \
 	done
-	@test -f $(revb_eco_to)/results/5_4_eco.odb
-	@grep -h '^ECO: \|^SUMMARY' $(revb_eco_to)/logs/5_4_eco_route.log
+	@test -f $(revb_eco_to)/objects/5_4_eco_spliced.def
+	@grep -h '^ECO: \|^SUMMARY' $(revb_eco_to)/logs/5_4_eco_route.log $(revb_eco_to)/logs/5_4_eco_check.log
 	@echo "srf: extracting the routed revision B"
 	@$(call orfs_revb,$(revb_eco_to)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl \
-		RUN_LOG_NAME_STEM=5_4_eco_after SRF_ECO_INPUT=5_4_eco.odb \
+		RUN_LOG_NAME_STEM=5_4_eco_after SRF_ECO_INPUT=5_4_eco_spliced.def \
 		SRF_ECO_SPEF=$(revb_eco_to)/objects/5_4_eco_after.spef > /dev/null
-	@test -f $(revb_eco_to)/objects/5_4_eco_after.spef
+	@test -f $(revb_eco_to)/results/5_4_eco.odb
 	@grep -h '^SUMMARY' $(revb_eco_to)/logs/5_4_eco_after.log
 	@echo "srf: checking the routed revision B"
 	@$(call orfs_revb,$(revb_eco_to)) run RUN_SCRIPT=$(CURDIR)/flow/srf/revb_eco_check.tcl \
@@ -155,7 +161,7 @@ top-revb-faults:
 	@grep -q '^REVB check east_pins FAIL' $(revb_eco_faults)/logs/revb_eco.log
 	@grep -q '^REVB check repeaters FAIL' $(revb_eco_faults)/logs/revb_eco.log
 	@grep -q '^REVB check clock_untouched FAIL' $(revb_eco_faults)/logs/revb_eco.log
-	@test ! -f $(revb_eco_faults)/objects/5_4_eco_patched.odb
+	@test ! -f $(revb_eco_faults)/objects/5_4_eco_patched.def
 	@echo "srf: the ECO failed on its faults, as it must"
 
 # Revision folders
@@ -271,7 +277,7 @@ $(BUILD)/srf_top_revb/views.done: $(foreach partition,$(srf_partitions),$(BUILD)
 # scripts and constraints change. A copy with the same content does not
 # start it again, since it takes hours.
 revb_eco_inputs = flow/srf/config.mk flow/srf/backend.mk flow/srf/revb_eco.tcl flow/srf/revb_network.tcl \
-	flow/srf/revb_eco_check.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl \
+	flow/srf/revb_eco_check.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl \
 	flow/scripts/eco_extract.tcl \
 	flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl constraints/srf.sdc constraints/srf_revb.sdc
 

@@ -10,7 +10,28 @@ eco_progress "loading $::env(SRF_ECO_INPUT)"
 # back as faults all over the die.
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/$::env(SRF_ECO_INPUT)
+if {[file extension $::env(SRF_ECO_INPUT)] eq ".def"} {
+  # Take the spliced design from the routing session as the repaired
+  # database, with every net's global route, which a further repair pass
+  # needs
+  eco_read_def $::env(OBJECTS_DIR)/$::env(SRF_ECO_INPUT)
+  read_guides $::env(OBJECTS_DIR)/5_4_eco.guide
+
+  # Restore the technology's stored parasitics from the routed database
+  source $::env(OBJECTS_DIR)/5_4_eco_technology.tcl
+  set vias {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      lappend vias [$layer getName]=[$layer getResistance]
+    }
+  }
+  puts "ECO: via resistance restored, $vias"
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  eco_progress "wrote 5_4_eco.odb"
+} else {
+  read_db $::env(RESULTS_DIR)/$::env(SRF_ECO_INPUT)
+  eco_write_technology $::env(OBJECTS_DIR)/5_4_eco_technology.tcl
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(SRF_ECO_SPEF)
@@ -40,10 +61,13 @@ dict for {name value} $figures {
 }
 puts "SUMMARY eco_${when}_violations $violations"
 
-# Count the router's markers
-set faults 0
-set category [[ord::get_db_block] findMarkerCategory DRC]
-if {$category ne "NULL"} {
-  set faults [$category getMarkerCount]
+# Count the router's markers. A design read from DEF carries none, and the
+# routing session reports the faults of its new wires itself.
+if {[file extension $::env(SRF_ECO_INPUT)] ne ".def"} {
+  set faults 0
+  set category [[ord::get_db_block] findMarkerCategory DRC]
+  if {$category ne "NULL"} {
+    set faults [$category getMarkerCount]
+  }
+  puts "SUMMARY eco_faults_recorded $faults"
 }
-puts "SUMMARY eco_faults_recorded $faults"

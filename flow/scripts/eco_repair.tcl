@@ -207,6 +207,8 @@ foreach net [$block getNets] {
 set names [open $::env(OBJECTS_DIR)/5_4_eco_nets.txt w]
 puts $names [join [lsort [dict keys $rerouted]] \n]
 close $names
+write_def $::env(OBJECTS_DIR)/5_4_eco_patched.def
+write_guides $::env(OBJECTS_DIR)/5_4_eco.guide
 orfs_write_db $::env(OBJECTS_DIR)/5_4_eco_patched.odb
 eco_progress "wrote the patched design"
 

@@ -218,3 +218,38 @@ proc eco_net_snapshot {block} {
   }
   return $snapshot
 }
+
+# Write the parasitics that set_layer_rc stored in the technology. A
+# database read from LEF and DEF has none, so RCX would extract every via
+# without resistance and the repaired database would time too fast.
+proc eco_write_technology {path} {
+  set tech [ord::get_db_tech]
+  set file [open $path w]
+  puts $file "set tech \[ord::get_db_tech\]"
+  foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    puts $file "\[\$tech findLayer $name\] setResistance [$layer getResistance]"
+    puts $file "\[\$tech findLayer $name\] setCapacitance [$layer getCapacitance]"
+    if {[$layer getType] eq "ROUTING"} {
+      puts $file "\[\$tech findLayer $name\] setEdgeCapacitance [$layer getEdgeCapacitance]"
+    }
+  }
+  foreach via [$tech getVias] {
+    if {[$via getResistance] != 0} {
+      puts $file "\[\$tech findVia [$via getName]\] setResistance [$via getResistance]"
+    }
+  }
+  close $file
+}
+
+# Read the technology, the cells and a design from DEF
+proc eco_read_def {path} {
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  if {[env_var_exists_and_non_empty ADDITIONAL_LEFS]} {
+    foreach lef $::env(ADDITIONAL_LEFS) {
+      read_lef $lef
+    }
+  }
+  read_def $path
+}

@@ -14,6 +14,7 @@ read_db $reva/results/6_final.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+eco_write_technology $::env(OBJECTS_DIR)/5_4_eco_technology.tcl
 eco_read_constraints $reva/results/6_final.spef
 eco_progress "read revision A"
 
@@ -506,6 +507,7 @@ proc gcell_span {lines a b limit} {
   return [list $from $to]
 }
 
+write_guides $::env(OBJECTS_DIR)/5_4_eco_router.guide
 set routing_layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
@@ -541,12 +543,29 @@ dict for {name track} $bus_nets {
   lappend rects "$run_low $row_low $run_high $row_high $layer_name"
   dict set bus_guides $name $rects
 }
+set input [open $::env(OBJECTS_DIR)/5_4_eco_router.guide]
+set output [open $::env(OBJECTS_DIR)/5_4_eco.guide w]
+set name ""
 set replaced 0
-dict for {name rects} $bus_guides {
-  if {[llength [[$block findNet $name] getGuides]]} {
-    incr replaced
+while {[gets $input line] >= 0} {
+  if {$name eq "" && $line ne "(" && $line ne ")"} {
+    set name $line
+    puts $output $line
+  } elseif {$line eq "("} {
+    puts $output $line
+    if {[dict exists $bus_guides $name]} {
+      puts $output [join [dict get $bus_guides $name] \n]
+      incr replaced
+    }
+  } elseif {$line eq ")"} {
+    puts $output $line
+    set name ""
+  } elseif {![dict exists $bus_guides $name]} {
+    puts $output $line
   }
 }
+close $input
+close $output
 if {$replaced != [dict size $bus_guides]} {
   utl::error FLW 915 "$replaced of [dict size $bus_guides] bus nets had a global route to replace"
 }
@@ -572,15 +591,7 @@ dict for {name track} $bus_nets {
   puts $file [list $name {*}$track]
 }
 close $file
-# Give the bus nets their guides in the database, which the routing session
-# reads
-set file [open $::env(OBJECTS_DIR)/revb_bus.guide w]
-dict for {name rects} $bus_guides {
-  puts $file "$name\n(\n[join $rects \n]\n)"
-  [$block findNet $name] clearGuides
-}
-close $file
-read_guides $::env(OBJECTS_DIR)/revb_bus.guide
+write_def $::env(OBJECTS_DIR)/5_4_eco_patched.def
 orfs_write_db $::env(OBJECTS_DIR)/5_4_eco_patched.odb
 eco_progress "wrote the patched design"
 
