@@ -377,6 +377,42 @@ Flow runs
      - 52.0%
      - 25,386
      - :doc:`close-3`
+   * - close-4
+     - ``srf_hub``
+     - 970dcc2
+     - synthesis to detailed route with clock leaves within 30 um; repair stage started, ended with the machine (databases and logs lost)
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - 0 after the router
+     - 47.8% after the clock tree
+     - not kept
+     - :doc:`close-4`
+   * - close-4
+     - ``srf_bank``
+     - 970dcc2
+     - synthesis to detailed route with the mended scan reorder, ten routing threads; repair stage started, ended with the machine (databases and logs lost)
+     - not kept
+     - not kept
+     - -6.0 after the clock tree, met after global route
+     - not kept
+     - 0 after the router
+     - not kept
+     - not kept
+     - :doc:`close-4`
+   * - close-4
+     - ``srf_hub``
+     - 970dcc2, on a copy of the repaired database
+     - the repair's routing step in the whole routed design, changed nets unwired, six threads
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - stopped on a pin without access (DRT-1231) at 45% of the first iteration; with that net unwired too, 3,276 faults after the first iteration; stopped
+     - as repaired
+     - as repaired
+     - :doc:`close-4`
    * - eco-2
      - ``srf_hub``, ``srf_bank``
      - 6d2edc9 (scripts), on copies of route-2
@@ -551,6 +587,11 @@ Function runs
      - 1259af1
      - ``bash .ci/run`` on a fresh clone with an empty HOME, with the scan reorder's chain end and check mended
      - 22 steps passed, 0 failed, 17 minutes in all
+     - none
+   * - ci-16
+     - 8fb5798
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, with the clock tree stage's scan reorder fault case added to CI
+     - 23 steps passed, 0 failed, 22 minutes in all
      - none
    * - handoff-sdc-1
      - ba99688, with its scripts before commit

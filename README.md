@@ -36,7 +36,13 @@ and stays open on routing and drc, whose faults lie where the repair's
 routing step met wires that it held as special wires, and on the clock slew
 of two register pins. The top waits for the routed partitions; its flow now
 has the same repair stage after routing, and its grant registers sit at the
-banks' grant pins.
+banks' grant pins. Both partitions ran again from synthesis with the mended
+scan reorder and the hub's tighter clock leaves, and both routes converged to
+no fault, but those databases were lost with their machine before the repair
+ended (close-4); they run again (close-5). The repair's routing step now
+keeps its held wires' ends at the end-of-line and corner distances and can
+repair a second time on the extracted parasitics (8fb5798); it has not yet
+run to the end in that form.
 **The design is not signed off**: only a `SIGNOFF PASS` from the `signoff`
 command counts as sign-off.
 
@@ -120,20 +126,27 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   corner spacing and end-of-line rules against them: 135 in the hub by
   sign-off's checker (signoff-4), which also fail its drc check. The step's
   own check now finds them with the router's checker (142 in the hub), and
-  one round of routing the named neighbours took 174 to 142 (close-3). The
-  fix is in the routing step, which must route in a design where every
-  neighbour is a normal net.
+  one round of routing the named neighbours took 174 to 142 (close-3).
+  Routing the changed nets in the whole design was tried and dropped: its
+  first iteration rerouted the design (3,276 faults, about two hours a pass,
+  close-4). The step now draws each held segment longer at both ends by the
+  technology's end-of-line and corner distances (8fb5798), not yet run to
+  the end.
 - The hub's clock slew is 63.16 ps against 60 ps at the typical corner on two
   register clock pins of one inbound FIFO entry (signoff-3, signoff-4): its
-  leaf buffer drives 10 registers spread over 80 um of the west edge.
+  leaf buffer drives 10 registers spread over 80 um of the west edge. The
+  hub's clock leaves are held within 30 um since 970dcc2; not yet judged
+  (close-4).
 - The bank's layout of close-3 is wrong in one output: the scan reorder in
   its clock tree stage moved a buffer that drives `cl_rd_data[116]` onto
   another flop, which sign-off's equiv, rtl and gate-level simulation found
-  (signoff-5). The reorder is mended and now checks every functional input;
-  the bank runs again from its clock tree stage. Its repair did not hold once
-  routed either: setup -19.2 ps by sign-off (-79.7 ps in the flow's report)
-  on grant_slot to an SRAM's write data, through two hold buffers that the
-  repair added (close-3, signoff-5).
+  (signoff-5). The reorder is mended and now checks every functional input
+  (CI runs its fault case); the bank's route with it converged (close-4) and
+  was lost with its machine. Its repair did not hold once routed either:
+  setup -19.2 ps by sign-off (-79.7 ps in the flow's report) on grant_slot to
+  an SRAM's write data, through two hold buffers that the repair added
+  (close-3, signoff-5); the repair's second pass on the extracted parasitics
+  is for this, not yet run.
 - The top on the routed partitions. Its grant registers are fixed at the
   banks' grant pins (0dfb568), which took a scratch placement from -50.6 to
   +35.7 ps; its hold at `cmd_data` (-22.5 ps, signoff-2) and its 296 lvs
@@ -177,6 +190,7 @@ It runs `make ci`: the function checks with coverage and mutants of every
 level, the four-state reset simulation and its fault case, the flow of both
 partitions through placement and of the top through synthesis, the
 placed-design and floorplan checks with the floorplan check's fault case, the
+clock tree stage's scan reorder on the placed bank with its fault case, the
 hub FIFO depth check and the hand-off collection with their fault cases, and
 `signoff run --early` on every level.
 
