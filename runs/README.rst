@@ -413,6 +413,30 @@ Flow runs
      - as repaired
      - as repaired
      - :doc:`close-4`
+   * - close-5
+     - ``srf_hub``
+     - 8fb5798
+     - synthesis to detailed route (six threads, 1 h 30 min, 14.1 GB), repair; its routing step was ended by the out-of-memory killer at 26.9 GB in its first attempt
+     - routed +40.3; repaired +40.3 estimated
+     - 0
+     - routed +0.4; repaired +10.0 estimated
+     - 0
+     - 0 after the router; 45 in the repair's first routing attempt when it was ended
+     - not measured
+     - 137 added, 4 resized by the repair
+     - :doc:`close-5`
+   * - close-5
+     - ``srf_bank``
+     - 8fb5798
+     - synthesis to detailed route (ten threads, 1 h 35 min, 16.3 GB), repair; its routing step's first attempt ended with faults against 5 held nets (33.4 GB peak seen), second attempt stopped at its start
+     - routed -51.2; repaired +11.5 estimated
+     - routed -860.8
+     - routed -1.5; repaired +10.0 estimated
+     - 0
+     - 0 after the router; 37 after the repair's fifth routing pass
+     - not measured
+     - 457 added, 21 resized by the repair
+     - :doc:`close-5`
    * - eco-2
      - ``srf_hub``, ``srf_bank``
      - 6d2edc9 (scripts), on copies of route-2

@@ -39,10 +39,13 @@ has the same repair stage after routing, and its grant registers sit at the
 banks' grant pins. Both partitions ran again from synthesis with the mended
 scan reorder and the hub's tighter clock leaves, and both routes converged to
 no fault, but those databases were lost with their machine before the repair
-ended (close-4); they run again (close-5). The repair's routing step now
-keeps its held wires' ends at the end-of-line and corner distances and can
-repair a second time on the extracted parasitics (8fb5798); it has not yet
-run to the end in that form.
+ended (close-4). In their next run (close-5, 8fb5798) both routes converged
+again (hub setup +40.3 ps routed, bank -51.2 ps routed and +11.5 ps after
+repair on its estimate), and the repair's routing step, which now draws its
+held wires longer by the end-of-line and corner distances, left 37 to 48
+faults after five passes where the earlier form left 7 to 11, and grew to
+27 to 33 GB: the hub's was ended by the out-of-memory killer with both
+running. Neither partition has reached its final report in that run.
 **The design is not signed off**: only a `SIGNOFF PASS` from the `signoff`
 command counts as sign-off.
 
@@ -130,8 +133,9 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   Routing the changed nets in the whole design was tried and dropped: its
   first iteration rerouted the design (3,276 faults, about two hours a pass,
   close-4). The step now draws each held segment longer at both ends by the
-  technology's end-of-line and corner distances (8fb5798), not yet run to
-  the end.
+  technology's end-of-line and corner distances (8fb5798); its first attempt
+  left 45 faults on the hub and 37 on the bank after five passes and took
+  27 to 33 GB (close-5), and no attempt has ended without faults yet.
 - The hub's clock slew is 63.16 ps against 60 ps at the typical corner on two
   register clock pins of one inbound FIFO entry (signoff-3, signoff-4): its
   leaf buffer drives 10 registers spread over 80 um of the west edge. The
