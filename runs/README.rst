@@ -617,6 +617,11 @@ Function runs
      - ``bash .ci/run`` on a fresh clone with an empty HOME, with the clock tree stage's scan reorder fault case added to CI
      - 23 steps passed, 0 failed, 22 minutes in all
      - none
+   * - ci-17
+     - 8b1e780
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, after the close-4 and close-5 records
+     - 23 steps passed, 0 failed, 19 minutes in all
+     - none
    * - handoff-sdc-1
      - ba99688, with its scripts before commit
      - ``scripts/handoff_sdc.tcl`` on copies of the hub of signoff-3 and the top of top-route-1 (earlier outline), both modes, three corners each, and on the hub with the revision B constraints; ``make handoff-sdc-faults``
