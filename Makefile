@@ -128,7 +128,8 @@ view_scripts = flow/scripts/partition_views.tcl
 # without access, since the step then adds that pin's net to the changed
 # nets. The repair estimates the changed nets' delays from their global
 # routes; where the routed result still misses timing or slew, a second pass
-# repairs it again on its own extraction (ECO_PASSES). Arguments: the
+# repairs it again on its own extraction (ECO_PASSES). Each routing
+# attempt writes logs of its own (5_4_eco_route_PASS_ATTEMPT). Arguments: the
 # variable that runs ORFS on the level, the level, its build folder and the
 # routing thread count.
 ECO_PASSES = 2
@@ -151,14 +152,14 @@ define eco_steps
 		for attempt in 1 2 3 4 5; do \
 			rm -f $(3)/objects/5_4_eco_spliced.def; \
 			$(call $(1),$(2)) NUM_CORES=$(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
-				RUN_LOG_NAME_STEM=5_4_eco_route_$$pass; \
+				RUN_LOG_NAME_STEM=5_4_eco_route_$${pass}_$$attempt; \
 			if test -f $(3)/objects/5_4_eco_spliced.def; then \
 				$(call $(1),$(2)) NUM_CORES=$(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl \
-					RUN_LOG_NAME_STEM=5_4_eco_check_$$pass; \
+					RUN_LOG_NAME_STEM=5_4_eco_check_$${pass}_$$attempt; \
 				test -f $(3)/objects/5_4_eco_spliced.def && break; \
-				grep -q 'run this stage again' $(3)/logs/5_4_eco_check_$$pass.log || exit 1; \
+				grep -q 'run this stage again' $(3)/logs/5_4_eco_check_$${pass}_$$attempt.log || exit 1; \
 			else \
-				grep -q 'run this stage again' $(3)/logs/5_4_eco_route_$$pass.log || exit 1; \
+				grep -q 'run this stage again' $(3)/logs/5_4_eco_route_$${pass}_$$attempt.log || exit 1; \
 			fi; \
 		done; \
 		test -f $(3)/objects/5_4_eco_spliced.def || exit 1; \
@@ -167,8 +168,8 @@ define eco_steps
 			SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/5_4_eco_after_$$pass.spef; \
 		test -f $(3)/results/5_4_eco.odb || exit 1; \
 		test -f $(3)/objects/5_4_eco_after_$$pass.spef || exit 1; \
-		grep -h SUMMARY $(3)/logs/5_4_eco_repair_$$pass.log $(3)/logs/5_4_eco_route_$$pass.log \
-			$(3)/logs/5_4_eco_check_$$pass.log $(3)/logs/5_4_eco_after_$$pass.log; \
+		grep -h SUMMARY $(3)/logs/5_4_eco_repair_$$pass.log $(3)/logs/5_4_eco_route_$${pass}_$$attempt.log \
+			$(3)/logs/5_4_eco_check_$${pass}_$$attempt.log $(3)/logs/5_4_eco_after_$$pass.log; \
 		grep -q '^SUMMARY eco_5_4_eco_spliced_violations 0$$' $(3)/logs/5_4_eco_after_$$pass.log && break; \
 		cp $(3)/results/5_4_eco.odb $(3)/results/5_4_eco_pass$$pass.odb; \
 		input=5_4_eco_pass$$pass.odb; spef=5_4_eco_after_$$pass.spef; \

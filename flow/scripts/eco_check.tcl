@@ -48,11 +48,9 @@ set freed {}
 foreach fault [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
   set nets {}
   foreach {match name} [regexp -all -inline {net:(\S+)} [lindex [split $fault \n] 1]] {
-    foreach candidate [list $name [string map {\\ {}} $name]] {
-      if {[$block findNet $candidate] ne "NULL"} {
-        lappend nets $candidate
-        break
-      }
+    set found [eco_fault_net $block $name]
+    if {$found ne ""} {
+      lappend nets $found
     }
   }
   set new [lmap name $nets {expr {[dict exists $changed $name] ? $name : [continue]}}]
@@ -86,7 +84,12 @@ puts "SUMMARY eco_check_faults_elsewhere $other"
 # meet new held neighbours, so the faults that are left go to sign-off.
 set rounds [expr {[info exists ::env(SRF_ECO_CHECK_ROUNDS)] ? $::env(SRF_ECO_CHECK_ROUNDS) : 0}]
 set counter $::env(OBJECTS_DIR)/5_4_eco_check_rounds
-set done [expr {[file exists $counter] ? [string trim [read [open $counter]]] : 0}]
+set done 0
+if {[file exists $counter]} {
+  set file [open $counter]
+  set done [string trim [read $file]]
+  close $file
+}
 if {[llength $freed] && $done < $rounds} {
   set file [open $counter w]
   puts $file [expr {$done + 1}]

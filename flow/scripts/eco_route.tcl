@@ -16,6 +16,31 @@ set block [ord::get_db_block]
 set changed [eco_changed_nets]
 eco_progress "read the design, [dict size $changed] nets to route"
 
+# Run a script on each shape of a wire, with the shape in the named
+# variable. The script may end the walk with break.
+proc walk_wire {wire name script} {
+  upvar 1 $name shape
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  set code 0
+  while {$code != 3 && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set code [catch {uplevel 1 $script} result options]
+      if {$code == 1} {
+        odb::delete_dbWirePathItr $paths
+        return -options $options $result
+      }
+      if {$code == 3} {
+        break
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+}
+
 # Turn a net's wire into special wires, so that the router sees the net as
 # fixed metal. The router checks only the plain spacing against special
 # wires, not the end-of-line, end-of-line keep-out and corner spacing rules
@@ -33,47 +58,49 @@ proc hold_net {net} {
   global end_extension units
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      switch [$shape getType] {
-        0 {
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire [$shape getVia] $x $y NONE
-        }
-        1 {
-          lassign [$shape getViaXY] x y
-          odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
-        }
-        2 {
-          set layer [$shape getTechLayer]
-          set x1 [$shape xMin]
-          set y1 [$shape yMin]
-          set x2 [$shape xMax]
-          set y2 [$shape yMax]
-          if {[dict exists $end_extension [$layer getName]]} {
-            set extension [expr {round([dict get $end_extension [$layer getName]] * $units)}]
-            if {$x2 - $x1 >= $y2 - $y1} {
-              incr x1 -$extension
-              incr x2 $extension
-            } else {
-              incr y1 -$extension
-              incr y2 $extension
-            }
+  walk_wire $wire shape {
+    switch [$shape getType] {
+      0 {
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire [$shape getVia] $x $y NONE
+      }
+      1 {
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire [$shape getTechVia] $x $y NONE
+      }
+      2 {
+        set layer [$shape getTechLayer]
+        set x1 [$shape xMin]
+        set y1 [$shape yMin]
+        set x2 [$shape xMax]
+        set y2 [$shape yMax]
+        if {[dict exists $end_extension [$layer getName]]} {
+          set extension [expr {round([dict get $end_extension [$layer getName]] * $units)}]
+          # A segment is lengthened along its length. A patch at a via or
+          # a jog shorter than twice its width has no clear length, and
+          # goes along the layer's preferred direction: widened across,
+          # it reached into the neighbouring tracks (close-5).
+          set along_x [expr {$x2 - $x1 >= $y2 - $y1}]
+          set long [expr {max($x2 - $x1, $y2 - $y1)}]
+          set short [expr {min($x2 - $x1, $y2 - $y1)}]
+          if {$long < 2 * $short} {
+            set along_x [expr {[$layer getDirection] eq "HORIZONTAL"}]
           }
-          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+          if {$along_x} {
+            incr x1 -$extension
+            incr x2 $extension
+          } else {
+            incr y1 -$extension
+            incr y2 $extension
+          }
         }
-        default {
-          error "ECO: net [$net getName] has a wire shape of type [$shape getType]"
-        }
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      }
+      default {
+        error "ECO: net [$net getName] has a wire shape of type [$shape getType]"
       }
     }
   }
-  odb::delete_dbWirePathItr $paths
   odb::dbWire_destroy $wire
   $net setSpecial
 }
@@ -131,21 +158,13 @@ proc near_changes {x1 y1 x2 y2} {
 
 # Return whether any shape of a wire touches a marked bin
 proc wire_near_changes {wire} {
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
   set near 0
-  while {!$near && [$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[near_changes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-        set near 1
-        break
-      }
+  walk_wire $wire shape {
+    if {[near_changes [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+      set near 1
+      break
     }
   }
-  odb::delete_dbWirePathItr $paths
   return $near
 }
 
@@ -255,15 +274,9 @@ if {$faults > 0} {
   close $report
   set added {}
   foreach {match name} $named {
-    foreach candidate [list $name [string map {\\ {}} $name]] {
-      if {[dict exists $changed $candidate]} {
-        break
-      }
-      set net [$block findNet $candidate]
-      if {$net ne "NULL"} {
-        lappend added $candidate
-        break
-      }
+    set found [eco_fault_net $block $name]
+    if {$found ne "" && ![dict exists $changed $found]} {
+      lappend added $found
     }
   }
   set added [lsort -unique $added]

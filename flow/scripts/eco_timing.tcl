@@ -155,6 +155,18 @@ proc eco_changed_nets {} {
   return $changed
 }
 
+# Return the design's name for a net that a router fault report names
+# (net:NAME), which escapes some characters with backslashes, or "" if the
+# design has no such net
+proc eco_fault_net {block name} {
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    if {[$block findNet $candidate] ne "NULL"} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
 # Add nets to the changed nets and stop, so that a second run of the
 # routing step routes them too
 proc eco_route_again {nets reason} {
