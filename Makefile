@@ -133,6 +133,9 @@ view_scripts = flow/scripts/partition_views.tcl
 # variable that runs ORFS on the level, the level, its build folder and the
 # routing thread count.
 ECO_PASSES = 2
+# Rounds in which the check frees the held nets that its faults name, each
+# taking one more routing attempt of the five
+ECO_CHECK_ROUNDS = 3
 define eco_steps
 	rm -f $(3)/objects/5_4_eco_* $(3)/results/5_4_eco*.odb $(3)/logs/5_4_eco_*
 	test -f $(3)/results/5_route_unrepaired.odb || \
@@ -155,7 +158,7 @@ define eco_steps
 				RUN_LOG_NAME_STEM=5_4_eco_route_$${pass}_$$attempt; \
 			if test -f $(3)/objects/5_4_eco_spliced.def; then \
 				$(call $(1),$(2)) NUM_CORES=$(4) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_check.tcl \
-					RUN_LOG_NAME_STEM=5_4_eco_check_$${pass}_$$attempt; \
+					RUN_LOG_NAME_STEM=5_4_eco_check_$${pass}_$$attempt SRF_ECO_CHECK_ROUNDS=$(ECO_CHECK_ROUNDS); \
 				test -f $(3)/objects/5_4_eco_spliced.def && break; \
 				grep -q 'run this stage again' $(3)/logs/5_4_eco_check_$${pass}_$$attempt.log || exit 1; \
 			else \

@@ -266,24 +266,25 @@ if {[catch {tee -variable route_log [list detailed_route {*}$arguments]} message
 }
 set faults [drt::detailed_route_num_drvs]
 
-# Add the held nets that the faults name to the changed nets, so that a
-# second run routes them too
+# Name the held nets that the router's faults lie against. Such a fault is
+# judged on the spliced design, where the held wires are normal nets again
+# and have their real ends: the lengthened ends stand only in this session.
+# In the hub's first run of this form, 15 of the router's 39 faults were
+# shorts 0.02 to 0.17 um long between a held net and a new one on M2 and M3
+# (close-6). The check step that follows frees the held nets that its own
+# faults name.
 if {$faults > 0} {
   set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
   set named [regexp -all -inline {net:(\S+)} [read $report]]
   close $report
-  set added {}
+  set against {}
   foreach {match name} $named {
     set found [eco_fault_net $block $name]
     if {$found ne "" && ![dict exists $changed $found]} {
-      lappend added $found
+      lappend against $found
     }
   }
-  set added [lsort -unique $added]
-  if {[llength $added]} {
-    puts "ECO: $faults faults lie against [llength $added] held nets, which join the changed nets: $added"
-    eco_route_again $added "faults against held nets"
-  }
+  puts "ECO: $faults router faults, against [llength [lsort -unique $against]] held nets, go to the check of the spliced design"
 }
 eco_progress "routed [dict size $changed] nets in detail, $faults faults left"
 write_def $::env(OBJECTS_DIR)/5_4_eco_routed.def
