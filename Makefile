@@ -124,16 +124,17 @@ view_scripts = flow/scripts/partition_views.tcl
 # take the result as 5_route.odb. The routed database is kept as
 # 5_route_unrepaired.odb, which a repeated repair starts from. ORFS's run
 # target hides a script's failure, so each step's output is tested for. The
-# routing step runs again, up to three times, when the router found a pin
-# without access, since the step then adds that pin's net to the changed
-# nets. The repair estimates the changed nets' delays from their global
+# routing step runs again, up to five attempts in all, when the router found
+# a pin without access, since the step then adds that pin's net to the
+# changed nets, or when the check of the routed design frees the nets that
+# its faults name. The repair estimates the changed nets' delays from their global
 # routes; where the routed result still misses timing or slew, a second pass
 # repairs it again on its own extraction (ECO_PASSES). Each routing
 # attempt writes logs of its own (5_4_eco_route_PASS_ATTEMPT). Arguments: the
 # variable that runs ORFS on the level, the level, its build folder and the
 # routing thread count.
 ECO_PASSES = 2
-# Rounds in which the check frees the held nets that its faults name, each
+# Rounds in which the check frees the unchanged nets that its faults name, each
 # taking one more routing attempt of the five
 ECO_CHECK_ROUNDS = 3
 define eco_steps

@@ -10,10 +10,8 @@ set block [ord::get_db_block]
 
 set changed [eco_changed_nets]
 
-# Check the whole spliced design with the router's own checker. The routing
-# step holds the other nets as special wires, and the router then misses
-# corner spacing and end-of-line rules between those and the new wires
-# (181 such faults in the hub at signoff-3).
+# Check the whole routed design, as the routing step wrote it, with the
+# router's own checker, apart from the router's count of its last pass.
 # The checker takes about 35 GB on the whole hub at once, so it runs on bands
 # 20 um high that overlap by 1 um. A fault in the overlap is reported twice.
 set report $::env(REPORTS_DIR)/5_4_eco_check.rpt
@@ -78,10 +76,10 @@ puts "SUMMARY eco_check_faults_against_held $against"
 puts "SUMMARY eco_check_faults_changed_alone $alone"
 puts "SUMMARY eco_check_faults_elsewhere $other"
 
-# Route the held nets that such faults name with the changed nets, in the
-# next run of the routing step, for SRF_ECO_CHECK_ROUNDS rounds (none by
-# default). Each round costs a routing run and a check, and the freed nets
-# meet new held neighbours, so the faults that are left go to sign-off.
+# Route the unchanged nets that such faults name with the changed nets, in
+# the next run of the routing step, for SRF_ECO_CHECK_ROUNDS rounds (none by
+# default). Each round costs a routing run and a check; the faults that are
+# left go to sign-off.
 set rounds [expr {[info exists ::env(SRF_ECO_CHECK_ROUNDS)] ? $::env(SRF_ECO_CHECK_ROUNDS) : 0}]
 set counter $::env(OBJECTS_DIR)/5_4_eco_check_rounds
 set done 0
@@ -95,10 +93,10 @@ if {[llength $freed] && $done < $rounds} {
   puts $file [expr {$done + 1}]
   close $file
   file delete $::env(OBJECTS_DIR)/5_4_eco_spliced.def
-  eco_route_again $freed "$against faults lie between changed nets and [llength $freed] held nets, which join the changed nets"
+  eco_route_again $freed "$against faults lie between changed nets and [llength $freed] unchanged nets, which join the changed nets"
 }
 if {$against} {
-  puts "ECO: $against faults between changed nets and held ones are left, after $done rounds"
+  puts "ECO: $against faults between changed nets and unchanged ones are left, after $done rounds"
 } else {
-  eco_progress "no fault between a changed net and a held one"
+  eco_progress "no fault between a changed net and an unchanged one"
 }
