@@ -16,18 +16,22 @@ set changed [eco_changed_nets]
 eco_progress "read the design, [dict size $changed] nets to route"
 
 # The router works on the whole patched design. Every unchanged net keeps
-# its wire as a normal net without a global route, and the router leaves
-# such a wire as it is unless a fault lies on it, while it checks every rule
-# against it. The changed nets get their global routes and are routed anew.
+# its wire as a normal net, and the router leaves such a wire as it is
+# unless a fault lies on it, while it checks every rule against it. The
+# changed nets are unwired and routed anew.
 # An earlier form held the unchanged wires as special wires in a routing
 # session of their own and spliced the result back: the router does not
 # check corner spacing, end-of-line keep-out and end-of-line spacing against
 # special wires, and the hub's check of the spliced design found 412 such
 # faults at changed nets, 375 of them corner spacing (close-6).
 
-# Read the changed nets' global routes, which bound where the router will
-# put their wires
-set guides {}
+# Read every net's global route, as the flow's detailed route has them. With
+# only the changed nets' global routes read, the router stopped twice in the
+# hub on a pin without access point (DRT-1231) of an unchanged scan-enable
+# net, which had no global route in the session (close-6). A net whose wire
+# has no fault keeps that wire (checked on the flow's small example design
+# in close-6).
+set guided {}
 set file [open $::env(OBJECTS_DIR)/5_4_eco.guide]
 set name ""
 while {[gets $file line] >= 0} {
@@ -38,12 +42,12 @@ while {[gets $file line] >= 0} {
   } elseif {$name eq ""} {
     set name $line
   } elseif {[dict exists $changed $name]} {
-    dict lappend guides $name $line
+    dict set guided $name 1
   }
 }
 close $file
-if {[dict size $guides] != [dict size $changed]} {
-  error "ECO: [dict size $guides] of [dict size $changed] changed nets have global routes"
+if {[dict size $guided] != [dict size $changed]} {
+  error "ECO: [dict size $guided] of [dict size $changed] changed nets have global routes"
 }
 
 # Unwire the changed nets, the nets that an earlier attempt added among them
@@ -57,14 +61,7 @@ foreach name [dict keys $changed] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-
-# Give the changed nets their global routes
-set file [open $::env(OBJECTS_DIR)/5_4_eco_changed.guide w]
-dict for {name rects} $guides {
-  puts $file "$name\n(\n[join $rects \n]\n)"
-}
-close $file
-read_guides $::env(OBJECTS_DIR)/5_4_eco_changed.guide
+read_guides $::env(OBJECTS_DIR)/5_4_eco.guide
 
 # Route the changed nets with the flow's router settings
 set settings {}
