@@ -135,8 +135,11 @@ view_scripts = flow/scripts/partition_views.tcl
 # routing thread count.
 ECO_PASSES = 2
 # Rounds in which the check frees the unchanged nets that its faults name, each
-# taking one more routing attempt of the five
-ECO_CHECK_ROUNDS = 3
+# taking one more routing attempt of the five. None: with every wire a normal
+# net, the bank's router ended at 0 faults where the check of the DEF it
+# wrote named 322, 298 of them on unchanged nets alone, and a round costs
+# another routing run of 50 minutes (close-6).
+ECO_CHECK_ROUNDS = 0
 define eco_steps
 	rm -f $(3)/objects/5_4_eco_* $(3)/results/5_4_eco*.odb $(3)/logs/5_4_eco_*
 	test -f $(3)/results/5_route_unrepaired.odb || \
