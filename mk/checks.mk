@@ -141,22 +141,31 @@ faults-ir:
 	tclsh scripts/ir_split.tcl tests/cases/ir_split/over; $(call expect_exit,1,the IR split over 2%)
 	tclsh scripts/ir_split.tcl tests/cases/ir_split/unmeasured; $(call expect_exit,2,the IR split with a level unmeasured)
 
-# Reorder the placed bank's scan chains with the mended reorder, and with the
-# chain end that it took before close-3. The first must keep every
-# functional input, and the reorder's own check must stop the second
-# (FLW-0852), since that chain end moves functional inputs.
+# Reorder the placed bank's scan chains with the mended reorder, with the
+# chain end that it took before close-3, and with the sink count that it had
+# before close-6. The first must keep every functional input and every scan
+# output's driver; the reorder's own check must stop the second (FLW-0852),
+# since that chain end moves functional inputs, and the third (FLW-0853),
+# since it moves the scan outputs off their port buffers.
 SCAN_REORDER_FAULT = $(BUILD)/scan_reorder_fault
 scan_reorder_run = printf 'read_db %s\nset ::env(SRF_SCAN_CHAINS) 8\nsource %s\n' \
 	$(BUILD)/srf_bank/results/3_place.odb $(1) > $(SCAN_REORDER_FAULT)/$(2).tcl && \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(CORES) $(SCAN_REORDER_FAULT)/$(2).tcl > $(SCAN_REORDER_FAULT)/$(2).log 2>&1
+# Run a faulty reorder and expect its own check to stop it. Arguments: the
+# fault case, its log's name, what it is, the check's line and its message
+define scan_reorder_stopped
+@if $(call scan_reorder_run,$(1),$(2)); then \
+	echo "faults: $(3) passed its check"; exit 1; fi
+@grep '$(4)' $(SCAN_REORDER_FAULT)/$(2).log | head -3
+@grep -q '$(5)' $(SCAN_REORDER_FAULT)/$(2).log
+@echo "faults: the scan reorder's check stopped $(3), as it must"
+endef
 .PHONY: scan-reorder-faults
 scan-reorder-faults:
 	rm -rf $(SCAN_REORDER_FAULT)
 	mkdir -p $(SCAN_REORDER_FAULT)
 	$(call scan_reorder_run,flow/scripts/scan_reorder.tcl,mended) || { tail -5 $(SCAN_REORDER_FAULT)/mended.log; exit 1; }
 	@grep 'Scan reorder kept the driver of every functional input' $(SCAN_REORDER_FAULT)/mended.log
-	@if $(call scan_reorder_run,tests/cases/scan_reorder_fault.tcl,faulty); then \
-		echo "faults: the faulty reorder passed its check"; exit 1; fi
-	@grep 'Scan reorder moved' $(SCAN_REORDER_FAULT)/faulty.log | head -3
-	@grep -q 'FLW-0852' $(SCAN_REORDER_FAULT)/faulty.log
-	@echo "faults: the scan reorder's check stopped the faulty reorder, as it must"
+	$(call scan_reorder_stopped,tests/cases/scan_reorder_fault.tcl,faulty,the faulty reorder,Scan reorder moved,FLW-0852)
+	@grep 'Scan reorder kept the driver of every scan output' $(SCAN_REORDER_FAULT)/mended.log
+	$(call scan_reorder_stopped,tests/cases/scan_reorder_port_fault.tcl,port_faulty,the reorder that loses port buffers,Scan reorder moved scan_out,FLW-0853)

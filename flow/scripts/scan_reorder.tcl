@@ -23,7 +23,7 @@ proc scan_out_path {bterm} {
   set path {}
   set net [$bterm getNet]
   while 1 {
-    set sinks [expr {[llength [$net getBTerms]] - 1}]
+    set sinks [llength [$net getBTerms]]
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -39,6 +39,24 @@ proc scan_out_path {bterm} {
     lappend path $lead
     set net [$lead getNet]
   }
+}
+
+# Return the driver of every scan output port, by port name
+proc scan_out_drivers {block} {
+  set drivers {}
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      continue
+    }
+    set source ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    dict set drivers [$bterm getName] $source
+  }
+  return $drivers
 }
 
 # Return the driver of every input pin other than a scan input, by pin name
@@ -104,6 +122,7 @@ proc chain_next {net} {
 
 # Walk every chain from scan_in to scan_out
 set functional [functional_drivers $block]
+set port_drivers [scan_out_drivers $block]
 set chain_count $::env(SRF_SCAN_CHAINS)
 set flops {}
 set buffers {}
@@ -277,3 +296,20 @@ if {$moved} {
   utl::error FLW 852 "scan reorder changed the driver of $moved functional inputs"
 }
 puts "Scan reorder kept the driver of every functional input"
+
+# Check that every scan output keeps its driver, its port buffer where it has
+# one. Counting the port as no sink, scan_out_path found no buffer, and the
+# reorder moved the port itself onto the new last flop's output, which also
+# drove logic: sign-off found three of the hub's scan outputs without a port
+# buffer (close-6).
+set lost 0
+dict for {port source} [scan_out_drivers $block] {
+  if {[dict get $port_drivers $port] ne $source} {
+    puts "Scan reorder moved $port from [dict get $port_drivers $port] to $source"
+    incr lost
+  }
+}
+if {$lost} {
+  utl::error FLW 853 "scan reorder changed the driver of $lost scan outputs"
+}
+puts "Scan reorder kept the driver of every scan output"
