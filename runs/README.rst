@@ -8,7 +8,7 @@ picoseconds at the slow corner for setup and the fast corner for hold, with
 a record of its own, linked in the last column. Figures that rest on the SRAM's
 typical-only Liberty view are estimates. runs/signoff.csv is written by
 ``signoff run --record`` and holds the main figures of the last recorded run
-of each level (the top's from signoff-2, the hub's from signoff-4, the bank's from signoff-5), against which the record check
+of each level (the top's from signoff-2, the hub's from signoff-6, the bank's from signoff-5), against which the record check
 compares later runs.
 
 Flow runs
@@ -377,6 +377,18 @@ Flow runs
      - 52.0%
      - 25,386
      - :doc:`close-3`
+   * - signoff-6
+     - ``srf_hub``
+     - 8495722, with close-6's pass 1 taken by hand
+     - ``signoff run --record -j 6`` on close-6's hub, both modes
+     - +36.1
+     - 0
+     - +10.7
+     - 0
+     - routing and drc pass apart from their stale pending rows (0 faults, 36 of 119 drc windows drawn); electrical (3 scan outputs without a port buffer, lost in the scan reorder), clocks (slew 72.75 ps against 60 ps at the typical corner on 21 of 7,357 register clock pins); 23 checks pass
+     - 48.1% (final report)
+     - 29,921
+     - :doc:`close-6`
    * - close-4
      - ``srf_hub``
      - 970dcc2
@@ -437,6 +449,30 @@ Flow runs
      - not measured
      - 457 added, 21 resized by the repair
      - :doc:`close-5`
+   * - close-6
+     - ``srf_hub``
+     - 1fae894 to 2e2fa97 (the repair's routing step changed between attempts; see the record), 8495722 for the attempt that was kept
+     - synthesis to detailed route (six threads, 48 min 39 s, 13.8 GB), repair; routing step in the whole design, fourth attempt 0 faults in 40.8 minutes; second pass stopped by hand at its start and the first pass's database taken; final report
+     - routed +40.3; repair routed and extracted +40.2; final report +23.5
+     - 0
+     - routed +0.4; repair routed +8.2; final report +9.2
+     - 0
+     - 0 after the router and after the repair's router; the repair's check names 4 faults between changed and unchanged nets, 10 on changed nets alone and 289 on unchanged nets alone
+     - 48.1% (final report)
+     - 29,921 (137 added, 4 resized by the repair)
+     - :doc:`close-6`
+   * - close-6
+     - ``srf_bank``
+     - 1fae894 (route), 8495722 (repair's second and third routing attempts)
+     - synthesis to detailed route (ten threads, 47 min 33 s, 15.9 GB), repair; routing step in the whole design, second attempt 0 faults in 50.6 minutes, a check round freed 3 nets, third attempt 0 faults in 43.2 minutes; the repaired database was removed by a run from the clock tree before its final report
+     - routed -51.2; repaired +11.5 estimated
+     - routed -860.8
+     - routed -1.5; repaired +10.0 estimated
+     - 0
+     - 0 after the router and after each of the repair's last two routing attempts; after the second, the check names 3 faults between changed and unchanged nets, 21 on changed nets alone and 298 on unchanged nets alone
+     - not measured
+     - 457 added, 21 resized, 1 removed by the repair
+     - :doc:`close-6`
    * - eco-2
      - ``srf_hub``, ``srf_bank``
      - 6d2edc9 (scripts), on copies of route-2
@@ -621,6 +657,16 @@ Function runs
      - 8b1e780
      - ``bash .ci/run`` on a fresh clone with an empty HOME, after the close-4 and close-5 records
      - 23 steps passed, 0 failed, 19 minutes in all
+     - none
+   * - ci-18
+     - 6e1bc48
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, with the repair stage's routing step changed (the stage is not in CI)
+     - 23 steps passed, 0 failed, 9 minutes in all
+     - none
+   * - ci-19
+     - f5f364b
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, with the scan reorder's port-buffer check and its fault case
+     - 23 steps passed, 0 failed, 9 minutes in all
      - none
    * - handoff-sdc-1
      - ba99688, with its scripts before commit

@@ -61,15 +61,15 @@ srf_hub,bench_store_credit_loop_cycles,8
 srf_hub,bench_store_credits_best_rate,10
 srf_hub,bench_store_credits_full_rate,10
 srf_hub,bench_stream_bits_per_cycle,768
-srf_hub,cell_area_um2,4930.37
+srf_hub,cell_area_um2,4774.15
 srf_hub,core_area_um2,10031.4
 srf_hub,die_area_um2,10494
 srf_hub,excepted_endpoints,0
 srf_hub,exceptions,1
-srf_hub,hold_slack_ns,0.010494
+srf_hub,hold_slack_ns,0.010722
 srf_hub,period_ns,1.06667
-srf_hub,power_mw,3.743
-srf_hub,setup_slack_ns,0.033082
+srf_hub,power_mw,3.63536
+srf_hub,setup_slack_ns,0.036111
 srf_hub,synth_cells,24945
 srf_hub,timed_endpoints,40077
-srf_hub,wire_length_um,348427
+srf_hub,wire_length_um,344148
