@@ -283,6 +283,47 @@ bank's check counts and routed timing after its third attempt were not read
 and cannot be read again. The bank was stopped again before its detailed
 route; its clock tree stage with the mended scan reorder is recorded below.
 
+Clock tree stage with the mended scan reorder (f5f364b)
+=======================================================
+
+Both partitions ran their clock tree stage and global route again at
+f5f364b (the hub with ``make build/srf_hub/grt.done``, the bank inside the
+make that removed its repaired database) and were stopped at the start of
+their detailed routes, so that no run stood when this record was written.
+On the real databases the reorder kept the driver of every functional input
+and of every scan output (hub: 10 chain buffers removed, bank: 13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner setup, fast corner hold)
+     - ``srf_hub``
+     - ``srf_bank``
+   * - After the clock tree: setup, hold
+     - +11.7 ps, +10.0 ps
+     - +10.0 ps, -6.0 ps
+   * - After the clock tree: register clock min, mean, max, spread
+     - 262.5, 279.7, 302.9, 40.4 ps
+     - 291.3, 310.7, 343.2, 51.9 ps
+   * - After global route: setup, hold
+     - +6.3 ps, +10.1 ps
+     - -36.1 ps, +2.3 ps
+   * - After global route: register clock min, mean, max, spread
+     - 268.7, 290.2, 314.6, 45.9 ps
+     - 303.6, 328.8, 403.4, 99.8 ps (u_sram0_east's clock +42.7 ps
+       from the mean)
+
+The hub's clock tree figures equal those of its first clock tree stage in
+this run; its global route differs (+16.0 ps setup, clock mean 285.7 ps
+there). The bank's first global route of this run was not read before its
+logs were removed, so its -36.1 ps and 99.8 ps spread have nothing to be
+set against here; they are to be read in the next run.
+
+In the hub's clock tree database, 107 leaf nets have sinks spread over more
+than 30 um in x or y (up to 43.2 um), although the tree is built with
+``-sink_clustering_max_diameter 30``; the leaf that failed sign-off's clock
+slew spanned 88.6 um once routed and repaired.
+
 What follows from it
 ====================
 
@@ -291,8 +332,11 @@ What follows from it
   40 to 51 minutes an attempt, about the full route's time, since the
   router's first passes visit every tile.
 - Both partitions run again from their clock tree for the scan reorder's
-  port buffers; the hub's clock leaf of 88.6 um and its utilization are to
-  be read in that run.
+  port buffers; the hub's clock leaves over 30 um, its utilization and the
+  bank's global-route setup of -36.1 ps are to be read in that run.
+- A change to an earlier stage's script must not land while a later stage
+  of the same level is still to be made from the databases at hand: the
+  stamps then run the level again from that stage.
 - The repair stage's check of the written DEF names about 300 faults on
   unchanged nets alone on each partition, against none by sign-off's
   checker on the hub; it no longer frees nets by default.

@@ -152,7 +152,9 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
 - The hub's clock slew is 72.75 ps against 60 ps at the typical corner on 21
   register clock pins (signoff-6; 63.16 ps on 2 pins at signoff-4): one
   leaf net of 31 pins spans 88.6 um, although the hub's clock leaves are
-  meant to stay within 30 um since 970dcc2; not yet traced (close-6).
+  meant to stay within 30 um since 970dcc2: 107 of the hub's leaf nets
+  spread over more than 30 um at its clock tree stage; not yet traced
+  (close-6).
 - The hub's routed utilization is 48.1%, under its band of a point under
   50% (close-6).
 - The bank's layout of close-3 is wrong in one output: the scan reorder in
