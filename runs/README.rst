@@ -451,7 +451,7 @@ Flow runs
      - :doc:`close-5`
    * - close-6
      - ``srf_hub``
-     - 1fae894 to 2e2fa97 (the repair's routing step changed between attempts; see the record), 8495722 for the attempt that was kept
+     - 64ffd5f (route); the repair's routing step at 1fae894 to 2e2fa97 for its earlier attempts (see the record), 8495722 for the attempt that was kept
      - synthesis to detailed route (six threads, 48 min 39 s, 13.8 GB), repair; routing step in the whole design, fourth attempt 0 faults in 40.8 minutes; second pass stopped by hand at its start and the first pass's database taken; final report
      - routed +40.3; repair routed and extracted +40.2; final report +23.5
      - 0
@@ -463,7 +463,7 @@ Flow runs
      - :doc:`close-6`
    * - close-6
      - ``srf_bank``
-     - 1fae894 (route), 8495722 (repair's second and third routing attempts)
+     - 64ffd5f (route), 8495722 (repair's second and third routing attempts)
      - synthesis to detailed route (ten threads, 47 min 33 s, 15.9 GB), repair; routing step in the whole design, second attempt 0 faults in 50.6 minutes, a check round freed 3 nets, third attempt 0 faults in 43.2 minutes; the repaired database was removed by a run from the clock tree before its final report
      - routed -51.2; repaired +11.5 estimated
      - routed -860.8

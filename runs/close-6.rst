@@ -3,12 +3,13 @@ close-6: both partitions from synthesis again, and the repair's routing
 step on the whole design
 =====================================================================
 
-Both partitions ran from synthesis at commit 1fae894 on a build folder that
+Both partitions ran from synthesis at commit 64ffd5f on a build folder that
 started empty (close-5's databases were lost with their machine): four
 threads up to global routing, then six threads for the hub and ten for the
-bank, side by side. The repair after routing ran in three forms of its
-routing step, each a commit of its own (1fae894, 6e1bc48, 2e2fa97 and
-8495722, in that order); which form made which figure is given with it.
+bank, side by side. The repair after routing ran with its routing step in
+the forms of four commits (1fae894, 6e1bc48, 2e2fa97 and 8495722, in that
+order; the stages before it are the same at all four); which form made
+which figure is given with it.
 The figures are from the stage logs (``SUMMARY`` lines, the router's
 ``DRT-0199`` and ``DRT-0267`` lines) and from the repair check's fault
 report, read with a short script outside the repository.
