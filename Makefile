@@ -126,9 +126,9 @@ view_scripts = flow/scripts/partition_views.tcl
 # target hides a script's failure, so each step's output is tested for. The
 # routing step runs again, up to five attempts in all, when the router found
 # a pin without access, since the step then adds that pin's net to the
-# changed nets, or when the check of the routed design frees the nets that
-# its faults name. The repair estimates the changed nets' delays from their global
-# routes; where the routed result still misses timing or slew, a second pass
+# changed nets, or, when ECO_CHECK_ROUNDS asks for it, when the check of the
+# routed design frees the nets that its faults name. The repair estimates
+# the changed nets' delays from their global routes; where the routed result still misses timing or slew, a second pass
 # repairs it again on its own extraction (ECO_PASSES). Each routing
 # attempt writes logs of its own (5_4_eco_route_PASS_ATTEMPT). Arguments: the
 # variable that runs ORFS on the level, the level, its build folder and the

@@ -31,37 +31,22 @@ eco_progress "read the design, [dict size $changed] nets to route"
 # net, which had no global route in the session (close-6). A net whose wire
 # has no fault keeps that wire (checked on the flow's small example design
 # in close-6).
-set guided {}
-set file [open $::env(OBJECTS_DIR)/5_4_eco.guide]
-set name ""
-while {[gets $file line] >= 0} {
-  if {$line eq "("} {
-    continue
-  } elseif {$line eq ")"} {
-    set name ""
-  } elseif {$name eq ""} {
-    set name $line
-  } elseif {[dict exists $changed $name]} {
-    dict set guided $name 1
-  }
-}
-close $file
-if {[dict size $guided] != [dict size $changed]} {
-  error "ECO: [dict size $guided] of [dict size $changed] changed nets have global routes"
-}
+read_guides $::env(OBJECTS_DIR)/5_4_eco.guide
 
 # Unwire the changed nets, the nets that an earlier attempt added among them
-# too
+# too. Each must have a global route, which bounds where the router puts it.
 foreach name [dict keys $changed] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "ECO: net $name is not in the patched design"
   }
+  if {![llength [$net getGuides]]} {
+    error "ECO: changed net $name has no global route"
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-read_guides $::env(OBJECTS_DIR)/5_4_eco.guide
 
 # Route the changed nets with the flow's router settings
 set settings {}
@@ -72,7 +57,8 @@ append_env_var settings VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var settings VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var settings DISABLE_VIA_GEN -disable_via_gen 0
 # Stop after 24 passes at most; the check of the routed design that follows
-# frees the nets that its faults name for another attempt.
+# reports the faults that are left (and frees the nets they name for another
+# attempt when ECO_CHECK_ROUNDS asks for it).
 set last_pass 24
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   set last_pass [expr {min($last_pass, $::env(DETAILED_ROUTE_END_ITERATION))}]
