@@ -41,20 +41,29 @@ proc scan_out_path {bterm} {
   }
 }
 
+# Return the name of a net's driver: a cell's output pin, or an input port
+proc net_driver {net} {
+  set source ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set source [$bterm getName]
+    }
+  }
+  return $source
+}
+
 # Return the driver of every scan output port, by port name
 proc scan_out_drivers {block} {
   set drivers {}
   foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-      continue
+    if {[string match scan_out* [$bterm getName]]} {
+      dict set drivers [$bterm getName] [net_driver [$bterm getNet]]
     }
-    set source ""
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      }
-    }
-    dict set drivers [$bterm getName] $source
   }
   return $drivers
 }
@@ -68,21 +77,9 @@ proc functional_drivers {block} {
         continue
       }
       set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        continue
+      if {$net ne "NULL"} {
+        dict set drivers [$inst getName]/[[$iterm getMTerm] getName] [net_driver $net]
       }
-      set source ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set source [[$candidate getInst] getName]/[[$candidate getMTerm] getName]
-        }
-      }
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-          set source [$bterm getName]
-        }
-      }
-      dict set drivers [$inst getName]/[[$iterm getMTerm] getName] $source
     }
   }
   return $drivers
