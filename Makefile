@@ -128,11 +128,11 @@ view_scripts = flow/scripts/partition_views.tcl
 # a pin without access, since the step then adds that pin's net to the
 # changed nets, or, when ECO_CHECK_ROUNDS asks for it, when the check of the
 # routed design frees the nets that its faults name. The repair estimates
-# the changed nets' delays from their global routes; where the routed result still misses timing or slew, a second pass
-# repairs it again on its own extraction (ECO_PASSES). Each routing
-# attempt writes logs of its own (5_4_eco_route_PASS_ATTEMPT). Arguments: the
-# variable that runs ORFS on the level, the level, its build folder and the
-# routing thread count.
+# the changed nets' delays from their global routes; where the routed result
+# still misses timing or slew, a second pass repairs it again on its own
+# extraction (ECO_PASSES). Each routing attempt writes logs of its own
+# (5_4_eco_route_PASS_ATTEMPT). Arguments: the variable that runs ORFS on the
+# level, the level, its build folder and the routing thread count.
 ECO_PASSES = 2
 # Rounds in which the check frees the unchanged nets that its faults name, each
 # taking one more routing attempt of the five. None: with every wire a normal

@@ -673,6 +673,11 @@ Function runs
      - ``bash .ci/run`` on a fresh clone with an empty HOME, after the close-6 and signoff-6 records and the pending rows they change
      - 23 steps passed, 0 failed, 8 minutes in all
      - none
+   * - ci-21
+     - f8b4fcc
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, after the repair routing step's guide check and the scan reorder's net_driver procedure
+     - 23 steps passed, 0 failed, 8 minutes in all
+     - none
    * - handoff-sdc-1
      - ba99688, with its scripts before commit
      - ``scripts/handoff_sdc.tcl`` on copies of the hub of signoff-3 and the top of top-route-1 (earlier outline), both modes, three corners each, and on the hub with the revision B constraints; ``make handoff-sdc-faults``

@@ -69,7 +69,7 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +23.5 ps, hold +9.2 ps; bank -79.7 ps and +7.5 ps; top -3.8 ps and -12.1 ps | close-6 (8495722), close-3 (e8abb5e), top-route-1 (5fa07c1) |
 | Sign-off slack | none negative | hub setup +36.1 ps, hold +10.7 ps (slack check passes in both modes); bank setup -19.2 ps (12 endpoints), hold met; top setup -3.8 ps (one endpoint), hold -22.5 ps (36 endpoints, `cmd_data` inputs) | signoff-6 (8495722), signoff-5 (453e583), signoff-2 (3b652c7) |
 | Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -74.4 ps slow (270 endpoints, arbiter through bank 3 to an SRAM), hold -15.9 ps fast (35 endpoints); shift mode: hold -17.0 ps fast (10 endpoints) | signoff-2 (5fa07c1) |
-| Routing faults | none | routes converged to 0: hub, and bank on its SRAM seam; after the repair, by sign-off's checker: hub 0 (routing and drc pass), bank 307 in the earlier form of the repair's routing (303 at nets that the repair routed; its router ends at 0 in the present form, not yet judged); top 6,293 after its first pass (3,837 by sign-off's checker) | close-2 (aead9ab), close-3 (e8abb5e), signoff-6 (8495722), close-6, signoff-5 (453e583), top-route-1 (0b652dc), signoff-2 (3b652c7) |
+| Routing faults | none | routes converged to 0: hub, and bank on its SRAM seam; after the repair, by sign-off's checker: hub 0 (routing and drc pass), bank 307 in the earlier form of the repair's routing (303 at nets that the repair routed; its router ends at 0 in the present form, not yet judged); top 6,293 after its first pass (3,837 by sign-off's checker) | close-2 (aead9ab), close-3 (e8abb5e), signoff-6 (8495722), close-6 (8495722), signoff-5 (453e583), top-route-1 (0b652dc), signoff-2 (3b652c7) |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
