@@ -5,6 +5,9 @@ set block [ord::get_db_block]
 # Release the hold delay cells, which the platform's list keeps out
 unset_dont_use [get_lib_cells */HB*]
 
+# Bring far registers nearer a leaf buffer of their clock
+source [file join [file dirname [info script]] cts_leaf_outliers.tcl]
+
 # Return the net's driving instance, or NULL at a port
 proc clock_driver {net} {
   foreach iterm [$net getITerms] {

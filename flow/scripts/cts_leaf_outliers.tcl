@@ -1,0 +1,200 @@
+# Clock leaf outliers
+
+# The tree builder's sink clustering leaves a few registers of a leaf far
+# from their leaf buffer: in the hub, 293 register clock pins lay over 25 um
+# from their leaf's median (up to 80 um), and a leaf of a gated inbound FIFO
+# entry spanned 88.6 um once routed, with a clock slew of 72.75 ps against the
+# 60 ps limit at the typical corner (signoff-6). Neither a smaller cluster
+# size nor a smaller cluster diameter removed them. Each such register is
+# moved to the nearest leaf buffer of the same tree (the same net above the
+# leaf buffers' chains of buffers, at the same depth), or, with no such leaf near, to a new twin
+# of its leaf buffer placed among a group of such registers and fed from the
+# same net as the nearest leaf buffer of that clock. The logical clock of
+# every register stays the same, and no level is added.
+
+set leaf_limit_um 25.0
+set group_limit_um 20.0
+set leaf_pin_cap 40
+
+set block [ord::get_db_block]
+set limit [ord::microns_to_dbu $leaf_limit_um]
+set group_limit [ord::microns_to_dbu $group_limit_um]
+
+# Return the output pin's instance on a net, or NULL at a port
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Return the clock pins of the registers and clock gates on a net
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Find the leaf buffers: clock buffers that drive registers or clock gates.
+# A leaf's clock is the first net above it that a buffer does not drive. The
+# builder hangs the clock gates on a tree of their own with fewer levels
+# beside the registers' tree under the same clock, so leaves are grouped by
+# their clock, the first net of their chain of buffers below it, and the
+# chain's length: only leaves of one group arrive together.
+set clock_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [leaf_driver $net]
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  if {![llength [register_sinks $net]]} {
+    continue
+  }
+  set chain [list [$net getName]]
+  set upstream [[$driver findITerm A] getNet]
+  while {[set above [leaf_driver $upstream]] ne "NULL" && [string match BUF* [[$above getMaster] getName]]} {
+    set chain [linsert $chain 0 [$upstream getName]]
+    set upstream [[$above findITerm A] getNet]
+  }
+  set clock [list [$upstream getName] [lindex $chain 0] [llength $chain]]
+  dict lappend clock_leaves $clock $driver
+}
+
+# Return the leaf buffer of a clock nearest a point, other than one to skip,
+# with its distance
+proc nearest_leaf {leaves point skip} {
+  set best NULL
+  set best_distance ""
+  foreach leaf $leaves {
+    if {$leaf eq $skip} {
+      continue
+    }
+    set distance [manhattan [inst_center $leaf] $point]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Move each far register to a near leaf of its clock, or set it aside
+set far 0
+set moved 0
+set worst_before 0
+set orphans {}
+dict for {clock leaves} $clock_leaves {
+  foreach leaf $leaves {
+    set net [[$leaf findITerm Y] getNet]
+    set here [inst_center $leaf]
+    foreach sink [register_sinks $net] {
+      set point [inst_center [$sink getInst]]
+      set distance [manhattan $here $point]
+      if {$distance > $worst_before} {
+        set worst_before $distance
+      }
+      if {$distance <= $limit} {
+        continue
+      }
+      incr far
+      lassign [nearest_leaf $leaves $point $leaf] other other_distance
+      if {$other ne "NULL" && $other_distance <= $limit
+          && [llength [[[$other findITerm Y] getNet] getITerms]] <= $leaf_pin_cap} {
+        $sink disconnect
+        $sink connect [[$other findITerm Y] getNet]
+        incr moved
+      } else {
+        lappend orphans [list $clock $leaf $sink $point]
+      }
+    }
+  }
+}
+
+# Give each group of remaining far registers of one clock a twin leaf buffer
+set twins 0
+set index 0
+while {[llength $orphans]} {
+  lassign [lindex $orphans 0] clock leaf seed_sink seed_point
+  set group {}
+  set rest {}
+  foreach orphan $orphans {
+    lassign $orphan other_clock other_leaf sink point
+    if {$other_clock eq $clock && [manhattan $point $seed_point] <= $group_limit} {
+      lappend group $orphan
+    } else {
+      lappend rest $orphan
+    }
+  }
+  set orphans $rest
+  set sum_x 0
+  set sum_y 0
+  foreach orphan $group {
+    lassign [lindex $orphan 3] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  set feed_leaf [lindex [nearest_leaf [dict get $clock_leaves $clock] $center NULL] 0]
+  while {[$block findInst "clkbuf_leaf_twin_$index"] ne "NULL"} {
+    incr index
+  }
+  set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_leaf_twin_$index"]
+  set net [odb::dbNet_create $block "clknet_leaf_twin_$index"]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect [[$feed_leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $net
+  foreach orphan $group {
+    set sink [lindex $orphan 2]
+    $sink disconnect
+    $sink connect $net
+  }
+  $twin setLocation [lindex $center 0] [lindex $center 1]
+  $twin setPlacementStatus PLACED
+  dict lappend clock_leaves $clock $twin
+  incr twins
+}
+if {$twins} {
+  detailed_placement
+  global_connect
+}
+
+# Report the farthest register from its leaf buffer now
+set worst_after 0
+dict for {clock leaves} $clock_leaves {
+  foreach leaf $leaves {
+    set here [inst_center $leaf]
+    foreach sink [register_sinks [[$leaf findITerm Y] getNet]] {
+      set distance [manhattan $here [inst_center [$sink getInst]]]
+      if {$distance > $worst_after} {
+        set worst_after $distance
+      }
+    }
+  }
+}
+puts [format "Clock leaves: %d register clock pins over %.0f um from their leaf buffer, %d moved to a nearer leaf of the same clock, %d to %d new leaf buffers" \
+  $far $leaf_limit_um $moved [expr {$far - $moved}] $twins]
+puts [format "Clock leaves: farthest register clock pin from its leaf buffer %.1f um before, %.1f um after" \
+  [ord::dbu_to_microns $worst_before] [ord::dbu_to_microns $worst_after]]
