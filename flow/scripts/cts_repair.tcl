@@ -107,13 +107,73 @@ proc nearest_feeds {ungated x y count} {
   return [lrange [lsort -integer -index 1 $distances] 0 [expr {$count - 1}]]
 }
 
+# Return the ungated nets nearest a point, and the nets one and two buffers
+# above each of them, with their distances. A net above a leaf net feeds the
+# SRAM's buffer at the depth of the registers' leaf buffers; the leaf nets
+# alone left the bank's SRAMs 42 to 45 ps after the registers' mean
+# (close-6, and the bank's clock tree at e601976).
+proc feed_candidates {ungated x y count} {
+  set block [ord::get_db_block]
+  set candidates {}
+  set seen {}
+  foreach nearest [nearest_feeds $ungated $x $y $count] {
+    lassign $nearest name distance
+    for {set level 0} {$level < 3 && $name ne ""} {incr level} {
+      if {[dict exists $ungated $name] && ![dict exists $seen $name]} {
+        dict set seen $name 1
+        lappend candidates [list $name $distance]
+      }
+      set driver [clock_driver [$block findNet $name]]
+      if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set name [[[$driver findITerm A] getNet] getName]
+    }
+  }
+  return $candidates
+}
+
 # Give each SRAM a buffer of its own beside its clock pin, a twin of the
 # register tree's leaf buffers. It is fed from whichever of the ungated
 # clock nets nearest the pin brings the SRAM nearest the registers' mean
-# arrival. The register tree has few ungated leaves, some 60 to 80 um from
-# an SRAM, so the nets of the clock gates' tree are candidates too. The
-# search runs twice, since each SRAM's buffer loads the nets of the others.
+# arrival, counting as well any delay that the feed adds to the register
+# tree's leaves. The register tree has few ungated leaves, some 60 to 80 um
+# from an SRAM, so the nets of the clock gates' tree are candidates too. The
+# search runs twice, since each SRAM's buffer loads the nets of the others;
+# a buffer stays unfed until its first search.
 lassign [::clock_arrival::measure core_clk] name registers means
+
+# Return the latest offset from the registers' mean, over both corners, of
+# a register behind each leaf of the register tree. A feed high in that tree
+# delays all its leaves against the gated registers, which are most of the
+# mean: feeding all four SRAMs of the bank from the net below the tree's
+# root took its port registers from +32.7 to +49.0 ps off the mean, against
+# the 53.3 ps that sign-off allows.
+set probes {}
+dict for {name leaf} $leaves {
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend probes [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      break
+    }
+  }
+}
+proc tree_offset {probes means} {
+  sta::worst_slack_cmd max
+  set worst 0
+  foreach pin $probes {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    dict for {corner mean} $means {
+      set offset [expr {[dict get $arrivals core_clk $corner] - $mean}]
+      if {$offset > $worst} {
+        set worst $offset
+      }
+    }
+  }
+  return $worst
+}
+set tree_before [tree_offset $probes $means]
+
 set buffers {}
 foreach pin $::srf_sram_clocks {
   set twin [[lindex [dict values $leaves] 0] getMaster]
@@ -128,7 +188,6 @@ foreach pin $::srf_sram_clocks {
   $pin connect $net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $port_net
   lappend buffers [list $pin $buffer $pin_x $pin_y]
 }
 if {[llength $buffers]} {
@@ -139,22 +198,27 @@ foreach round {1 2} {
     lassign $entry pin buffer pin_x pin_y
     set sram [[$pin getInst] getName]
     set best ""
-    foreach candidate [nearest_feeds $ungated $pin_x $pin_y 6] {
+    foreach candidate [feed_candidates $ungated $pin_x $pin_y 6] {
       lassign $candidate feed distance
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect [$block findNet $feed]
       estimate_parasitics -placement
       set offset [sram_offset $pin $means]
-      if {$best eq "" || abs($offset) < abs($best_offset)} {
+      set shift [expr {max(0.0, [tree_offset $probes $means] - $tree_before)}]
+      set cost [expr {abs($offset) + $shift}]
+      if {$best eq "" || $cost < $best_cost} {
         set best $feed
+        set best_cost $cost
         set best_offset $offset
+        set best_shift $shift
         set best_distance $distance
       }
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect [$block findNet $best]
-    puts [format "Round %d: clocked %s through %s from %s, %.1f um away, %+.1f ps from the mean" $round \
-      $sram [$buffer getName] $best [ord::dbu_to_microns $best_distance] [sta::time_sta_ui $best_offset]]
+    puts [format "Round %d: clocked %s through %s from %s, %.1f um away, %+.1f ps from the mean, register tree %+.1f ps later" \
+      $round $sram [$buffer getName] $best [ord::dbu_to_microns $best_distance] [sta::time_sta_ui $best_offset] \
+      [sta::time_sta_ui $best_shift]]
   }
 }
 
