@@ -108,7 +108,12 @@ orfs_backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	LOG_DIR=$(CURDIR)/$(BUILD)/$(1)/logs \
 	REPORTS_DIR=$(CURDIR)/$(BUILD)/$(1)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
-	NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(BACKEND_DONT_USE)'
+	NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(BACKEND_DONT_USE)' \
+	SRF_CTS_LEVEL_TCL=$(if $(cts_level_$(1)),$(CURDIR)/$(cts_level_$(1)))
+
+# A level's own step in its clock tree stage, after the SRAM clocks: the
+# bank's register tree has a leaf far from its branch buffer
+cts_level_srf_bank = flow/scripts/cts_late_leaves.tcl
 
 # Back end inputs by stage
 cts_scripts = flow/backend.mk flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl flow/scripts/cts_detach_srams.tcl \
@@ -188,7 +193,7 @@ endef
 # summary in its log (lines that start with SUMMARY).
 define backend
 $(BUILD)/$(1)/cts.sha: FORCE
-	@$$(call stamp,$$@,$$(cts_scripts))
+	@$$(call stamp,$$@,$$(cts_scripts) $$(cts_level_$(1)))
 
 $(BUILD)/$(1)/grt.sha: FORCE
 	@$$(call stamp,$$@,flow/scripts/partition_grt.tcl)

@@ -133,8 +133,16 @@ dict for {clock leaves} $clock_leaves {
   }
 }
 
-# Give each group of remaining far registers of one clock a twin leaf buffer
+# Give each group of at least three remaining far registers of one clock a
+# twin leaf buffer, at most two twins on one feed net. Each twin loads its
+# feed with a wire to the group, which delays every leaf on that feed: with
+# a twin for each group of one or more the bank's tree took 90 twins.
+set twin_min_group 3
+set twin_per_feed 2
+set feed_twins {}
 set twins 0
+set nearer 0
+set kept 0
 set index 0
 while {[llength $orphans]} {
   lassign [lindex $orphans 0] clock leaf seed_sink seed_point
@@ -158,6 +166,27 @@ while {[llength $orphans]} {
   }
   set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
   set feed_leaf [lindex [nearest_leaf [dict get $clock_leaves $clock] $center NULL] 0]
+  set feed [[[$feed_leaf findITerm A] getNet] getName]
+  if {[llength $group] < $twin_min_group
+      || ([dict exists $feed_twins $feed] && [dict get $feed_twins $feed] >= $twin_per_feed)} {
+    # Too few registers for a buffer of their own, or a feed that carries
+    # enough twins: take each to the nearest other leaf of its tree, where
+    # that is nearer than its own
+    foreach orphan $group {
+      lassign $orphan other_clock other_leaf sink point
+      set own [manhattan [inst_center $other_leaf] $point]
+      lassign [nearest_leaf [dict get $clock_leaves $clock] $point $other_leaf] other other_distance
+      if {$other ne "NULL" && $other_distance < $own} {
+        $sink disconnect
+        $sink connect [[$other findITerm Y] getNet]
+        incr nearer
+      } else {
+        incr kept
+      }
+    }
+    continue
+  }
+  dict incr feed_twins $feed
   while {[$block findInst "clkbuf_leaf_twin_$index"] ne "NULL"} {
     incr index
   }
@@ -194,7 +223,7 @@ dict for {clock leaves} $clock_leaves {
     }
   }
 }
-puts [format "Clock leaves: %d register clock pins over %.0f um from their leaf buffer, %d moved to a nearer leaf of the same clock, %d to %d new leaf buffers" \
-  $far $leaf_limit_um $moved [expr {$far - $moved}] $twins]
+puts [format "Clock leaves: %d register clock pins over %.0f um from their leaf buffer, %d moved to a leaf of the same tree within that, %d to %d new leaf buffers, %d to a nearer leaf beyond it, %d kept" \
+  $far $leaf_limit_um $moved [expr {$far - $moved - $nearer - $kept}] $twins $nearer $kept]
 puts [format "Clock leaves: farthest register clock pin from its leaf buffer %.1f um before, %.1f um after" \
   [ord::dbu_to_microns $worst_before] [ord::dbu_to_microns $worst_after]]

@@ -263,6 +263,11 @@ foreach entry $buffers {
     set offset $delayed
   }
 }
+
+# The level's own step on the built tree, where its flow names one
+if {[info exists ::env(SRF_CTS_LEVEL_TCL)] && $::env(SRF_CTS_LEVEL_TCL) ne ""} {
+  source $::env(SRF_CTS_LEVEL_TCL)
+}
 global_connect
 estimate_parasitics -placement
 
