@@ -13,19 +13,6 @@ set block [ord::get_db_block]
 if {![grt::have_routes]} {
   error "ECO: the database holds no global routes"
 }
-
-# A later pass starts from the database that the previous pass read from
-# its routing step's DEF, with the guides that its repair wrote. Their
-# routes of some nets reach only part of the pins, and the slew repair then
-# stops (RSZ-0074 on both partitions' second pass, close-7). Such a pass
-# routes the whole design globally again first, as the flow's global route
-# stage does; the unchanged nets keep their wires and the SPEF's parasitics.
-if {$::env(SRF_ECO_INPUT) ne "5_route_unrepaired.odb"} {
-  source [file join [file dirname [info script]] partition_grt.tcl]
-  pin_access
-  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_regrt.rpt
-  eco_progress "routed the design globally again"
-}
 eco_read_constraints $::env(SRF_ECO_SPEF)
 eco_progress "read the database and $::env(SRF_ECO_SPEF)"
 
