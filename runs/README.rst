@@ -8,7 +8,7 @@ picoseconds at the slow corner for setup and the fast corner for hold, with
 a record of its own, linked in the last column. Figures that rest on the SRAM's
 typical-only Liberty view are estimates. runs/signoff.csv is written by
 ``signoff run --record`` and holds the main figures of the last recorded run
-of each level (the top's from signoff-2, the hub's from signoff-6, the bank's from signoff-5), against which the record check
+of each level (the top's from signoff-2, the hub's from signoff-8, the bank's from signoff-7), against which the record check
 compares later runs.
 
 Flow runs
@@ -389,6 +389,30 @@ Flow runs
      - 48.1% (final report)
      - 29,921
      - :doc:`close-6`
+   * - signoff-7
+     - ``srf_bank``
+     - 63803e2 (repair's first pass taken by hand, see close-7)
+     - ``signoff run --record -j 6`` on close-7's bank, both modes, 8 minutes
+     - -3.1 (1 endpoint, ``cl_rd_ready[2]`` to an output clock gate)
+     - see record
+     - +10.2
+     - 0
+     - routing, drc, lvs, equiv, rtl, gatesim, power and ir pass (0 routing faults, 0 shorts and opens; gatesim, equiv, rtl, routing, power, ir and drc failed only on their stale pending rows, now removed); slack (above) and clocks (slew 60.41 ps against 60 ps at the typical corner on 1 of 4,329 pins) fail; port registers within 38.6 ps of the mean (at most 53.3); 19 checks pass
+     - 52.0% (final report)
+     - 25,282
+     - :doc:`close-7`
+   * - signoff-8
+     - ``srf_hub``
+     - 63803e2 (repair's first pass taken by hand, see close-7)
+     - ``signoff run --record -j 6`` on close-7's hub, both modes, 15 minutes
+     - +21.0
+     - 0
+     - +10.4
+     - 0
+     - electrical passes (every scan output behind its port buffer, 0 slew and capacitance pins; it failed only on its stale pending row, now removed); clocks fail (slew 71.92 ps against 60 ps at the typical corner on 15 of 7,357 pins, a leaf of 35 pins spanning 42 um); port registers within 28.8 ps of the mean; 25 checks pass
+     - 48.2% (final report)
+     - 29,992
+     - :doc:`close-7`
    * - close-4
      - ``srf_hub``
      - 970dcc2
@@ -473,6 +497,30 @@ Flow runs
      - not measured
      - 457 added, 21 resized, 1 removed by the repair
      - :doc:`close-6`
+   * - close-7
+     - ``srf_hub``
+     - 63803e2 (from the clock tree; placement of close-6)
+     - clock tree with the leaf step, global and detailed route (six threads, 44 min 1 s, 13.9 GB), repair's first pass (routing: two attempts stopped on pins without access, third 0 faults in 34.2 and, run again, 33.4 minutes); second pass stopped by hand at its start and the first pass taken; final report, views
+     - global route +12.7; routed +28.7; repair routed and extracted +29.0; final report +20.2
+     - 0
+     - global route +9.4; routed +2.0; repair routed +8.8; final report +8.8
+     - 0
+     - 0 after the router and after the repair's router; the repair's check names 2 faults between changed and unchanged nets, 18 on changed nets alone and 292 on unchanged nets alone
+     - 48.2% (final report)
+     - 29,992 (149 added, 4 resized by the repair)
+     - :doc:`close-7`
+   * - close-7
+     - ``srf_bank``
+     - 63803e2 (from the clock tree; placement of close-6); the second pass's repair at 20795d0
+     - clock tree with the leaf step, SRAM feed search and late leaf step, global and detailed route (ten threads, 44 min 55 s, 16.5 GB), repair's first pass (routing 0 faults in 38.8 and, run again, 38.4 minutes); second pass stopped in its slew repair (RSZ-0074) and the first pass taken by hand; final report, views
+     - global route +10.7; routed -45.9; repair -37.7 routed and extracted (+11.5 estimated); final report -46.0
+     - routed -779.1; repaired -786.5
+     - global route +8.8; routed -0.7; repair routed +9.1; final report +9.1
+     - 0
+     - 0 after the router and after the repair's router; the repair's check names 6, 19 and 376
+     - 52.0% (final report)
+     - 25,282 (416 added, 23 resized by the repair)
+     - :doc:`close-7`
    * - eco-2
      - ``srf_hub``, ``srf_bank``
      - 6d2edc9 (scripts), on copies of route-2

@@ -17,8 +17,8 @@ The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
 are the port zones. The routed levels are drawn in doc/figures/srf_route.png
 (run top-route-1, with the partitions merged), doc/figures/srf_bank_route.png
-and doc/figures/srf_hub_route.png (bank close-3, hub close-6, repaired):
-macros, pins and wiring on M4 and above.
+and doc/figures/srf_hub_route.png (both close-7, after the repair's first
+pass): macros, pins and wiring on M4 and above.
 
 ## Status
 
@@ -43,20 +43,19 @@ ended (close-4). In their next run (close-5, 8fb5798) both routes converged
 again, and the repair's routing step, which held the unchanged wires as
 special wires, left 37 to 48 faults. In close-6 both partitions ran from
 synthesis again, and the repair now routes its changed nets in the whole
-design with every other wire a normal net, so that the router checks every
-rule against it: the hub's repair routing ended at 0 faults in 41 minutes,
-the bank's at 0 in 51. The hub's `signoff run --record` on that database
-(signoff-6) passes routing and drc for the first time (0 faults), with
-setup +36.1 ps and hold +10.7 ps; it stays open on electrical (three scan
-outputs without their port buffer, which the clock tree stage's scan
-reorder took away; mended in f5f364b, not yet run on the partitions) and
-on the clock slew of 21 register pins (72.75 ps against 60 ps on one
-clock leaf that spans 88.6 um). The hub's database for signoff-6 took the
-repair stage's first pass by hand, stopping its second pass, which
-three slew pins of 336.2 ps call for. The bank's repair routing ended at 0
-faults again after a check round, but its database was removed by a run
-from the clock tree before its final report (close-6), so the bank has not
-been judged since signoff-5. The top waits for both partitions.
+design with every other wire a normal net. In close-7 (63803e2) both
+partitions ran again from their clock tree, whose stage now moves registers
+far from their leaf buffer to a near leaf of their tree or a twin leaf
+buffer, feeds the bank's SRAM clock buffers nearer the registers' mean,
+and feeds the bank's late register-tree leaves from above their branch.
+Both routes and repairs ended at 0 faults; the repair's second pass stops
+with RSZ-0074 on both, so its first pass was taken by hand. The bank's
+`signoff run --record` (signoff-7) passes routing, drc, lvs, equiv, rtl,
+gatesim, power and ir for the first time and misses two checks by a
+little: setup -3.1 ps on one endpoint and clock slew 60.41 ps against 60 ps
+on one register clock pin. The hub's (signoff-8) misses only its clock
+slew (71.92 ps on 15 pins of one leaf that the leaf step grew to 35 pins).
+The top waits for both partitions.
 **The design is not signed off**: only a `SIGNOFF PASS` from the `signoff`
 command counts as sign-off.
 
@@ -66,14 +65,14 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +23.5 ps, hold +9.2 ps; bank -79.7 ps and +7.5 ps; top -3.8 ps and -12.1 ps | close-6 (8495722), close-3 (e8abb5e), top-route-1 (5fa07c1) |
-| Sign-off slack | none negative | hub setup +36.1 ps, hold +10.7 ps (slack check passes in both modes); bank setup -19.2 ps (12 endpoints), hold met; top setup -3.8 ps (one endpoint), hold -22.5 ps (36 endpoints, `cmd_data` inputs) | signoff-6 (8495722), signoff-5 (453e583), signoff-2 (3b652c7) |
+| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +20.2 ps, hold +8.8 ps; bank -46.0 ps and +9.1 ps; top -3.8 ps and -12.1 ps | close-7 (63803e2), top-route-1 (5fa07c1) |
+| Sign-off slack | none negative | hub setup +21.0 ps, hold +10.4 ps (slack check passes in both modes); bank setup -3.1 ps (1 endpoint, `cl_rd_ready[2]` to an output clock gate), hold +10.2 ps; top setup -3.8 ps (one endpoint), hold -22.5 ps (36 endpoints, `cmd_data` inputs) | signoff-8, signoff-7 (63803e2), signoff-2 (3b652c7) |
 | Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -74.4 ps slow (270 endpoints, arbiter through bank 3 to an SRAM), hold -15.9 ps fast (35 endpoints); shift mode: hold -17.0 ps fast (10 endpoints) | signoff-2 (5fa07c1) |
-| Routing faults | none | routes converged to 0: hub, and bank on its SRAM seam; after the repair, by sign-off's checker: hub 0 (routing and drc pass), bank 307 in the earlier form of the repair's routing (303 at nets that the repair routed; its router ends at 0 in the present form, not yet judged); top 6,293 after its first pass (3,837 by sign-off's checker) | close-2 (aead9ab), close-3 (e8abb5e), signoff-6 (8495722), close-6 (8495722), signoff-5 (453e583), top-route-1 (0b652dc), signoff-2 (3b652c7) |
+| Routing faults | none | routes and the repair's routing converged to 0 on both partitions; by sign-off's checker hub 0 and bank 0 (routing and drc pass; bank lvs, equiv, rtl and gatesim pass); top 6,293 after its first pass (3,837 by sign-off's checker) | close-7, signoff-7, signoff-8 (63803e2), top-route-1 (0b652dc), signoff-2 (3b652c7) |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
-| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired: hub 48.1% (under its band), bank 52.0% | close-6 (8495722), close-3 (e8abb5e) |
+| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired, final report: hub 48.2% (under its band), bank 52.0% | close-7 (63803e2) |
 | SLVT share | at most 25% of cells | routed: bank 10.0%, hub 19.6%, top 10.7%, whole 12.5% (own script) | signoff-2 (5fa07c1) |
 | Insertion delay inside a partition | at most 280 ps | sign-off's clock latency: bank 283.3 ps (over), hub 258.3 ps; own script, latest arrival with the clock port's driving cell and late derate: bank 326.0 ps, hub 311.7 ps (both over) | signoff-1 (0b652dc, 740d15d), route-2 (6e328e3) |
 | Skew inside a level | at most 40 ps | own script, slow / fast: bank 54.5 / 40.2 ps, hub 52.9 / 41.8 ps (over); the top's own 26.3 / 27.2 ps at global route | route-2 (6e328e3), top-grt-2 (0b652dc) |
@@ -133,41 +132,33 @@ Closed:
   +10.0 ps on its estimate, which routing did not hold (close-3). The top's
   flow has the same stage.
 - The hub FIFOs' depth parameter is checked at elaboration, in CI (DR-19).
+- The scan reorder in the clock tree stage keeps every functional input and
+  scan output on its driver, with a check of each and fault cases in CI
+  (f5f364b); the hub's electrical and the bank's equiv, rtl and gatesim
+  pass on the layouts it made (signoff-7, signoff-8).
+- Both partitions' routing, drc and lvs pass sign-off after routing and the
+  repair's first pass (signoff-7, signoff-8).
 
 Open, each with its figure in runs/, and the sign-off misses also in signoff/pending:
-- The repair after routing now routes its changed nets in the whole design
-  with every other wire a normal net (2e2fa97, 8495722): the hub ended at 0
-  faults and passes sign-off's routing and drc (signoff-6), the bank's
-  router ended at 0 (close-6) and is not yet judged. The stage's check of
-  the DEF it writes still names about 300 faults on unchanged nets alone on
-  each partition, which sign-off's checker did not find on the hub; the
-  check no longer frees nets for another attempt (ed117a6). The stage's
-  second pass, which the hub's three slew pins of 336.2 ps call for, was
-  stopped by hand for signoff-6; the bank's repaired database was lost
-  before its final report (close-6).
-- The scan reorder in the clock tree stage took three of the hub's scan
-  outputs off their port buffers (signoff-6, electrical); mended with a
-  check of every scan output's driver and its fault case in CI (f5f364b).
-  Both partitions run again from their clock tree for it.
-- The hub's clock slew is 72.75 ps against 60 ps at the typical corner on 21
-  register clock pins (signoff-6; 63.16 ps on 2 pins at signoff-4): one
-  leaf net of 31 pins spans 88.6 um, although the hub's clock leaves are
-  meant to stay within 30 um since 970dcc2: 107 of the hub's leaf nets
-  spread over more than 30 um at its clock tree stage; not yet traced
-  (close-6).
-- The hub's routed utilization is 48.1%, under its band of a point under
-  50% (close-6).
-- The bank's layout of close-3 is wrong in one output: the scan reorder in
-  its clock tree stage moved a buffer that drives `cl_rd_data[116]` onto
-  another flop, which sign-off's equiv, rtl and gate-level simulation found
-  (signoff-5). The reorder is mended and now checks every functional input
-  (CI runs its fault case); the bank's route with it converged (close-4,
-  close-6) and has not been judged since. Its repair did not hold once
-  routed either:
-  setup -19.2 ps by sign-off (-79.7 ps in the flow's report) on grant_slot to
-  an SRAM's write data, through two hold buffers that the repair added
-  (close-3, signoff-5); the repair's second pass on the extracted parasitics
-  is for this, not yet run.
+- The repair after routing: its routing step ends at 0 faults on both
+  partitions (close-6, close-7) and sign-off finds none, but its second
+  pass, which repairs on the first pass's extraction, stops in its slew
+  repair with RSZ-0074 on both (a net's global route reaching part of its
+  pins; a fresh global route did not cure it), so the first pass was taken
+  by hand for signoff-7 and signoff-8 (close-7). Its check of the DEF it
+  writes names about 300 faults on unchanged nets alone on each partition,
+  which sign-off's checker does not find.
+- The hub's clock slew: 71.92 ps against 60 ps at the typical corner on 15
+  register clock pins (signoff-8; 72.75 ps on 21 at signoff-6, 63.16 ps on
+  2 at signoff-4). The clock tree stage's leaf step (e601976, 63803e2) takes
+  far registers to near leaves, but lets a leaf grow to 40 pins; the miss
+  is on a leaf of 35 pins spanning 42 um (close-7).
+- The bank: setup -3.1 ps at the slow corner on one endpoint
+  (`cl_rd_ready[2]` to an output clock gate) and clock slew 60.41 ps on one
+  register clock pin, 42 um from its leaf buffer, which the leaf step keeps
+  alone (signoff-7); everything else passes there, the grant path included.
+- The hub's routed utilization is 48.2%, under its band of a point under
+  50% (close-7).
 - The top on the routed partitions. Its grant registers are fixed at the
   banks' grant pins (0dfb568), which took a scratch placement from -50.6 to
   +35.7 ps; its hold at `cmd_data` (-22.5 ps, signoff-2) and its 296 lvs
