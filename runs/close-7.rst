@@ -324,3 +324,18 @@ Noticed
   sign-off reads 301.9 ps at most.
 - The clock tree trials in scratch folders are not kept in the repository;
   their figures are above.
+
+A trial of tighter leaf rules, not taken
+========================================
+
+A scratch clock tree run on the hub's placed database (63803e2's scripts
+with ``cts_leaf_outliers.tcl`` changed before commit) capped a receiving
+leaf at 30 registers and gave a twin also to one or two registers with no
+leaf of their tree within 35 um, three twins to a feed. The cap left the
+far registers of full leaves where they were: 59 pins moved within 25 um,
+192 to 33 twins, 15 nearer beyond, 36 kept; the farthest register pin came
+58.5 um from its leaf buffer (42.9 um at 63803e2), the widest leaves held
+29 registers over a half-perimeter of up to 89.6 um (35 over 56.9 um at
+63803e2, which missed at 71.92 ps), and port registers came +45.0 ps from
+the mean (+34.6 ps). The change was not committed; a rule that weighs a
+leaf's load and span together is the next step.
