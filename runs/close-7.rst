@@ -291,8 +291,8 @@ failed only on that row, now removed. Two checks miss:
 The hub: first pass taken, final report, views and signoff-8
 ============================================================
 
-The hub's second pass was stopped by hand at its start (its repair would
-have met the same ``RSZ-0074``), and its first pass taken as the routed
+The hub's second pass was stopped by hand at its start (its repair had
+stopped with ``RSZ-0074`` in the stage's first run), and its first pass taken as the routed
 database as on the bank. The final report reads setup +20.2 ps, hold
 +8.8 ps, 48.2% utilization and 29,992 cells; registers' clock at the slow
 corner 247.6 / 272.4 / 305.8 ps, port registers within +28.6 ps.
