@@ -339,3 +339,19 @@ far registers of full leaves where they were: 59 pins moved within 25 um,
 63803e2, which missed at 71.92 ps), and port registers came +45.0 ps from
 the mean (+34.6 ps). The change was not committed; a rule that weighs a
 leaf's load and span together is the next step.
+
+Leaf splits (2 scratch runs on the hub, 1 on the bank)
+======================================================
+
+After the leaf step, a leaf over 30 registers, or over 45 um in half the
+perimeter of its registers' box, was split in two along its longer side
+(a twin of its leaf buffer on the same feed, each buffer at its half's
+centre). Hub: 92 splits, every leaf at most 30 registers and 45.0 um;
+global route setup +10.6 ps, hold +10.0 ps, port registers +35.2 ps.
+Bank: 73 splits, and at global route the registers' mean came 38.8 ps
+later (346.5 ps against 307.7 ps at 63803e2), with port registers -55.5 ps
+off the mean, against the 53.3 ps allowed. With the split on the register
+count alone (committed after this record's runs): hub 37 splits, leaves at
+most 30 registers but up to 58.2 um; global route setup +15.2 ps, hold
++10.1 ps, port registers +29.5 ps. The bank was not run with that rule;
+neither partition has been routed or judged with it.

@@ -205,7 +205,73 @@ while {[llength $orphans]} {
   dict lappend clock_leaves $clock $twin
   incr twins
 }
-if {$twins} {
+# Split each leaf that now holds more than 30 registers in two, along its
+# longer side: the second half goes to a twin of its leaf buffer on the
+# same feed, and each buffer sits at its half's centre. A leaf of the
+# hub's inbound FIFO that took moved registers up to 35 over 42 um in y
+# missed the clock slew limit (71.92 ps against 60 ps, signoff-8). Splitting
+# the bank's leaves over 45 um as well (73 of them) put its registers' mean
+# 38.8 ps later at global route and its port registers 55.5 ps off the mean
+# (a scratch run, close-7), so a leaf's span alone splits none.
+set split_pin_limit 30
+proc sinks_center {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [inst_center [$sink getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+set splits 0
+dict for {clock leaves} $clock_leaves {
+  foreach leaf $leaves {
+    set sinks [register_sinks [[$leaf findITerm Y] getNet]]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+      lassign [inst_center [$sink getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $split_pin_limit} {
+      continue
+    }
+    set axis [expr {$dy > $dx ? 1 : 0}]
+    set ordered [lsort -integer -command [list apply {{axis a b} {
+      expr {[lindex [inst_center [$a getInst]] $axis] - [lindex [inst_center [$b getInst]] $axis]}
+    }} $axis] $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    set first [lrange $ordered 0 [expr {$half - 1}]]
+    set second [lrange $ordered $half end]
+    while {[$block findInst "clkbuf_leaf_twin_$index"] ne "NULL"} {
+      incr index
+    }
+    set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_leaf_twin_$index"]
+    set net [odb::dbNet_create $block "clknet_leaf_twin_$index"]
+    $net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+    [$twin findITerm Y] connect $net
+    foreach sink $second {
+      $sink disconnect
+      $sink connect $net
+    }
+    $twin setLocation {*}[sinks_center $second]
+    $twin setPlacementStatus PLACED
+    $leaf setLocation {*}[sinks_center $first]
+    $leaf setPlacementStatus PLACED
+    incr splits
+  }
+}
+puts "Clock leaves: $splits leaves split in two"
+
+if {$twins || $splits} {
   detailed_placement
   global_connect
 }
