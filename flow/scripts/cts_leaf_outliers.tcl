@@ -133,6 +133,28 @@ dict for {clock leaves} $clock_leaves {
   }
 }
 
+# Create a twin of a leaf buffer fed from a net, move the given register
+# clock pins to it and place it at a point
+proc create_twin {leaf feed sinks center} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst "clkbuf_leaf_twin_$index"] ne "NULL"} {
+    incr index
+  }
+  set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_leaf_twin_$index"]
+  set net [odb::dbNet_create $block "clknet_leaf_twin_$index"]
+  $net setSigType CLOCK
+  [$twin findITerm A] connect $feed
+  [$twin findITerm Y] connect $net
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+  $twin setLocation [lindex $center 0] [lindex $center 1]
+  $twin setPlacementStatus PLACED
+  return $twin
+}
+
 # Give each group of at least three remaining far registers of one clock a
 # twin leaf buffer, at most two twins on one feed net. Each twin loads its
 # feed with a wire to the group, which delays every leaf on that feed: with
@@ -143,7 +165,6 @@ set feed_twins {}
 set twins 0
 set nearer 0
 set kept 0
-set index 0
 while {[llength $orphans]} {
   lassign [lindex $orphans 0] clock leaf seed_sink seed_point
   set group {}
@@ -187,24 +208,11 @@ while {[llength $orphans]} {
     continue
   }
   dict incr feed_twins $feed
-  while {[$block findInst "clkbuf_leaf_twin_$index"] ne "NULL"} {
-    incr index
-  }
-  set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_leaf_twin_$index"]
-  set net [odb::dbNet_create $block "clknet_leaf_twin_$index"]
-  $net setSigType CLOCK
-  [$twin findITerm A] connect [[$feed_leaf findITerm A] getNet]
-  [$twin findITerm Y] connect $net
-  foreach orphan $group {
-    set sink [lindex $orphan 2]
-    $sink disconnect
-    $sink connect $net
-  }
-  $twin setLocation [lindex $center 0] [lindex $center 1]
-  $twin setPlacementStatus PLACED
+  set twin [create_twin $leaf [[$feed_leaf findITerm A] getNet] [lmap orphan $group {lindex $orphan 2}] $center]
   dict lappend clock_leaves $clock $twin
   incr twins
 }
+
 # Split each leaf that now holds more than 30 registers in two, along its
 # longer side: the second half goes to a twin of its leaf buffer on the
 # same feed, and each buffer sits at its half's centre. A leaf of the
@@ -250,20 +258,7 @@ dict for {clock leaves} $clock_leaves {
     set half [expr {[llength $ordered] / 2}]
     set first [lrange $ordered 0 [expr {$half - 1}]]
     set second [lrange $ordered $half end]
-    while {[$block findInst "clkbuf_leaf_twin_$index"] ne "NULL"} {
-      incr index
-    }
-    set twin [odb::dbInst_create $block [$leaf getMaster] "clkbuf_leaf_twin_$index"]
-    set net [odb::dbNet_create $block "clknet_leaf_twin_$index"]
-    $net setSigType CLOCK
-    [$twin findITerm A] connect [[$leaf findITerm A] getNet]
-    [$twin findITerm Y] connect $net
-    foreach sink $second {
-      $sink disconnect
-      $sink connect $net
-    }
-    $twin setLocation {*}[sinks_center $second]
-    $twin setPlacementStatus PLACED
+    create_twin $leaf [[$leaf findITerm A] getNet] $second [sinks_center $second]
     $leaf setLocation {*}[sinks_center $first]
     $leaf setPlacementStatus PLACED
     incr splits
