@@ -736,6 +736,11 @@ Function runs
      - ``bash .ci/run`` on a fresh clone with an empty HOME, after the close-7, signoff-7 and signoff-8 records and the repair stage's later-pass global route taken out again
      - 23 steps passed, 0 failed, 10 minutes in all
      - none
+   * - ci-24
+     - 3697923
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, after the clock tree stage's leaf split and its create_twin procedure (the clock tree stage is not in CI)
+     - 23 steps passed, 0 failed, 9 minutes in all
+     - none
    * - handoff-sdc-1
      - ba99688, with its scripts before commit
      - ``scripts/handoff_sdc.tcl`` on copies of the hub of signoff-3 and the top of top-route-1 (earlier outline), both modes, three corners each, and on the hub with the revision B constraints; ``make handoff-sdc-faults``

@@ -152,7 +152,9 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   register clock pins (signoff-8; 72.75 ps on 21 at signoff-6, 63.16 ps on
   2 at signoff-4). The clock tree stage's leaf step (e601976, 63803e2) takes
   far registers to near leaves, but lets a leaf grow to 40 pins; the miss
-  is on a leaf of 35 pins spanning 42 um (close-7).
+  is on a leaf of 35 pins spanning 42 um (close-7). Since fea3169 a leaf of
+  more than 30 registers is split in two; that is judged at global route
+  only, on the hub (close-7).
 - The bank: setup -3.1 ps at the slow corner on one endpoint
   (`cl_rd_ready[2]` to an output clock gate) and clock slew 60.41 ps on one
   register clock pin, 42 um from its leaf buffer, which the leaf step keeps
