@@ -133,6 +133,18 @@ dict for {clock leaves} $clock_leaves {
   }
 }
 
+# Return the centre of the instances of register clock pins
+proc sinks_center {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign [inst_center [$sink getInst]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
 # Create a twin of a leaf buffer fed from a net, move the given register
 # clock pins to it and place it at a point
 proc create_twin {leaf feed sinks center} {
@@ -178,14 +190,8 @@ while {[llength $orphans]} {
     }
   }
   set orphans $rest
-  set sum_x 0
-  set sum_y 0
-  foreach orphan $group {
-    lassign [lindex $orphan 3] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+  set group_sinks [lmap orphan $group {lindex $orphan 2}]
+  set center [sinks_center $group_sinks]
   set feed_leaf [lindex [nearest_leaf [dict get $clock_leaves $clock] $center NULL] 0]
   set feed [[[$feed_leaf findITerm A] getNet] getName]
   if {[llength $group] < $twin_min_group
@@ -208,7 +214,7 @@ while {[llength $orphans]} {
     continue
   }
   dict incr feed_twins $feed
-  set twin [create_twin $leaf [[$feed_leaf findITerm A] getNet] [lmap orphan $group {lindex $orphan 2}] $center]
+  set twin [create_twin $leaf [[$feed_leaf findITerm A] getNet] $group_sinks $center]
   dict lappend clock_leaves $clock $twin
   incr twins
 }
@@ -222,21 +228,11 @@ while {[llength $orphans]} {
 # 38.8 ps later at global route and its port registers 55.5 ps off the mean
 # (a scratch run, close-7), so a leaf's span alone splits none.
 set split_pin_limit 30
-proc sinks_center {sinks} {
-  set sum_x 0
-  set sum_y 0
-  foreach sink $sinks {
-    lassign [inst_center [$sink getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
-}
 set splits 0
 dict for {clock leaves} $clock_leaves {
   foreach leaf $leaves {
     set sinks [register_sinks [[$leaf findITerm Y] getNet]]
-    if {[llength $sinks] < 2} {
+    if {[llength $sinks] <= $split_pin_limit} {
       continue
     }
     set xs {}
@@ -248,9 +244,6 @@ dict for {clock leaves} $clock_leaves {
     }
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $sinks] <= $split_pin_limit} {
-      continue
-    }
     set axis [expr {$dy > $dx ? 1 : 0}]
     set ordered [lsort -integer -command [list apply {{axis a b} {
       expr {[lindex [inst_center [$a getInst]] $axis] - [lindex [inst_center [$b getInst]] $axis]}
@@ -258,7 +251,7 @@ dict for {clock leaves} $clock_leaves {
     set half [expr {[llength $ordered] / 2}]
     set first [lrange $ordered 0 [expr {$half - 1}]]
     set second [lrange $ordered $half end]
-    create_twin $leaf [[$leaf findITerm A] getNet] $second [sinks_center $second]
+    dict lappend clock_leaves $clock [create_twin $leaf [[$leaf findITerm A] getNet] $second [sinks_center $second]]
     $leaf setLocation {*}[sinks_center $first]
     $leaf setPlacementStatus PLACED
     incr splits
