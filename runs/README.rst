@@ -741,6 +741,11 @@ Function runs
      - ``bash .ci/run`` on a fresh clone with an empty HOME, after the clock tree stage's leaf split and its create_twin procedure (the clock tree stage is not in CI)
      - 23 steps passed, 0 failed, 9 minutes in all
      - none
+   * - ci-25
+     - 10b008e
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, after the leaf step's shared centre procedure (the clock tree stage is not in CI); a run at fea3169 had been stopped by hand in its first step for the create_twin change
+     - 23 steps passed, 0 failed, 9 minutes in all
+     - none
    * - handoff-sdc-1
      - ba99688, with its scripts before commit
      - ``scripts/handoff_sdc.tcl`` on copies of the hub of signoff-3 and the top of top-route-1 (earlier outline), both modes, three corners each, and on the hub with the revision B constraints; ``make handoff-sdc-faults``
