@@ -84,12 +84,17 @@ eco_progress "repaired slew and capacitance"
 set flow_setup_margin $::env(SETUP_SLACK_MARGIN)
 set ::env(SETUP_SLACK_MARGIN) 25
 repair_timing_helper -setup
-set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
 eco_progress "repaired setup"
 
 # Repair hold of both modes. The hold buffers (HB*) serve here alone, since
 # slew repair otherwise takes them as weak wire buffers of 120 to 160 ps
 # (bank, close-2).
+# Hold repair keeps the same setup margin of 25 ps, since a hold buffer
+# lengthens a path whose new nets are timed on their global routes too. The
+# hold repair takes HB4xp67 alone, 165 ps at the slow corner: on the bank it
+# put one before u_sram1_east wd_in[11] for a hold shortfall under 10 ps,
+# which the repair's estimate left at +13.3 ps of setup on the grant path
+# and sign-off read at -28.0 ps (signoff-12).
 eco_free_scan_enable
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold -max_buffer_percent 5
@@ -103,6 +108,7 @@ repair_design_helper
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold -max_buffer_percent 5
 eco_hold_scan_enable
+set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
 eco_progress "repaired slew and hold again"
 
 # Legalize the new and resized cells. Every other cell is locked, so that
