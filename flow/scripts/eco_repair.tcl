@@ -73,23 +73,27 @@ repair_design_helper
 eco_hold_scan_enable
 eco_progress "repaired slew and capacitance"
 
-# Repair setup in the functional mode, to 25 ps over the limit. The
+# Repair setup in the functional mode, to 50 ps over the limit. The
 # changed nets are timed on their global routes here, and a path can lose
-# more than the flow's margin of 10 ps once they are routed: the bank's
-# cl_rd_ready[2] to its output clock gate read +16.2 ps on the routed
-# database, the slew repair put two weak buffers on it, and sign-off read
-# -3.1 ps after the repair's routing (close-7); with this margin alone it
-# read -5.2 ps, since the buffers' nets came out slower than estimated
-# (close-8, and the slew repair's buffers above).
+# far more than the flow's margin of 10 ps once they are routed. On the
+# bank, cl_rd_ready[2] to its output clock gate read +16.2 ps on the routed
+# database and -3.1 ps in sign-off after the repair's routing (close-7), and
+# -5.2 ps with a margin of 25 ps (close-8); with 25 ps and the hold repair
+# held to it, the grant path to u_sram1_east wd_in[59] read +25.4 ps on the
+# repair's estimate and -31.0 ps on the routed and extracted result
+# (close-9): the slew repair's buffer before it drives 39 pins over 123 um
+# of routed M2 and M3, 94 ps of wire delay to the far pin. The second pass,
+# which would repair on the routed parasitics, stops with RSZ-0074, so the
+# first pass aims past the error seen.
 set flow_setup_margin $::env(SETUP_SLACK_MARGIN)
-set ::env(SETUP_SLACK_MARGIN) 25
+set ::env(SETUP_SLACK_MARGIN) 50
 repair_timing_helper -setup
 eco_progress "repaired setup"
 
 # Repair hold of both modes. The hold buffers (HB*) serve here alone, since
 # slew repair otherwise takes them as weak wire buffers of 120 to 160 ps
 # (bank, close-2).
-# Hold repair keeps the same setup margin of 25 ps, since a hold buffer
+# Hold repair keeps the same setup margin, since a hold buffer
 # lengthens a path whose new nets are timed on their global routes too. The
 # hold repair takes HB4xp67 alone, 165 ps at the slow corner: on the bank it
 # put one before u_sram1_east wd_in[11] for a hold shortfall under 10 ps,
