@@ -119,7 +119,10 @@ cts_level_srf_bank = flow/scripts/cts_late_leaves.tcl
 cts_scripts = flow/backend.mk flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl flow/scripts/cts_detach_srams.tcl \
 	flow/scripts/cts_repair.tcl flow/scripts/cts_leaf_outliers.tcl flow/scripts/scan_reorder.tcl flow/scripts/report_stage.tcl
 eco_scripts = flow/scripts/eco_timing.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_clock_leaves.tcl \
-	flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl constraints/$(1).sdc
+	flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl constraints/$(1).sdc $(eco_level_$(1))
+# A level's own step in its repair after routing, on the routed clock tree:
+# the top balances its partitions' clock feeds on the extracted parasitics
+eco_level_srf = flow/srf/eco_partition_clocks.tcl flow/srf/partition_feeds.tcl flow/srf/clock_arrivals.tcl
 final_scripts = flow/scripts/final_parasitics.tcl flow/scripts/route_image.tcl
 view_scripts = flow/scripts/partition_views.tcl
 

@@ -44,6 +44,13 @@ eco_progress "removed the fill cells"
 source [file join [file dirname [info script]] eco_clock_leaves.tcl]
 eco_progress "gave slow clock pins twin leaf buffers"
 
+# A level's own step on the routed clock tree, before it is held: the top
+# balances its partitions' clock feeds (flow/srf/eco_partition_clocks.tcl)
+if {[info exists ::env(SRF_ECO_LEVEL_TCL)] && $::env(SRF_ECO_LEVEL_TCL) ne ""} {
+  source $::env(SRF_ECO_LEVEL_TCL)
+  eco_progress "ran the level's own clock step"
+}
+
 # Keep the clock tree and the clocked cells as they are
 set kept [eco_keep_clock_tree $block]
 puts "ECO: [llength $kept] nets and buffers of the clock tree kept"

@@ -3,7 +3,7 @@
 srf_routed_views = $(foreach p,$(srf_partitions),$(BUILD)/$(p)/views/$(p).lef \
 	$(foreach c,$(srf_corners),$(BUILD)/$(p)/views/$(p)_$(c).lib))
 srf_backend_scripts = flow/srf/backend.mk flow/srf/cts_partitions.tcl flow/srf/cts_repair.tcl flow/srf/cts_leaves.tcl \
-	flow/srf/clock_arrivals.tcl flow/srf/report_clocks.tcl flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl \
+	flow/srf/clock_arrivals.tcl flow/srf/partition_feeds.tcl flow/srf/report_clocks.tcl flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl \
 	flow/scripts/report_stage.tcl
 
 orfs_top_backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -14,7 +14,8 @@ orfs_top_backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	LOG_DIR=$(CURDIR)/$(srf_backend)/logs \
 	REPORTS_DIR=$(CURDIR)/$(srf_backend)/reports \
 	OBJECTS_DIR=$(CURDIR)/$(srf_backend)/objects \
-	NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(BACKEND_DONT_USE)'
+	NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(BACKEND_DONT_USE)' \
+	SRF_ECO_LEVEL_TCL=$(CURDIR)/flow/srf/eco_partition_clocks.tcl
 
 $(srf_backend)/views.sha: $(foreach p,$(srf_partitions),$(BUILD)/$(p)/views.done) FORCE
 	@$(call stamp,$@,$(srf_routed_views))

@@ -1,9 +1,7 @@
 # Partition clocks and timing repair after the tree
 
 set block [ord::get_db_block]
-set ::srf_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set ::srf_corners {slow fast}
-source [file join [file dirname [info script]] clock_arrivals.tcl]
+source [file join [file dirname [info script]] partition_feeds.tcl]
 
 # Release the hold delay cells, which the platform's list keeps out
 unset_dont_use [get_lib_cells */HB*]
@@ -25,48 +23,6 @@ if {[info exists ::env(SRF_SCAN_FREE)]} {
   set_false_path -setup -from [get_ports scan_en]
 }
 estimate_parasitics -placement
-
-# Return {corner ps} of a partition's internal registers against the top's
-# mean, through its clock pin
-proc partition_offset {pin} {
-  set inst [$pin getInst]
-  set partition [[$inst getMaster] getName]
-  set arrivals [pin_arrival core_clk [$inst getName]/core_clk]
-  set means [register_mean core_clk]
-  set offsets {}
-  foreach corner $::srf_corners {
-    dict set offsets $corner [expr {[dict get $arrivals $corner] + [internal_delay $partition $corner] \
-      - [dict get $means $corner]}]
-  }
-  return $offsets
-}
-
-# Return the centre of a pin's or a port's box
-proc box_centre {term} {
-  set box [$term getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# Put a new buffer between a net and some of its loads, and return it. A
-# caller that inserts many stages estimates the parasitics once afterwards.
-proc insert_stage {net loads name location {estimate 1}} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::srf_clock_buffer $name]
-  set output [odb::dbNet_create $block clknet_$name]
-  $output setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation {*}$location
-  $buffer setPlacementStatus PLACED
-  if {$estimate} {
-    estimate_parasitics -placement
-  }
-  return $buffer
-}
 
 # Return the loads of a net, leaving out the instances named in keep
 proc net_loads {net keep} {
@@ -134,17 +90,6 @@ proc latest_partition {} {
 # Return the control registers' lag behind the core registers at the slow corner
 proc control_lag {} {
   return [expr {[dict get [register_mean core_clk] slow] - [dict get [register_mean ctl_clk] slow]}]
-}
-
-# Return the worst offset of a partition over both corners
-proc worst_offset {pin} {
-  set worst 0
-  dict for {corner offset} [partition_offset $pin] {
-    if {abs($offset) > abs($worst)} {
-      set worst $offset
-    }
-  }
-  return $worst
 }
 
 # Balance the top's register groups before the partitions are fed
