@@ -80,20 +80,21 @@ repair_design_helper
 eco_hold_scan_enable
 eco_progress "repaired slew and capacitance"
 
-# Repair setup in the functional mode, to 50 ps over the limit. The
+# Repair setup in the functional mode, to 25 ps over the limit. The
 # changed nets are timed on their global routes here, and a path can lose
-# far more than the flow's margin of 10 ps once they are routed. On the
-# bank, cl_rd_ready[2] to its output clock gate read +16.2 ps on the routed
+# more than the flow's margin of 10 ps once they are routed: the bank's
+# cl_rd_ready[2] to its output clock gate read +16.2 ps on the routed
 # database and -3.1 ps in sign-off after the repair's routing (close-7), and
-# -5.2 ps with a margin of 25 ps (close-8); with 25 ps and the hold repair
-# held to it, the grant path to u_sram1_east wd_in[59] read +25.4 ps on the
-# repair's estimate and -31.0 ps on the routed and extracted result
-# (close-9): the slew repair's buffer before it drives 39 pins over 123 um
-# of routed M2 and M3, 94 ps of wire delay to the far pin. The second pass,
-# which would repair on the routed parasitics, stops with RSZ-0074, so the
-# first pass aims past the error seen.
+# -5.2 ps with this margin (close-8). A wider margin does not reach the
+# larger errors: with 25 ps the bank's grant path to u_sram1_east
+# wd_in[59] read +25.4 ps on the repair's estimate and -31.0 ps once routed
+# and extracted, with 50 ps -33.9 ps on the same path (close-9). The slew
+# repair's buffer before it drives 39 pins over 123 um of routed M2 and
+# M3, 94 ps of wire delay and 283 ps of slew at the far pin, which its
+# estimate does not see. The second pass, which would repair on the routed
+# parasitics, stops with RSZ-0074.
 set flow_setup_margin $::env(SETUP_SLACK_MARGIN)
-set ::env(SETUP_SLACK_MARGIN) 50
+set ::env(SETUP_SLACK_MARGIN) 25
 repair_timing_helper -setup
 eco_progress "repaired setup"
 
