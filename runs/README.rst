@@ -8,7 +8,7 @@ picoseconds at the slow corner for setup and the fast corner for hold, with
 a record of its own, linked in the last column. Figures that rest on the SRAM's
 typical-only Liberty view are estimates. runs/signoff.csv is written by
 ``signoff run --record`` and holds the main figures of the last recorded run
-of each level (the top's from signoff-2, the hub's from signoff-11, the bank's from signoff-12), against which the record check
+of each level (the top's from signoff-13, the hub's from signoff-14, the bank's from signoff-12), against which the record check
 compares later runs.
 
 Flow runs
@@ -557,6 +557,42 @@ Flow runs
      - 53.8% (global route)
      - 12,752
      - :doc:`close-8`
+   * - close-9
+     - ``srf_bank``
+     - repair at f9badb8 and 2610777, in a scratch clone, from close-8's routed bank
+     - repair's first pass (f9badb8: hold repair held to the 25 ps setup margin; 2610777: 50 ps margin), routing 0 faults each; second pass stopped in its slew repair (RSZ-0074) both times; not judged by sign-off, not taken into the build folder
+     - estimate +25.4 / +50.1; routed and extracted -31.0 / -33.9 (``grant_slot[0]`` to ``u_sram1_east`` ``wd_in[59]``)
+     - routed -399.7 (f9badb8)
+     - estimate +10.0; routed +7.9 / +7.6
+     - 0
+     - 0 after the repair's router; 11 / 10 slew pins after it
+     - as close-8
+     - 420 / 423 added, 33 / 79 resized by the repair
+     - :doc:`close-9`
+   * - close-9
+     - ``srf_hub``
+     - repair at 32c3ce3, in a scratch clone, from close-8's routed hub; taken into the build folder
+     - repair's first pass with 9 clock leaf twins (routing: two attempts stopped on pins without access, third 0 faults in 36.8 minutes), no second pass needed; final report, views; no hand step
+     - routed +31.6; repair estimate +31.6; final report +25.2
+     - 0
+     - routed +2.7; repair estimate +10.1; final report +1.2
+     - 0
+     - 0 after the router and after the repair's router
+     - 48.3% (final report)
+     - 30,049 (146 added, 1 resized by the repair)
+     - :doc:`close-9`
+   * - close-9
+     - ``srf``
+     - 2610777 to 32c3ce3, on close-8's partition views (partitions' stamps written again by hand); the clock tree stamp written again at 0ea9c46, the repair's first pass taken by hand
+     - floorplan, placement, clock tree, global route (four threads); detailed route (six threads, 40 min 13 s, 14.6 GB); repair with the partitions' feeds balanced (3 pad stages added, 2 removed), routing 0 faults at its second attempt in 37.2 minutes; second pass stopped (RSZ-0074); final report and GDS
+     - clock tree +10.0; global route -16.5; routed -33.4; repair estimate -7.8; repair routed -1.7; final report +17.9
+     - global route -32.5; routed -124.2
+     - clock tree +9.8; global route +10.1; routed -16.6; repair routed +7.7; final report -14.2
+     - 0 after 30 iterations
+     - 0 after the router and after the repair's router
+     - 53.8% (final report)
+     - 12,994
+     - :doc:`close-9`
    * - signoff-9
      - ``srf_bank``
      - bd883db (repair's first pass taken by hand, see close-8)
@@ -605,6 +641,30 @@ Flow runs
      - 48.3% (final report)
      - 30,042
      - :doc:`close-8`
+   * - signoff-13
+     - ``srf``
+     - close-9's top (32c3ce3's repair, first pass taken by hand), on close-8's partitions
+     - ``signoff run --record``, both modes, 26 minutes (drc 25.6)
+     - +16.3 (``cl0_wr_valid[1]`` into bank 0)
+     - 0
+     - -5.7 (4 endpoints, ``cmd_valid`` and ``cmd_data[17]``)
+     - 0
+     - ``SIGNOFF FAIL``: routing, drc, lvs, equiv and macros pass, and fail only on their stale pending rows (since removed); slack (hold), electrical (``scan_out[1]`` to ``scan_out[3]``, 388.6 ps) and levels open; port registers 27.5 ps from the mean; 21 checks pass
+     - 53.8% (final report)
+     - 12,994
+     - :doc:`close-9`
+   * - signoff-14
+     - ``srf_hub``
+     - close-9's hub (repair at 32c3ce3, built by ``make`` in a scratch clone with no hand step, taken into the build folder)
+     - ``signoff run --record``, both modes, 7 minutes
+     - +27.8
+     - 0
+     - +7.3
+     - 0
+     - ``SIGNOFF PASS srf_hub``: 27 checks pass; clock slew 47.1 ps, port registers 35.2 ps from the mean
+     - 48.3% (final report)
+     - 30,049
+     - :doc:`close-9`
    * - eco-2
      - ``srf_hub``, ``srf_bank``
      - 6d2edc9 (scripts), on copies of route-2

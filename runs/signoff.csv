@@ -12,18 +12,18 @@ srf,bench_store_credit_loop_cycles,8
 srf,bench_store_credits_best_rate,10
 srf,bench_store_credits_full_rate,10
 srf,bench_stream_bits_per_cycle,768
-srf,cell_area_um2,1731.55
-srf,core_area_um2,168435
-srf,die_area_um2,170200
+srf,cell_area_um2,1784.27
+srf,core_area_um2,162557
+srf,die_area_um2,164280
 srf,excepted_endpoints,0
 srf,exceptions,2
-srf,hold_slack_ns,-0.02636
+srf,hold_slack_ns,-0.005727
 srf,period_ns,1.06667
-srf,power_mw,7.36236
-srf,setup_slack_ns,-0.003782
+srf,power_mw,6.66993
+srf,setup_slack_ns,0.016325
 srf,synth_cells,5570
 srf,timed_endpoints,17410
-srf,wire_length_um,498372
+srf,wire_length_um,523085
 srf_bank,bench_bank_busy_pct,75.16
 srf_bank,bench_cluster_stall_cycles,0
 srf_bank,bench_cycles,2135
@@ -62,15 +62,15 @@ srf_hub,bench_store_credit_loop_cycles,8
 srf_hub,bench_store_credits_best_rate,10
 srf_hub,bench_store_credits_full_rate,10
 srf_hub,bench_stream_bits_per_cycle,768
-srf_hub,cell_area_um2,4794.31
+srf_hub,cell_area_um2,4795.64
 srf_hub,core_area_um2,10031.4
 srf_hub,die_area_um2,10494
 srf_hub,excepted_endpoints,0
 srf_hub,exceptions,1
-srf_hub,hold_slack_ns,0.007973
+srf_hub,hold_slack_ns,0.007297
 srf_hub,period_ns,1.06667
-srf_hub,power_mw,3.65263
-srf_hub,setup_slack_ns,0.02661
+srf_hub,power_mw,3.65307
+srf_hub,setup_slack_ns,0.027809
 srf_hub,synth_cells,24945
 srf_hub,timed_endpoints,40077
 srf_hub,wire_length_um,342434

@@ -16,9 +16,9 @@ descriptors, AXI4-Lite registers and the hub-to-bank pipeline registers).
 The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
 are the port zones. The routed levels are drawn in doc/figures/srf_route.png
-(run top-route-1, with the partitions merged), doc/figures/srf_bank_route.png
-and doc/figures/srf_hub_route.png (both close-8, after the repair's first
-pass): macros, pins and wiring on M4 and above.
+(run close-9, with the partitions merged), doc/figures/srf_bank_route.png
+(close-8) and doc/figures/srf_hub_route.png (close-9), each after the
+repair's first pass: macros, pins and wiring on M4 and above.
 
 ## Status
 
@@ -69,6 +69,21 @@ path endpoint misses by 28.0 ps instead (signoff-12, `SIGNOFF OPEN`, 27
 checks pass). The top ran only in a scratch folder on
 close-7's views: its clock tree stage no longer repairs setup from
 `scan_en` (f2c71e3), and it routes globally without overflow (close-8).
+In close-9 the top ran from its floorplan to GDS on close-8's partitions:
+its detailed route converged to 0 faults, and its repair after routing
+now first balances the partitions' clock feeds on the extracted
+parasitics (0ea9c46; the partitions sat from -38.5 to +29.9 ps from the
+top's mean once routed). Its `signoff run --record` (signoff-13) passes
+routing, drc, lvs, equiv and macros for the first time and setup at
++16.3 ps; it stays open on hold (-5.7 ps on 4 `cmd_valid`/`cmd_data`
+endpoints), on the slew of three `scan_out` ports (388.6 ps) and on
+levels. **The hub was built again by `make` at 32c3ce3 with no hand step
+and signed off: `SIGNOFF PASS srf_hub` (signoff-14), setup +27.8 ps, hold
++7.3 ps.** The bank's -28.0 ps came from a 177 ps hold buffer that the
+repair's hold step put on the grant path; holding that step to the setup
+margin (f9badb8) removes it, and the routed result then misses by 31.0 ps
+(flow extraction) on another grant path endpoint, behind one slew-repair
+net that the repair's estimate times 85 ps early (close-9).
 **The bank and the top are not signed off**: only a `SIGNOFF PASS` from the
 `signoff` command counts as sign-off.
 
@@ -78,20 +93,20 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +22.1 ps, hold +2.7 ps; bank -42.0 ps and +5.2 ps; top -3.8 ps and -12.1 ps | close-8 (1833506, repair f74166b / bd883db), top-route-1 (5fa07c1) |
-| Sign-off slack | none negative | hub setup +26.6 ps, hold +8.0 ps (`SIGNOFF PASS`); bank setup -28.0 ps (1 endpoint, `grant_slot[0]` to `u_sram1_east` write data), hold +8.4 ps (-5.2 ps at `cl_rd_ready[2]` with the earlier repair, signoff-9); top setup -3.8 ps (one endpoint), hold -22.5 ps (36 endpoints, `cmd_data` inputs) | signoff-11 (hub), signoff-12 and signoff-9 (bank, repair 6546d3b and bd883db); signoff-2 (3b652c7) |
-| Clock slew at a register | 60 ps at the typical corner | hub 44.8 ps, bank 48.6 ps (both pass) | signoff-11, signoff-12 (close-8) |
+| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +25.2 ps, hold +1.2 ps; bank -42.0 ps and +5.2 ps; top +17.9 ps and -14.2 ps | close-9 (hub and top, 32c3ce3), close-8 (bank, 1833506, repair bd883db) |
+| Sign-off slack | none negative | hub setup +27.8 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup -28.0 ps (1 endpoint, `grant_slot[0]` to `u_sram1_east` write data), hold +8.4 ps (-5.2 ps at `cl_rd_ready[2]` with the earlier repair, signoff-9); top setup +16.3 ps, hold -5.7 ps (4 endpoints, `cmd_valid` and `cmd_data` inputs) | signoff-14 (hub, 32c3ce3), signoff-12 and signoff-9 (bank, repair 6546d3b and bd883db), signoff-13 (top, 32c3ce3 on close-8's partitions) |
+| Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 48.6 ps, top 44.8 ps (all pass) | signoff-14, signoff-12, signoff-13 |
 | Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -74.4 ps slow (270 endpoints, arbiter through bank 3 to an SRAM), hold -15.9 ps fast (35 endpoints); shift mode: hold -17.0 ps fast (10 endpoints) | signoff-2 (5fa07c1) |
-| Routing faults | none | routes and the repair's routing converged to 0 on both partitions; by sign-off's checker hub 0 and bank 0 (routing, drc and lvs pass on both); top 6,293 after its first pass (3,837 by sign-off's checker) | close-8, signoff-9, signoff-11, top-route-1 (0b652dc), signoff-2 (3b652c7) |
+| Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-8, close-9, signoff-12, signoff-13, signoff-14 |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
-| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired, final report: hub 48.3% (under its band), bank 52.0% | close-8 |
+| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired, final report: hub 48.3% (under its band), bank 52.0% | close-9 (hub), close-8 (bank) |
 | SLVT share | at most 25% of cells | routed: bank 10.0%, hub 19.6%, top 10.7%, whole 12.5% (own script) | signoff-2 (5fa07c1) |
 | Insertion delay inside a partition | at most 280 ps | sign-off's clock latency: bank 283.3 ps (over), hub 258.3 ps; own script, latest arrival with the clock port's driving cell and late derate: bank 326.0 ps, hub 311.7 ps (both over) | signoff-1 (0b652dc, 740d15d), route-2 (6e328e3) |
 | Skew inside a level | at most 40 ps | own script, slow / fast: bank 54.5 / 40.2 ps, hub 52.9 / 41.8 ps (over); the top's own 26.3 / 27.2 ps at global route | route-2 (6e328e3), top-grt-2 (0b652dc) |
-| Port registers from the top's mean | within 30 ps | top's own registers, final report: -21.5 ps slow, +17.0 ps fast; own script through the routed hierarchy: 42 buses at 30.1 to 65.0 ps slow, 17 at 30.7 to 43.1 ps fast, all with their registers inside the partitions (over) | top-route-1 (5fa07c1), signoff-2 (5fa07c1) |
-| Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | own script through the routed hierarchy, slow / fast: core_clk latest 565.4 / 369.9 ps, ctl_clk 504.4 / 328.4 ps, skew 104.4 ps (over) / 62.5 ps; partition pins 206.8 to 253.7 ps slow (share 280) | signoff-2 (5fa07c1) |
+| Port registers from the top's mean | within 30 ps | top's own registers, sign-off: 27.5 ps slow (signoff-13); final report: -30.1 ps slow, +23.0 ps fast (close-9); own script through the routed hierarchy: 42 buses at 30.1 to 65.0 ps slow, 17 at 30.7 to 43.1 ps fast, all with their registers inside the partitions (over) | signoff-13, close-9 (32c3ce3), signoff-2 (5fa07c1) |
+| Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | the top's flow, slow / fast: spread 108.4 / 63.7 ps at global route and 135.0 / 89.1 ps routed before its repair balanced the partitions' feeds (expected within 9.7 ps of the top's mean after it; not measured after it) (close-9); own script through the routed hierarchy, slow / fast: core_clk latest 565.4 / 369.9 ps, ctl_clk 504.4 / 328.4 ps, skew 104.4 ps (over) / 62.5 ps; partition pins 206.8 to 253.7 ps slow (share 280) | close-9 (32c3ce3), signoff-2 (5fa07c1) |
 | Revision B network bus on the revision A floorplan | routable on the spine, at most 3 repeaters a net | no overflow, 3 repeaters a net; each net on its hub pin's layer, 57% on M4 and 43% on M6 (M6 has 467 free tracks in the band for 516 wires); 1,891 of 12,502 top cells changed against 3,125; detailed route not finished | revb-eco-1 (c70874f, on top-route-1's outline) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | srf 27 / 18, srf_hub 28 / 16, srf_bank 30 / 20 | mutants-2 (4314a73) |
 | Cluster stall cycles after the first row | 0 | 0 | bench-3 (4314a73) |
@@ -153,10 +168,13 @@ Closed:
 - Both partitions' routing, drc and lvs pass sign-off after routing and the
   repair's first pass (signoff-7, signoff-8, signoff-9, signoff-11).
 - The hub partition `srf_hub` is signed off: `SIGNOFF PASS srf_hub` with
-  `--record` (signoff-11, close-8, the clock tree stage at 1833506 and the
-  repair at f74166b). The clock slew at its registers, open since
-  signoff-4, passes at 44.8 ps after the leaf split and the repair's clock
+  `--record` (signoff-14, close-9: the clock tree stage at 1833506 and the
+  repair at 32c3ce3, run by `make` with no hand step; signoff-11 had passed
+  the hub repaired at f74166b). The clock slew at its registers, open since
+  signoff-4, passes at 47.1 ps after the leaf split and the repair's clock
   leaf twins.
+- The top's detailed route and its repair's routing converge to 0 faults,
+  and its routing, drc, lvs, equiv and macros pass sign-off (signoff-13).
 
 Open, each with its figure in runs/, and the sign-off misses also in signoff/pending:
 - The repair after routing: its routing step ends at 0 faults on both
@@ -167,27 +185,39 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   on the bank (close-8), so the bank's first pass was taken by hand for
   signoff-9; the hub needed no second pass. Its routing step can stop on a
   scan-enable pin without access point (DRT-1231) up to 20 minutes in, and
-  then runs again with that net added (twice on the hub, close-8). Its
-  check of the DEF it writes names about 300 faults on unchanged nets
-  alone on each partition, which sign-off's checker does not find.
+  then runs again with that net added (twice on the hub, close-8 and
+  close-9; once on the top, close-9). Its check of the DEF it writes names
+  about 300 faults on unchanged nets alone on each partition, which
+  sign-off's checker does not find. The second pass stopped with RSZ-0074
+  on the top too, whose first pass was taken by hand (close-9).
 - The bank: setup -28.0 ps at the slow corner on one grant path endpoint
   (`grant_slot[0]` to `u_sram1_east` write data, signoff-12, repair at
-  6546d3b, which keeps `BUFx2` out); with the earlier repair (bd883db) the
+  6546d3b, which keeps `BUFx2` out), behind a 177 ps hold buffer that the
+  repair's hold step added; with the earlier repair (bd883db) the
   grant path passed and `cl_rd_ready[2]` to an output clock gate missed by
   5.2 ps behind two `BUFx2` wire buffers (signoff-9). Everything else
-  passes, the clock slew included.
+  passes, the clock slew included. With the hold step held to the setup
+  margin (f9badb8) the routed result misses by 31.0 ps (flow extraction,
+  not judged by sign-off) at `wd_in[59]`, behind a slew-repair net of 38
+  loads whose far pin the repair's estimate times 85 ps early; a 50 ps
+  margin did not reach it (close-9). The bank in the build folder is
+  close-8's, with its repair's stamp written again by hand; its repair at
+  the final commit has not run to its end.
 - The hub's routed utilization is 48.3%, under its band of a point under
   50% (close-8).
-- The top on the routed partitions. Its flow no longer repairs setup from
-  `scan_en` in the functional period (f2c71e3: its clock tree stage went
-  from -300.4 ps to +2.3 ps, on close-7's views in a scratch folder, whose
-  global route reads -24.3 ps and has no overflow; close-8). Its grant registers are fixed at the
-  banks' grant pins (0dfb568), which took a scratch placement from -50.6 to
-  +35.7 ps; its hold at `cmd_data` (-22.5 ps, signoff-2) and its 296 lvs
-  shorts wait for its next route.
+- The top (signoff-13, on close-8's partitions): hold -5.7 ps at the fast
+  corner on 4 endpoints (`cmd_valid` and `cmd_data[17]` inputs), where its
+  repair's routed result read +7.7 ps; slew 388.6 ps at `scan_out[1]` to
+  `scan_out[3]`, each driven by a wire buffer 187 um from its port; levels,
+  since the bank has no passing run and the hub in the build folder is now
+  the one of signoff-14, not the one that the top merged. A `make` at the
+  final commit runs the top again from its clock tree on the hub of
+  signoff-14.
 - Clock budgets: the partitions' insertion and skew are over their shares of
   280 ps and 40 ps (bank mean 324.5 ps, skew 46.0 ps after its tree, close-1)
-  and the skew over all levels was 104.4 ps against 100 (signoff-2). A third
+  and the skew over all levels was 104.4 ps against 100 (signoff-2), and
+  135.0 ps on the top's routed database before its repair balanced the
+  partitions' feeds, which was not measured after (close-9). A third
   structure (gate clones, free-register groups, a port trunk; clock-3) meets
   both shares in the hub and the skew in the bank, whose insertion stays
   21.9 ps over; it is not in the flow.
