@@ -900,6 +900,11 @@ Function runs
      - ``bash .ci/run`` on a fresh clone with an empty HOME, after the repair's setup margin and its BUFx2 rule (the repair stage is not in CI) and the close-8 records, with the bank's repair routing beside it
      - 23 steps passed, 0 failed, 11 minutes in all
      - none
+   * - ci-29
+     - a584088
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, after the repair's hold margin, its level step for the top's partition feeds and the close-9 records (neither the repair stage nor the clock tree stage is in CI), with the bank's repair routing beside it
+     - 23 steps passed, 0 failed, 7 minutes in all
+     - none
    * - handoff-sdc-1
      - ba99688, with its scripts before commit
      - ``scripts/handoff_sdc.tcl`` on copies of the hub of signoff-3 and the top of top-route-1 (earlier outline), both modes, three corners each, and on the hub with the revision B constraints; ``make handoff-sdc-faults``

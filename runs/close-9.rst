@@ -61,8 +61,12 @@ wire delay and 283 ps of slew at ``_29771_/B``. The capacitance agrees; the
 delay to the far pin does not. A wider margin (2610777) changed 79 cells
 instead of 33 and did not touch this path, so 32c3ce3 sets it back to
 25 ps. In both runs the second pass stopped in its slew repair with
-RSZ-0074 on ``u_sram0_east.wdata[1]``, as in close-8. Neither bank was
-judged by sign-off, and neither was taken into the build folder.
+RSZ-0074 on ``u_sram0_east.wdata[1]``, as in close-8. The repair at
+32c3ce3 (the margin back at 25 ps), run by ``make`` in the clone, gave
+f9badb8's first pass again (routed -31.0 ps, hold +7.9 ps, 11 slew pins)
+and stopped in its second pass with the same RSZ-0074; its first pass was
+not taken. No bank of this run was judged by sign-off, and none was taken
+into the build folder.
 
 The bank's routed nets with more than 32 loads number 210 (more than 16:
 537), so a fanout cap in the repair would change hundreds of nets; not
