@@ -6,7 +6,7 @@ repair after routing
 
 The top ran in the build folder from its floorplan to its final report on
 close-8's routed partition views (the partitions themselves were not run
-again; see Hand steps). The bank's repair after routing ran twice in a
+again; see Hand steps). The bank's repair after routing ran three times in a
 scratch clone of the repository at the commits named, from close-8's
 routed bank (``5_route_unrepaired.odb``). Trials ran in scratch folders
 outside the repository; their figures come from the stage logs
@@ -52,12 +52,15 @@ its estimate, 163 hold buffers. The whole repair at f9badb8, in the clone:
      - 423 added, 79 resized
 
 The worst endpoint is now ``grant_slot[0]`` to ``u_sram1_east``
-``wd_in[59]`` in both. Its routed path has ``_29771_`` (OA211x2) at 238.6 ps
-where the repair's estimate (f9badb8's scripts, traced after the repair)
-reads 153.6 ps: the slew repair's ``load_slew8493`` (BUFx16f) drives 38
-loads, 38.4 fF estimated and 39.2 fF extracted, and its routed net runs
-123 um on M2 and M3 (guides on M2, M3 and M4 as the route), with 94 ps of
-wire delay and 283 ps of slew at ``_29771_/B``. The capacitance agrees; the
+``wd_in[59]`` in both. Its routed path (f9badb8) has ``_29771_``
+(OA211x2) at 229.7 ps with its input wire (238.6 ps at 2610777), where the
+repair's estimate (32c3ce3's scripts, which repair as f9badb8's, traced
+after the repair) reads 153.6 ps: the slew repair's ``load_slew8493``
+(BUFx16f) drives 38 loads, 38.4 fF estimated and 39.2 fF extracted, and
+its routed net runs 123 um on M2 and M3 (guides on M2, M3 and M4 as the
+route), with 94 ps of wire delay and 283 ps of slew at ``_29771_/B`` (a
+trace of f9badb8's routed database with the flow's written constraints,
+which reads the path at -38.6 ps). The capacitance agrees; the
 delay to the far pin does not. A wider margin (2610777) changed 79 cells
 instead of 33 and did not touch this path, so 32c3ce3 sets it back to
 25 ps. In both runs the second pass stopped in its slew repair with
@@ -151,9 +154,12 @@ Hand steps
   6546d3b, f9badb8, 2610777, 0ea9c46 and 32c3ce3 change
   ``eco_repair.tcl``), and so did the bank's (f9badb8 to 32c3ce3). Both partitions' repair, final and view
   stamps were written again by hand, so that the top ran on close-8's
-  partitions (hub repaired with f74166b's scripts, bank at 6546d3b). A
-  ``make`` at the final commit runs both partitions' repair again. One such
-  start on the bank was stopped by hand within a minute; it had removed the
+  partitions (hub repaired with f74166b's scripts, bank at 6546d3b); after
+  32c3ce3 they were written again for the same reason. The hub in the
+  build folder was then replaced by the one built at 32c3ce3 (below); the
+  bank keeps the written stamps, so a ``make`` in this build folder does
+  not run its repair again, while a build from an empty folder does. One
+  start of the bank's repair was stopped by hand within a minute; it had removed the
   bank's ``5_4_eco_*`` files of close-8, not its routed or final database.
 - The top's clock tree stamp was written again by hand at 0ea9c46, whose
   move of the feed procedures into ``partition_feeds.tcl`` changes the
@@ -190,8 +196,8 @@ passes at +16.3 ps (``cl0_wr_valid[1]`` into bank 0). Open:
 
 - slack: hold -5.7 ps at the fast corner on 4 endpoints (``cmd_valid`` to
   ``u_descriptors.cmd_valid_q``, ``cmd_data[17]``), -3.4 ps slow; the
-  repair's routed result read +7.7 ps and the flow's final report -14.2 ps
-  (from the SDC that the flow wrote at its clock tree stage). Not traced.
+  repair's routed result read +7.7 ps and the flow's final report -14.2 ps.
+  Not traced.
 - electrical: slew 388.6 ps at ``scan_out[1]``, 386.4 ps at
   ``scan_out[2]``, over 320 ps at ``scan_out[3]`` (above).
 - levels: the bank has no passing run; the hub's passing run in

@@ -83,7 +83,7 @@ and signed off: `SIGNOFF PASS srf_hub` (signoff-14), setup +27.8 ps, hold
 repair's hold step put on the grant path; holding that step to the setup
 margin (f9badb8) removes it, and the routed result then misses by 31.0 ps
 (flow extraction) on another grant path endpoint, behind one slew-repair
-net that the repair's estimate times 85 ps early (close-9).
+net that the repair's estimate times 76 ps early (close-9).
 **The bank and the top are not signed off**: only a `SIGNOFF PASS` from the
 `signoff` command counts as sign-off.
 
@@ -199,7 +199,7 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   passes, the clock slew included. With the hold step held to the setup
   margin (f9badb8) the routed result misses by 31.0 ps (flow extraction,
   not judged by sign-off) at `wd_in[59]`, behind a slew-repair net of 38
-  loads whose far pin the repair's estimate times 85 ps early; a 50 ps
+  loads whose far pin the repair's estimate times 76 ps early; a 50 ps
   margin did not reach it (close-9). The bank in the build folder is
   close-8's, with its repair's stamp written again by hand; its repair at
   the final commit has not run to its end.
