@@ -160,7 +160,7 @@ define eco_steps
 	for pass in $$(seq $(ECO_PASSES)); do \
 		rm -f $(3)/objects/5_4_eco_patched.odb $(3)/results/5_4_eco.odb; \
 		$(call $(1),$(2)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl \
-			RUN_LOG_NAME_STEM=5_4_eco_repair_$$pass SRF_ECO_INPUT=$$input \
+			RUN_LOG_NAME_STEM=5_4_eco_repair_$$pass SRF_ECO_PASS=$$pass SRF_ECO_INPUT=$$input \
 			SRF_ECO_SPEF=$(CURDIR)/$(3)/objects/$$spef; \
 		test -f $(3)/objects/5_4_eco_patched.odb || exit 1; \
 		rm -f $(3)/objects/5_4_eco_check_rounds; \

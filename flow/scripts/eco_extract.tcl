@@ -12,10 +12,21 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 if {[file extension $::env(SRF_ECO_INPUT)] eq ".def"} {
   # Take the spliced design from the routing session as the repaired
-  # database, with every net's global route, which a further repair pass
-  # needs
+  # database, with every net's global route as the repair left it, which a
+  # further repair pass needs (vias included, which read_guides loses)
   eco_read_def $::env(OBJECTS_DIR)/$::env(SRF_ECO_INPUT)
-  read_guides $::env(OBJECTS_DIR)/5_4_eco.guide
+  set guides [eco_read_global_routes [ord::get_db_block] $::env(OBJECTS_DIR)/5_4_eco_global_routes.txt]
+  puts "ECO: $guides global route boxes read with their vias"
+
+  # Restore the level's routing layers and the pins' access points, which a
+  # design read from DEF has lost. The global router puts each pin of a
+  # routed net at an access point that its route covers; without them
+  # 15,351 of the bank's 86,658 pins sat in another grid cell than in the
+  # routed database before repair, and the next pass's repair stopped on a
+  # net that its route did not reach (RSZ-0074). With them 13 differed, all
+  # on nets that the repair had changed (close-10).
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  eco_pin_access
 
   # Restore the technology's stored parasitics from the routed database
   source $::env(OBJECTS_DIR)/5_4_eco_technology.tcl

@@ -63,6 +63,21 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 est::set_parasitics_src detailed_routing
 
+# A later pass times its changed nets on estimates from their placement.
+# Its database comes from the routing session's DEF. With the access points
+# found again there, 13 of the 86,658 pins that the bank's databases before
+# and after the first pass both hold sat in another grid cell, all on nets
+# that the first pass changed, and the pin of a cell that the first pass
+# added sat in the grid cell next to its global route, where the repair on
+# global routes stopped (RSZ-0074; close-10). The global route's session
+# starts before the repair, so that the router routes the nets that the
+# repair adds.
+set later_pass [expr {[info exists ::env(SRF_ECO_PASS)] && $::env(SRF_ECO_PASS) > 1}]
+if {$later_pass} {
+  est::set_parasitics_src placement
+  global_route -start_incremental
+}
+
 # Repair slew and capacitance with scan_en free. Held low, the scan-enable
 # tree is constant and repair passes over it, while the shift mode checks
 # its slew.
@@ -134,7 +149,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
+if {!$later_pass} {
+  global_route -start_incremental
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -247,6 +264,7 @@ puts $names [join [lsort [dict keys $rerouted]] \n]
 close $names
 write_def $::env(OBJECTS_DIR)/5_4_eco_patched.def
 write_guides $::env(OBJECTS_DIR)/5_4_eco.guide
+eco_write_global_routes $block $::env(OBJECTS_DIR)/5_4_eco_global_routes.txt
 orfs_write_db $::env(OBJECTS_DIR)/5_4_eco_patched.odb
 eco_progress "wrote the patched design"
 

@@ -265,3 +265,60 @@ proc eco_read_def {path} {
   }
   read_def $path
 }
+
+# Write every net's global route as the database stores it: each guide's
+# box, its layer, the layer that its via reaches and its flags. A guide file
+# (write_guides, read_guides) keeps the box and layer only, so a later
+# session that takes its global routes from such guides rebuilds them
+# without vias, and a repair there stopped on a net whose route joined only
+# some of its pins (RSZ-0074; bank and top, close-9).
+proc eco_write_global_routes {block path} {
+  set file [open $path w]
+  set count 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      puts $file [list [$net getName] [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
+# Replace every net's stored global route with the routes of such a file
+proc eco_read_global_routes {block path} {
+  set tech [ord::get_db_tech]
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+  set file [open $path r]
+  set count 0
+  while {[gets $file line] >= 0} {
+    lassign $line name layer via_layer x0 y0 x1 y1 congested connected jumper
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: global route of net $name, which the design lacks"
+    }
+    set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+      [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsConnectedToTerm $connected
+    $guide setIsJumper $jumper
+    incr count
+  }
+  close $file
+  return $count
+}
+
+# Find the pins' access points as the flow's global route stage does. The
+# global router puts a pin at an access point where it has one, and at the
+# middle of its shape where it has none.
+proc eco_pin_access {} {
+  set access {}
+  append_env_var access dbProcessNode -db_process_node 1
+  append_env_var access VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access
+}

@@ -508,6 +508,7 @@ proc gcell_span {lines a b limit} {
 }
 
 write_guides $::env(OBJECTS_DIR)/5_4_eco_router.guide
+eco_write_global_routes $block $::env(OBJECTS_DIR)/5_4_eco_global_routes.txt
 set routing_layers {}
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
