@@ -28,6 +28,19 @@ proc eco_read_constraints {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  # Read the constraints again on the extracted parasitics, as sign-off
+  # does: the port budgets count from the register that the clock reaches
+  # at the registers' mean arrival, and with the constraints read before the
+  # parasitics the top took a register whose fast arrival lay 11 ps after
+  # that of sign-off's, and read the command port's hold at +4.9 ps where
+  # sign-off read -5.7 ps (signoff-13; close-10). The parasitics are read
+  # once more, since the loads that the constraints set are timed wrongly
+  # until they are.
+  source $::env(SRF_SDC)
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Free scan_en for hold. With scan_en free, the functional constraints give
