@@ -1,7 +1,5 @@
 # Top scan chains
 
-source [file join [file dirname [info script]] .. scripts scan_ports.tcl]
-
 set block [ord::get_db_block]
 set core_chains $::env(SRF_SCAN_CHAINS)
 set control_chain $core_chains
@@ -80,6 +78,39 @@ proc scan_input_net {block name} {
   set buffered [odb::dbNet_create $block "${label}_buffered"]
   [$buffer findITerm Y] connect $buffered
   return $buffered
+}
+
+# Connect a scan output port to a chain's last net through the port's own
+# buffer, which the flow added before this hook. Moving the port itself onto
+# the chain's net (connect_scan_out) took that buffer away, and the routed
+# top drove scan_out[1] to scan_out[3] from wire buffers 187 um from their
+# ports, at up to 388.6 ps against 320 ps (signoff-13; close-10). The
+# buffer stays beside its port, and the chain's net up to it is the
+# design's own, which repair buffers. The tie cell that held the buffer's
+# input is removed.
+proc connect_scan_out_buffer {block name net} {
+  set port_net [[$block findBTerm $name] getNet]
+  set buffer NULL
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "NULL" || [llength [$port_net getITerms]] != 1 ||
+      ![string match BUF* [[$buffer getMaster] getName]]} {
+    utl::error FLW 855 "$name is not driven by a port buffer of its own"
+  }
+  set input [$buffer findITerm A]
+  set tied [$input getNet]
+  $input disconnect
+  $input connect $net
+  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+    set tie [[lindex [$tied getITerms] 0] getInst]
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $tied
+    }
+  }
 }
 
 # Find the partitions. The chains start at the hub in the foot and run east
@@ -162,12 +193,12 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   set last [expr {($chain + 1) * $core_count / $core_chains - 1}]
   set share [lrange $core_flops $first $last]
   set previous [stitch_flops $block $previous $share]
-  connect_scan_out $block "scan_out\[$chain\]" $previous
+  connect_scan_out_buffer $block "scan_out\[$chain\]" $previous
   puts "Scan chain $chain: [llength $partitions] partitions, then [llength $share] top flops"
 }
 
 # Run the control chain through the top's control flops
 set previous [scan_input_net $block "scan_in\[$control_chain\]"]
 set previous [stitch_flops $block $previous $control_flops]
-connect_scan_out $block "scan_out\[$control_chain\]" $previous
+connect_scan_out_buffer $block "scan_out\[$control_chain\]" $previous
 puts "Scan chain $control_chain: [llength $control_flops] control flops"
