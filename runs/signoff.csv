@@ -62,15 +62,15 @@ srf_hub,bench_store_credit_loop_cycles,8
 srf_hub,bench_store_credits_best_rate,10
 srf_hub,bench_store_credits_full_rate,10
 srf_hub,bench_stream_bits_per_cycle,768
-srf_hub,cell_area_um2,4795.64
+srf_hub,cell_area_um2,4794.72
 srf_hub,core_area_um2,10031.4
 srf_hub,die_area_um2,10494
 srf_hub,excepted_endpoints,0
 srf_hub,exceptions,1
-srf_hub,hold_slack_ns,0.007297
+srf_hub,hold_slack_ns,0.00731
 srf_hub,period_ns,1.06667
-srf_hub,power_mw,3.65307
-srf_hub,setup_slack_ns,0.027809
+srf_hub,power_mw,3.65207
+srf_hub,setup_slack_ns,0.042941
 srf_hub,synth_cells,24945
 srf_hub,timed_endpoints,40077
-srf_hub,wire_length_um,342434
+srf_hub,wire_length_um,342413
