@@ -17,8 +17,8 @@ The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
 are the port zones. The routed levels are drawn in doc/figures/srf_route.png
 (run close-9, with the partitions merged), doc/figures/srf_bank_route.png
-(close-8) and doc/figures/srf_hub_route.png (close-9), each after the
-repair's first pass: macros, pins and wiring on M4 and above.
+(close-8) and doc/figures/srf_hub_route.png (close-10), each after the
+repair: macros, pins and wiring on M4 and above.
 
 ## Status
 
@@ -84,6 +84,16 @@ repair's hold step put on the grant path; holding that step to the setup
 margin (f9badb8) removes it, and the routed result then misses by 31.0 ps
 (flow extraction) on another grant path endpoint, behind one slew-repair
 net that the repair's estimate times 76 ps early (close-9).
+In close-10 the repair's second pass runs: the database that it starts
+from, read back from the routing session's DEF, had lost its global
+routes' vias, the pins' access points and the routing layer range, which
+stopped it with RSZ-0074 (a458df3). The repair also reads the constraints
+again on the extracted parasitics, as sign-off does, since the port
+budgets count from the register at the registers' mean clock arrival and
+the top's repair had timed its command port's hold 11 ps too kindly
+(6500eb8); and the top's scan outputs keep their port buffers (c39ed11).
+**The hub was repaired again by `make` with these scripts and signed off:
+`SIGNOFF PASS srf_hub` (signoff-15), setup +42.9 ps, hold +7.3 ps.**
 **The bank and the top are not signed off**: only a `SIGNOFF PASS` from the
 `signoff` command counts as sign-off.
 
