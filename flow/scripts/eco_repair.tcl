@@ -63,15 +63,18 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 est::set_parasitics_src detailed_routing
 
-# A later pass times its changed nets on estimates from their placement.
-# Its database comes from the routing session's DEF. With the access points
-# found again there, 13 of the 86,658 pins that the bank's databases before
-# and after the first pass both hold sat in another grid cell, all on nets
-# that the first pass changed, and the pin of a cell that the first pass
-# added sat in the grid cell next to its global route, where the repair on
-# global routes stopped (RSZ-0074; close-10). The global route's session
-# starts before the repair, so that the router routes the nets that the
-# repair adds.
+# A later pass takes its parasitics from placement estimates, for every net:
+# set as the source, they replace the extracted parasitics of the unchanged
+# nets too. It runs to its end so, where the repair on global routes stopped
+# (RSZ-0074): its database comes from the routing session's DEF, and with
+# the access points found again there, 13 of the 86,658 pins that the
+# bank's databases before and after the first pass both hold sat in another
+# grid cell, all on nets that the first pass changed, and the pin of a cell
+# that the first pass added sat in the grid cell next to its global route
+# (close-10). It does not see what the first pass's routing made slow: on
+# the bank it read +25.8 ps on its estimate and -42.5 ps routed, with the
+# first pass's 38-load net untouched (close-10). The global route's session
+# starts before the repair, so that the router routes the nets that it adds.
 set later_pass [expr {[info exists ::env(SRF_ECO_PASS)] && $::env(SRF_ECO_PASS) > 1}]
 if {$later_pass} {
   est::set_parasitics_src placement
