@@ -137,11 +137,14 @@ view_scripts = flow/scripts/partition_views.tcl
 # changed nets, or, when ECO_CHECK_ROUNDS asks for it, when the check of the
 # routed design frees the nets that its faults name. The repair estimates
 # the changed nets' delays from their global routes; where the routed result
-# still misses timing or slew, a second pass repairs it again on its own
-# extraction (ECO_PASSES). Each routing attempt writes logs of its own
+# still misses timing or slew, a further pass can repair it again
+# (ECO_PASSES). Each routing attempt writes logs of its own
 # (5_4_eco_route_PASS_ATTEMPT). Arguments: the variable that runs ORFS on the
 # level, the level, its build folder and the routing thread count.
-ECO_PASSES = 2
+# One pass: a second pass repairs on placement estimates that replace the
+# extraction of every net, and on the bank it moved the worst endpoint by
+# 2.7 ps, added 5 slew pins and cost another 51 minutes of routing (close-10).
+ECO_PASSES = 1
 # Rounds in which the check frees the unchanged nets that its faults name, each
 # taking one more routing attempt of the five. None: with every wire a normal
 # net, the bank's router ended at 0 faults where the check of the DEF it

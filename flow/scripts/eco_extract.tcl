@@ -28,6 +28,14 @@ if {[file extension $::env(SRF_ECO_INPUT)] eq ".def"} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   eco_pin_access
 
+  # Restore the supply connection rules that every level's power grid stage
+  # sets, which a design read from DEF has lost too: without them the next
+  # pass's global_connect left its new cells and fill without supplies
+  # (116,506 supply pins on the bank, signoff-16; close-10)
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+
   # Restore the technology's stored parasitics from the routed database
   source $::env(OBJECTS_DIR)/5_4_eco_technology.tcl
   set vias {}
