@@ -8,7 +8,7 @@ picoseconds at the slow corner for setup and the fast corner for hold, with
 a record of its own, linked in the last column. Figures that rest on the SRAM's
 typical-only Liberty view are estimates. runs/signoff.csv is written by
 ``signoff run --record`` and holds the main figures of the last recorded run
-of each level (the top's from signoff-13, the hub's from signoff-14, the bank's from signoff-12), against which the record check
+of each level (the top's from signoff-13, the hub's from signoff-15, the bank's from signoff-16), against which the record check
 compares later runs.
 
 Flow runs
@@ -665,6 +665,66 @@ Flow runs
      - 48.3% (final report)
      - 30,049
      - :doc:`close-9`
+   * - close-10
+     - ``srf_hub``
+     - 6500eb8, by ``make`` in the build folder from close-9's routed hub
+     - repair's first pass (routing: two attempts stopped on pins without access, third 0 faults in 39.8 minutes), no second pass needed; final report, views; no hand step
+     - repair estimate +39.0; routed +39.3; final report +40.3
+     - 0
+     - repair estimate +10.2; routed +1.2; final report +1.2
+     - 0
+     - 0 after the router and after the repair's router
+     - 48.3% (final report)
+     - 30,040 (137 added by the repair)
+     - :doc:`close-10`
+   * - close-10
+     - ``srf_bank``
+     - 6500eb8, by ``make`` in the build folder from close-8's routed bank
+     - repair's first pass (routing 0 faults in 48.3 minutes) and, for the first time in the build folder, its second pass (routing: one attempt stopped on a pin without access, the second 0 faults in 50.7 minutes); final report, views
+     - before -57.1; first pass estimate +25.6, routed -45.2; second pass estimate +25.8, routed -42.5; final report -38.0
+     - routed -1011.7 / -857.6
+     - first pass estimate +10.0, routed +8.0; second pass routed +8.3; final report +5.6
+     - 0
+     - 0 after the repair's routers; 11 / 16 slew pins after the first / second pass
+     - 52.0% (final report)
+     - 25,265 (378 added by the first pass, 21 added and 38 resized by the second)
+     - :doc:`close-10`
+   * - close-10
+     - ``srf``
+     - 6500eb8's repair, in a scratch clone, from close-9's routed top on close-8's partition views
+     - repair's first pass (feeds as close-9; routing: one attempt stopped on a pin without access, the second 0 faults in 53.6 minutes); second pass stopped by hand in its repair step; not judged by sign-off
+     - before -19.0; estimate +6.5; routed +11.3
+     - see record
+     - before -16.6; estimate +10.0; routed +1.0
+     - 0
+     - 0 after the repair's router; 3 slew pins (``scan_out[1]`` to ``scan_out[3]``)
+     - as close-9
+     - 296 added, 11 resized, 2 removed by the repair
+     - :doc:`close-10`
+   * - signoff-15
+     - ``srf_hub``
+     - c39ed11 (the hub's repair as at 6500eb8), close-10's hub
+     - ``signoff run --record``, both modes, 20 minutes beside two repair routes
+     - +42.9
+     - 0
+     - +7.3
+     - 0
+     - ``SIGNOFF PASS srf_hub``: 27 checks pass; clock slew 47.1 ps, port registers 35.2 ps from the mean
+     - 48.3% (final report)
+     - 30,040
+     - :doc:`close-10`
+   * - signoff-16
+     - ``srf_bank``
+     - 632ebb3 (the bank's repair at 6500eb8, two passes), close-10's bank
+     - ``signoff run --record``, both modes, 6 minutes
+     - +8.7 (``grant_slot[0]`` to ``u_sram0_east`` ``wd_in[116]``)
+     - 0
+     - +8.6
+     - 0
+     - ``SIGNOFF FAIL``: 25 checks pass; slack passes and fails only on its pending row (since removed); grid (116,506 supply pins of the second pass's fill and cells on no net) and ir (stopped on them) fail; clock slew 42.9 ps, port registers 32.5 ps from the mean
+     - 52.0% (final report)
+     - 25,265
+     - :doc:`close-10`
    * - eco-2
      - ``srf_hub``, ``srf_bank``
      - 6d2edc9 (scripts), on copies of route-2
@@ -904,6 +964,11 @@ Function runs
      - a584088
      - ``bash .ci/run`` on a fresh clone with an empty HOME, after the repair's hold margin, its level step for the top's partition feeds and the close-9 records (neither the repair stage nor the clock tree stage is in CI), with the bank's repair routing beside it
      - 23 steps passed, 0 failed, 7 minutes in all
+     - none
+   * - ci-30
+     - 6bbe201
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, after the repair's second-pass and constraint changes, the top's scan stitch and the close-10 records so far (neither the repair stage nor the placement hook is in CI), beside two repair routes
+     - 23 steps passed, 0 failed, 15 minutes in all
      - none
    * - handoff-sdc-1
      - ba99688, with its scripts before commit

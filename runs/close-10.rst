@@ -136,4 +136,65 @@ behind the slew repair's 38-load ``load_slew8493`` (``_29771_`` at
 the routed parasitics it reached setup +25.8 ps, hold +10.0 ps and no slew
 pin on its estimate (21 cells added, 38 resized, 159 nets); its first
 routing attempt stopped on a pin without access point
-(``g_piece[6].piece_data[13]`` SI) and the second ran on.
+(``g_piece[6].piece_data[13]`` SI) and the second ended at 0 faults in
+50.7 minutes. The routed and extracted result read setup -42.5 ps (TNS
+-857.6 ps), hold +8.3 ps and 16 slew pins, now at ``grant_slot[0]`` to
+``u_sram0_east`` ``wd_in[32]``, through the same ``load_slew8493`` with its
+38 loads (``_30328_`` at 238.2 ps, slew up to 333.6 ps at the net's far
+pins). Final report: 25,265 cells, 52.0%, setup -38.0 ps, hold +5.6 ps.
+
+The second pass is no repair on the routed parasitics. Set as the source
+of parasitics, the placement estimates replace the extraction of every
+net, the unchanged ones too, so its estimate read +25.8 ps and no slew pin
+while the 38-load net, which it did not touch, stayed at 330 ps of slew
+once routed; its 21 added and 38 resized cells moved the worst endpoint by
+2.7 ps and added 5 slew pins. 632ebb3 says so in the script; its code is
+a458df3's. A trial on a copy of the first pass's database kept the
+extracted parasitics and held each net whose global route missed a pin
+(RSZ-0074) as it was: the slew repair held 24 nets and ran to its end, but
+the setup repair stopped again and again on ``net6256``, held or not, and
+with ``-skip_buffering`` too (100 holds, then the trial's own stop). Not
+committed.
+
+The top's repair at 6500eb8's scripts
+=====================================
+
+The top's repair ran in a scratch clone at 6500eb8 from close-9's routed
+top (``5_route_unrepaired.odb``, close-8's partition views), so that its
+constraints are read on the extracted parasitics. Before repair: setup
+-19.0 ps, hold -16.6 ps (fast), 355 slew pins. The feed step moved the same
+pad stages as in close-9 (3 added, 2 removed). The first pass's estimate
+reached setup +6.5 ps, hold +10.0 ps and 3 slew pins (the ``scan_out``
+ports, which the repair leaves); its routing stopped once on a pin without
+access point and ended at 0 faults in 53.6 minutes at the second attempt.
+Routed and extracted: setup +11.3 ps (close-9: -1.7 ps), hold +1.0 ps at
+the fast corner (close-9: +7.7 ps on constraints read before the
+parasitics, which sign-off then read at -5.7 ps), the same 3 slew pins. Its
+second pass was stopped by hand during its repair step, since it repairs
+on placement estimates. The top was not judged by sign-off, and no result
+was taken into the build folder.
+
+
+Sign-off of that bank
+=====================
+
+``signoff run signoff/srf_bank.toml --record`` at 632ebb3 on the bank of
+the two passes above (signoff-16, 6 minutes): ``SIGNOFF FAIL``, 25 checks
+pass. Slack passes for the first time on this bank's grant path: setup
++8.7 ps (``grant_slot[0]`` to ``u_sram0_east`` ``wd_in[116]``), where the
+flow's extraction reads -42.5 ps, and hold +8.6 ps; slack fails only
+because its pending row found nothing under it. Clock slew 42.9 ps, port
+registers 32.5 ps from the mean. Open:
+
+- grid: 116,506 supply pins on no supply net, the fill and the cells that
+  the second pass added. The second pass's database comes from DEF, which
+  carries no supply connection rules, so the pass's ``global_connect``
+  connected nothing.
+- ir: stopped, since the current of those cells cannot be counted.
+
+c63f2ea restores the two rules (VDD and VSS, as every level's power grid
+stage sets them) in the extraction, with a ``global_connect``: on a copy of
+the second pass's spliced DEF the extracted database then has no open
+supply pin, against 116,506 in the build folder's ``5_route.odb``. It also
+sets the stage to one pass (above). The bank then ran again by ``make`` at
+c63f2ea (below).

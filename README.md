@@ -93,7 +93,14 @@ budgets count from the register at the registers' mean clock arrival and
 the top's repair had timed its command port's hold 11 ps too kindly
 (6500eb8); and the top's scan outputs keep their port buffers (c39ed11).
 **The hub was repaired again by `make` with these scripts and signed off:
-`SIGNOFF PASS srf_hub` (signoff-15), setup +42.9 ps, hold +7.3 ps.**
+`SIGNOFF PASS srf_hub` (signoff-15), setup +42.9 ps, hold +7.3 ps.** The
+bank, repaired again by `make` in two passes, passes slack in sign-off for
+the first time (signoff-16: setup +8.7 ps on the grant path, where the
+flow's extraction reads -42.5 ps; hold +8.6 ps), and fails on grid and ir:
+the second pass's database, read from DEF, had lost the supply connection
+rules too, and its new fill and cells had no supplies. The extraction now
+restores them, and the stage runs one pass, since the second repairs on
+placement estimates that replace every net's extraction (c63f2ea).
 **The bank and the top are not signed off**: only a `SIGNOFF PASS` from the
 `signoff` command counts as sign-off.
 
@@ -103,15 +110,15 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +25.2 ps, hold +1.2 ps; bank -42.0 ps and +5.2 ps; top +17.9 ps and -14.2 ps | close-9 (hub and top, 32c3ce3), close-8 (bank, 1833506, repair bd883db) |
-| Sign-off slack | none negative | hub setup +27.8 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup -28.0 ps (1 endpoint, `grant_slot[0]` to `u_sram1_east` write data), hold +8.4 ps (-5.2 ps at `cl_rd_ready[2]` with the earlier repair, signoff-9); top setup +16.3 ps, hold -5.7 ps (4 endpoints, `cmd_valid` and `cmd_data` inputs) | signoff-14 (hub, 32c3ce3), signoff-12 and signoff-9 (bank, repair 6546d3b and bd883db), signoff-13 (top, 32c3ce3 on close-8's partitions) |
-| Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 48.6 ps, top 44.8 ps (all pass) | signoff-14, signoff-12, signoff-13 |
+| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -38.0 ps and +5.6 ps (the flow's extraction; sign-off reads the bank at +8.7 ps); top +17.9 ps and -14.2 ps | close-10 (hub and bank, 6500eb8), close-9 (top, 32c3ce3) |
+| Sign-off slack | none negative | hub setup +42.9 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +8.7 ps (`grant_slot[0]` to `u_sram0_east` write data), hold +8.6 ps (slack passes; the run fails on grid and ir); top setup +16.3 ps, hold -5.7 ps (4 endpoints, `cmd_valid` and `cmd_data` inputs) | signoff-15 (hub, c39ed11), signoff-16 (bank, 632ebb3, repair at 6500eb8), signoff-13 (top, 32c3ce3 on close-8's partitions) |
+| Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 42.9 ps, top 44.8 ps (all pass) | signoff-15, signoff-16, signoff-13 |
 | Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -74.4 ps slow (270 endpoints, arbiter through bank 3 to an SRAM), hold -15.9 ps fast (35 endpoints); shift mode: hold -17.0 ps fast (10 endpoints) | signoff-2 (5fa07c1) |
-| Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-8, close-9, signoff-12, signoff-13, signoff-14 |
+| Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-9, close-10, signoff-13, signoff-15, signoff-16 |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
-| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired, final report: hub 48.3% (under its band), bank 52.0% | close-9 (hub), close-8 (bank) |
+| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired, final report: hub 48.3% (under its band), bank 52.0% | close-10 |
 | SLVT share | at most 25% of cells | routed: bank 10.0%, hub 19.6%, top 10.7%, whole 12.5% (own script) | signoff-2 (5fa07c1) |
 | Insertion delay inside a partition | at most 280 ps | sign-off's clock latency: bank 283.3 ps (over), hub 258.3 ps; own script, latest arrival with the clock port's driving cell and late derate: bank 326.0 ps, hub 311.7 ps (both over) | signoff-1 (0b652dc, 740d15d), route-2 (6e328e3) |
 | Skew inside a level | at most 40 ps | own script, slow / fast: bank 54.5 / 40.2 ps, hub 52.9 / 41.8 ps (over); the top's own 26.3 / 27.2 ps at global route | route-2 (6e328e3), top-grt-2 (0b652dc) |
@@ -178,51 +185,50 @@ Closed:
 - Both partitions' routing, drc and lvs pass sign-off after routing and the
   repair's first pass (signoff-7, signoff-8, signoff-9, signoff-11).
 - The hub partition `srf_hub` is signed off: `SIGNOFF PASS srf_hub` with
-  `--record` (signoff-14, close-9: the clock tree stage at 1833506 and the
-  repair at 32c3ce3, run by `make` with no hand step; signoff-11 had passed
-  the hub repaired at f74166b). The clock slew at its registers, open since
+  `--record` (signoff-15, close-10: the clock tree stage at 1833506 and the
+  repair at 6500eb8, run by `make` in the build folder with no hand step;
+  signoff-14 had passed it repaired at 32c3ce3, signoff-11 at f74166b). The clock slew at its registers, open since
   signoff-4, passes at 47.1 ps after the leaf split and the repair's clock
   leaf twins.
 - The top's detailed route and its repair's routing converge to 0 faults,
   and its routing, drc, lvs, equiv and macros pass sign-off (signoff-13).
 
 Open, each with its figure in runs/, and the sign-off misses also in signoff/pending:
-- The repair after routing: its routing step ends at 0 faults on both
-  partitions (close-6 to close-8) and sign-off finds none, but its second
-  pass, which repairs on the first pass's extraction, stops in its slew
-  repair with RSZ-0074 (the global routes that the first pass's database
-  carries reach only part of some nets' pins). Three ways round it failed
-  on the bank (close-8), so the bank's first pass was taken by hand for
-  signoff-9; the hub needed no second pass. Its routing step can stop on a
-  scan-enable pin without access point (DRT-1231) up to 20 minutes in, and
-  then runs again with that net added (twice on the hub, close-8 and
-  close-9; once on the top, close-9). Its check of the DEF it writes names
-  about 300 faults on unchanged nets alone on each partition, which
-  sign-off's checker does not find. The second pass stopped with RSZ-0074
-  on the top too, whose first pass was taken by hand (close-9).
-- The bank: setup -28.0 ps at the slow corner on one grant path endpoint
-  (`grant_slot[0]` to `u_sram1_east` write data, signoff-12, repair at
-  6546d3b, which keeps `BUFx2` out), behind a 177 ps hold buffer that the
-  repair's hold step added; with the earlier repair (bd883db) the
-  grant path passed and `cl_rd_ready[2]` to an output clock gate missed by
-  5.2 ps behind two `BUFx2` wire buffers (signoff-9). Everything else
-  passes, the clock slew included. With the hold step held to the setup
-  margin (f9badb8) the routed result misses by 31.0 ps (flow extraction,
-  not judged by sign-off) at `wd_in[59]`, behind a slew-repair net of 38
-  loads whose far pin the repair's estimate times 76 ps early; a 50 ps
-  margin did not reach it (close-9). The bank in the build folder is
-  close-8's, with its repair's stamp written again by hand; its repair at
-  the final commit has not run to its end.
+- The repair after routing: its routing step ends at 0 faults at every
+  level and sign-off finds none. It now runs one pass (c63f2ea). A second
+  pass, which should repair on the first pass's extraction, first stopped
+  with RSZ-0074, because its database, read back from the routing
+  session's DEF, had lost the global routes' vias, the pins' access points,
+  the routing layer range and the supply connection rules (all restored
+  since a458df3 and c63f2ea). It then ran to its end only on placement
+  estimates, which replace every net's extraction, and on the bank it moved
+  the worst endpoint by 2.7 ps and added 5 slew pins (close-10). Some pins
+  of nets that the first pass changed still sit in the grid cell next to
+  their global routes, where a repair on the extraction stops (RSZ-0074);
+  holding those nets let the slew repair through but not the setup repair
+  (a trial, close-10). Its routing step can stop on a pin without access
+  point (DRT-1231) and then runs again with that net added (twice on the
+  hub, once on the bank's second pass and on the top, close-10). Its check
+  of the DEF it writes names about 300 faults on unchanged nets alone on
+  each partition, which sign-off's checker does not find.
+- The bank: slack passes in sign-off (signoff-16, +8.7 ps setup, +8.6 ps
+  hold, on the bank repaired in two passes at 6500eb8), while the flow's
+  extraction reads -42.5 ps on the same grant path; grid and ir failed on
+  the second pass's fill and cells without supplies (mended in c63f2ea).
+  The bank is being repaired again at c63f2ea in one pass (close-10).
 - The hub's routed utilization is 48.3%, under its band of a point under
   50% (close-8).
 - The top (signoff-13, on close-8's partitions): hold -5.7 ps at the fast
-  corner on 4 endpoints (`cmd_valid` and `cmd_data[17]` inputs), where its
-  repair's routed result read +7.7 ps; slew 388.6 ps at `scan_out[1]` to
-  `scan_out[3]`, each driven by a wire buffer 187 um from its port; levels,
-  since the bank has no passing run and the hub in the build folder is now
-  the one of signoff-14, not the one that the top merged. A `make` at the
-  final commit runs the top again from its clock tree on the hub of
-  signoff-14.
+  corner on 4 endpoints (`cmd_valid` and `cmd_data[17]` inputs). Cause: its
+  repair read the constraints before the extracted parasitics and so took a
+  register 11 ps later at the fast corner than sign-off as the port
+  budgets' reference; the repair now reads them after (6500eb8), and in a
+  scratch run from close-9's routed top its routed result read hold
+  +1.0 ps and setup +11.3 ps (close-10, not judged by sign-off). Slew
+  388.6 ps at `scan_out[1]` to `scan_out[3]`: the top's scan stitch removed
+  the buffers beside those ports; it keeps them since c39ed11, which the top
+  has not been placed with. Levels: the top must run again, from its
+  placement, on the partitions that pass.
 - Clock budgets: the partitions' insertion and skew are over their shares of
   280 ps and 40 ps (bank mean 324.5 ps, skew 46.0 ps after its tree, close-1)
   and the skew over all levels was 104.4 ps against 100 (signoff-2), and
