@@ -970,6 +970,11 @@ Function runs
      - ``bash .ci/run`` on a fresh clone with an empty HOME, after the repair's second-pass and constraint changes, the top's scan stitch and the close-10 records so far (neither the repair stage nor the placement hook is in CI), beside two repair routes
      - 23 steps passed, 0 failed, 15 minutes in all
      - none
+   * - ci-31
+     - c63f2ea
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, after the repair's single pass and the extraction's supply rules (the repair stage is not in CI), beside the bank's repair route
+     - 23 steps passed, 0 failed, 9 minutes in all
+     - none
    * - handoff-sdc-1
      - ba99688, with its scripts before commit
      - ``scripts/handoff_sdc.tcl`` on copies of the hub of signoff-3 and the top of top-route-1 (earlier outline), both modes, three corners each, and on the hub with the revision B constraints; ``make handoff-sdc-faults``
