@@ -8,7 +8,7 @@ picoseconds at the slow corner for setup and the fast corner for hold, with
 a record of its own, linked in the last column. Figures that rest on the SRAM's
 typical-only Liberty view are estimates. runs/signoff.csv is written by
 ``signoff run --record`` and holds the main figures of the last recorded run
-of each level (the top's from signoff-13, the hub's from signoff-15, the bank's from signoff-16), against which the record check
+of each level (the top's from signoff-13, the hub's from signoff-15, the bank's from signoff-17), against which the record check
 compares later runs.
 
 Flow runs
@@ -724,6 +724,30 @@ Flow runs
      - ``SIGNOFF FAIL``: 25 checks pass; slack passes and fails only on its pending row (since removed); grid (116,506 supply pins of the second pass's fill and cells on no net) and ir (stopped on them) fail; clock slew 42.9 ps, port registers 32.5 ps from the mean
      - 52.0% (final report)
      - 25,265
+     - :doc:`close-10`
+   * - close-10
+     - ``srf_bank``
+     - c63f2ea, by ``make`` in the build folder from close-8's routed bank
+     - repair, one pass (routing 0 faults in 47.7 minutes at the first attempt); final report, views; no hand step
+     - estimate +25.6; routed -45.2; final report -41.8
+     - routed -1011.7; final report -796.4
+     - estimate +10.0; routed +8.0; final report +7.2
+     - 0
+     - 0 after the repair's router; 11 slew pins by the flow's extraction
+     - 52.0% (final report)
+     - 25,244 (378 added, 46 resized by the repair)
+     - :doc:`close-10`
+   * - signoff-17
+     - ``srf_bank``
+     - 46684c7 (the bank's repair at c63f2ea, one pass), close-10's bank
+     - ``signoff run --record``, both modes, 7 minutes
+     - +2.1 (``cl_rd_ready[2]`` to cluster 2's output clock gate)
+     - 0
+     - +8.5
+     - 0
+     - ``SIGNOFF PASS srf_bank``: 28 checks pass; clock slew 49.3 ps, port registers 36.3 ps from the mean
+     - 52.0% (final report)
+     - 25,244
      - :doc:`close-10`
    * - eco-2
      - ``srf_hub``, ``srf_bank``

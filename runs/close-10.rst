@@ -198,3 +198,22 @@ the second pass's spliced DEF the extracted database then has no open
 supply pin, against 116,506 in the build folder's ``5_route.odb``. It also
 sets the stage to one pass (above). The bank then ran again by ``make`` at
 c63f2ea (below).
+
+The bank at c63f2ea
+===================
+
+``make build/srf_bank/views.done`` at c63f2ea in the build folder, from
+close-8's routed bank, one pass, no hand step: the repair step gave the
+same figures as 6500eb8's first pass (estimate setup +25.6 ps, hold
++10.0 ps, 378 cells added, 46 resized), its routing ended at 0 faults in
+47.7 minutes at the first attempt, and the routed and extracted result read
+setup -45.2 ps and 11 slew pins (flow extraction), as before. Final
+report: 25,244 cells, 52.0%, setup -41.8 ps, hold +7.2 ps.
+
+``signoff run signoff/srf_bank.toml --record`` at 46684c7 printed
+``SIGNOFF PASS srf_bank`` (signoff-17, 28 checks, 7 minutes): setup
++2.1 ps at the slow corner (``cl_rd_ready[2]`` to cluster 2's output clock
+gate; the grant path is no longer the worst), hold +8.5 ps at the fast
+corner, clock slew 49.3 ps, port registers 36.3 ps from the mean, grid and
+ir pass. The flow's extraction and sign-off's part by 44 ps on this bank's
+worst path; the setup margin in sign-off is 2.1 ps.

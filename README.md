@@ -101,7 +101,9 @@ the second pass's database, read from DEF, had lost the supply connection
 rules too, and its new fill and cells had no supplies. The extraction now
 restores them, and the stage runs one pass, since the second repairs on
 placement estimates that replace every net's extraction (c63f2ea).
-**The bank and the top are not signed off**: only a `SIGNOFF PASS` from the
+**The bank, repaired again by `make` at c63f2ea in one pass, is signed
+off: `SIGNOFF PASS srf_bank` (signoff-17), setup +2.1 ps, hold +8.5 ps.**
+**The top is not signed off**: only a `SIGNOFF PASS` from the
 `signoff` command counts as sign-off.
 
 Each figure below names its run and the commit that the run was made on;
@@ -110,11 +112,11 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -38.0 ps and +5.6 ps (the flow's extraction; sign-off reads the bank at +8.7 ps); top +17.9 ps and -14.2 ps | close-10 (hub and bank, 6500eb8), close-9 (top, 32c3ce3) |
-| Sign-off slack | none negative | hub setup +42.9 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +8.7 ps (`grant_slot[0]` to `u_sram0_east` write data), hold +8.6 ps (slack passes; the run fails on grid and ir); top setup +16.3 ps, hold -5.7 ps (4 endpoints, `cmd_valid` and `cmd_data` inputs) | signoff-15 (hub, c39ed11), signoff-16 (bank, 632ebb3, repair at 6500eb8), signoff-13 (top, 32c3ce3 on close-8's partitions) |
-| Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 42.9 ps, top 44.8 ps (all pass) | signoff-15, signoff-16, signoff-13 |
+| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -41.8 ps and +7.2 ps (the flow's extraction; sign-off reads the bank at +2.1 ps); top +17.9 ps and -14.2 ps | close-10 (hub at 6500eb8, bank at c63f2ea), close-9 (top, 32c3ce3) |
+| Sign-off slack | none negative | hub setup +42.9 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +2.1 ps (`cl_rd_ready[2]` to an output clock gate), hold +8.5 ps (`SIGNOFF PASS`); top setup +16.3 ps, hold -5.7 ps (4 endpoints, `cmd_valid` and `cmd_data` inputs) | signoff-15 (hub, c39ed11), signoff-17 (bank, 46684c7, repair at c63f2ea), signoff-13 (top, 32c3ce3 on close-8's partitions) |
+| Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 49.3 ps, top 44.8 ps (all pass) | signoff-15, signoff-17, signoff-13 |
 | Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -74.4 ps slow (270 endpoints, arbiter through bank 3 to an SRAM), hold -15.9 ps fast (35 endpoints); shift mode: hold -17.0 ps fast (10 endpoints) | signoff-2 (5fa07c1) |
-| Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-9, close-10, signoff-13, signoff-15, signoff-16 |
+| Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-9, close-10, signoff-13, signoff-15, signoff-17 |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
@@ -187,7 +189,13 @@ Closed:
 - The hub partition `srf_hub` is signed off: `SIGNOFF PASS srf_hub` with
   `--record` (signoff-15, close-10: the clock tree stage at 1833506 and the
   repair at 6500eb8, run by `make` in the build folder with no hand step;
-  signoff-14 had passed it repaired at 32c3ce3, signoff-11 at f74166b). The clock slew at its registers, open since
+  signoff-14 had passed it repaired at 32c3ce3, signoff-11 at f74166b).
+- The bank partition `srf_bank` is signed off: `SIGNOFF PASS srf_bank` with
+  `--record` (signoff-17, close-10: the repair at c63f2ea, one pass, run by
+  `make` in the build folder with no hand step). Its setup margin in
+  sign-off is 2.1 ps, while the flow's own extraction reads the same bank
+  at -41.8 ps; the two part by 44 to 51 ps on its worst paths (signoff-16,
+  signoff-17). The clock slew at its registers, open since
   signoff-4, passes at 47.1 ps after the leaf split and the repair's clock
   leaf twins.
 - The top's detailed route and its repair's routing converge to 0 faults,
@@ -211,11 +219,6 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   hub, once on the bank's second pass and on the top, close-10). Its check
   of the DEF it writes names about 300 faults on unchanged nets alone on
   each partition, which sign-off's checker does not find.
-- The bank: slack passes in sign-off (signoff-16, +8.7 ps setup, +8.6 ps
-  hold, on the bank repaired in two passes at 6500eb8), while the flow's
-  extraction reads -42.5 ps on the same grant path; grid and ir failed on
-  the second pass's fill and cells without supplies (mended in c63f2ea).
-  The bank is being repaired again at c63f2ea in one pass (close-10).
 - The hub's routed utilization is 48.3%, under its band of a point under
   50% (close-8).
 - The top (signoff-13, on close-8's partitions): hold -5.7 ps at the fast
