@@ -220,7 +220,11 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   of the DEF it writes names about 300 faults on unchanged nets alone on
   each partition, which sign-off's checker does not find.
 - The hub's routed utilization is 48.3%, under its band of a point under
-  50% (close-8).
+  50% (close-10).
+- The hub in the build folder was repaired at 6500eb8's scripts; at the
+  final commit the repair's inputs differ (the extraction's supply rules,
+  one pass, a comment), so `make` repairs it again. Its repair needed one
+  pass, so the same layout is expected; not run.
 - The top (signoff-13, on close-8's partitions): hold -5.7 ps at the fast
   corner on 4 endpoints (`cmd_valid` and `cmd_data[17]` inputs). Cause: its
   repair read the constraints before the extracted parasitics and so took a
