@@ -17,7 +17,7 @@ The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
 are the port zones. The routed levels are drawn in doc/figures/srf_route.png
 (run close-9, with the partitions merged), doc/figures/srf_bank_route.png
-(close-8) and doc/figures/srf_hub_route.png (close-10), each after the
+(close-10) and doc/figures/srf_hub_route.png (close-10), each after the
 repair: macros, pins and wiring on M4 and above.
 
 ## Status
