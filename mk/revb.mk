@@ -216,6 +216,25 @@ endef
 
 $(foreach partition,$(srf_partitions),$(eval $(call revb_partition,$(partition))))
 
+# A level whose revision B no ECO changes (REVB_ECO_<level> empty) keeps
+# revision A's layout. signoff's frozen check refuses a start that is the
+# final layout itself, so for such a level this check stands in: every file
+# of its revision B folder equals revision A's, byte for byte.
+REVB_SAME_LEVELS = $(foreach partition,$(srf_partitions),$(if $(REVB_ECO_$(partition)),,$(partition)))
+
+.PHONY: revb-same revb-same-faults
+revb-same: $(foreach level,$(REVB_SAME_LEVELS),$(BUILD)/$(level)_revb/revb.done)
+	@failed=""; \
+	for level in $(REVB_SAME_LEVELS); do \
+		bash scripts/revb_same.sh $(BUILD)/$${level}_reva $(BUILD)/$${level}_revb || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "revb-same: failed:$$failed"; exit 1; fi
+
+# Show that the check fails on a changed byte and an added view, and cannot
+# run without a database
+revb-same-faults:
+	bash tests/cases/revb_same_faults.sh
+
 # Repair the hub's copy of revision A under the revision B memory budgets,
 # with the clock tree and the unchanged cells held as in revision A's own
 # repair, then write its final report, GDS and views. Revision A's routed

@@ -78,6 +78,10 @@ done
 # See the hand-off collection pass on a whole fake tree and fail on a missing and an empty view
 step handoff_faults make --no-print-directory handoff-faults
 
+# See the check of an unchanged level's revision B pass on equal copies and
+# fail on a changed byte, an added view and a missing database
+step revb_same_faults make --no-print-directory revb-same-faults
+
 # Wait for the partitions, then synthesize the top on their views
 step flow_srf_bank wait "$bank_flow"
 step flow_srf_hub wait "$hub_flow"

@@ -10,6 +10,9 @@ synth = "build/srf_bank_reva/results/1_2_yosys.v"
 odb = "build/srf_bank_revb/results/6_final.odb"
 gds = "build/srf_bank_revb/results/6_final.gds"
 
+# The bank's revision B is revision A's layout unchanged, which the frozen
+# check refuses to compare with itself; `make revb-same` stands in, and
+# signoff/pending says so.
 [frozen]
 start = "build/srf_bank_reva/results/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
