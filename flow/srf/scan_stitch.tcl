@@ -80,25 +80,42 @@ proc scan_input_net {block name} {
   return $buffered
 }
 
-# Connect a scan output port to a chain's last net through the port's own
-# buffer, which the flow added before this hook. Moving the port itself onto
-# the chain's net (connect_scan_out) took that buffer away, and the routed
-# top drove scan_out[1] to scan_out[3] from wire buffers 187 um from their
-# ports, at up to 388.6 ps against 320 ps (signoff-13; close-10). The
-# buffer stays beside its port, and the chain's net up to it is the
-# design's own, which repair buffers. The tie cell that held the buffer's
-# input is removed.
+# Connect a scan output port to a chain's last net through a buffer of its
+# own beside the port. Moving the port itself onto the chain's net
+# (connect_scan_out) left no buffer there, and the routed top drove
+# scan_out[1] to scan_out[3] from wire buffers 187 um from their ports, at
+# up to 388.6 ps against 320 ps (signoff-13; close-10). The chain's net up
+# to the buffer is the design's own, which repair buffers. With timing-driven
+# global placement the flow removes the synthesized buffers before it
+# buffers the ports, and a port that a tie cell drives gets no buffer (the
+# top at c8e3195, close-11), so the buffer is made here as the flow makes
+# its port buffers; a buffer that the flow left is used as it is. The tie
+# cell that held the port or the buffer's input is removed.
 proc connect_scan_out_buffer {block name net} {
   set port_net [[$block findBTerm $name] getNet]
-  set buffer NULL
+  set driver NULL
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set buffer [$iterm getInst]
+      set driver [$iterm getInst]
     }
   }
-  if {$buffer eq "NULL" || [llength [$port_net getITerms]] != 1 ||
-      ![string match BUF* [[$buffer getMaster] getName]]} {
-    utl::error FLW 855 "$name is not driven by a port buffer of its own"
+  if {$driver eq "NULL" || [llength [$port_net getITerms]] != 1} {
+    utl::error FLW 855 "$name is not driven by a port buffer or a tie cell of its own"
+  }
+  if {[string match TIE* [[$driver getMaster] getName]]} {
+    odb::dbInst_destroy $driver
+    set label [string map {[ _ ] ""} $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "${label}_buffer"]
+    set pin [[$block findBTerm $name] getBBox]
+    $buffer setLocation [$pin xMin] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm A] connect $net
+    return
+  }
+  set buffer $driver
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    utl::error FLW 855 "$name is not driven by a port buffer or a tie cell of its own"
   }
   set input [$buffer findITerm A]
   set tied [$input getNet]
