@@ -182,8 +182,13 @@ revb_partition_views = $(foreach partition,$(srf_partitions),$(addprefix $(BUILD
 # REVB_ECO_srf_bank or REVB_ECO_srf_hub runs after the copy, and must rewrite
 # the copy's results and views. The copy, and the target, run again when
 # revision A or the name changes.
+# Neither partition changes: the hub's revision A layout meets the revision
+# B memory budgets on sign-off's own parasitics (setup +43.0 ps, its worst
+# path not a memory path) and its repair under them found no setup
+# violation at its 25 ps margin (close-11), as the plan's memory paths built
+# for 555 ps intend. REVB_ECO_srf_hub=hub-revb-eco runs that repair.
 REVB_ECO_srf_bank ?=
-REVB_ECO_srf_hub ?= hub-revb-eco
+REVB_ECO_srf_hub ?=
 revb_eco_inputs_srf_bank = constraints/srf_bank.sdc
 revb_eco_inputs_srf_hub = $(call eco_scripts,srf_hub) constraints/srf_hub_revb.sdc $(final_scripts) $(view_scripts)
 

@@ -11,7 +11,9 @@ odb = "build/srf_hub_revb/results/6_final.odb"
 gds = "build/srf_hub_revb/results/6_final.gds"
 
 # The hub's network pins face the spine in both revisions, so every pin of
-# the hub is held.
+# the hub is held. Its revision B is revision A's layout unchanged, which
+# the frozen check refuses to compare with itself; `make revb-same` stands
+# in, and signoff/pending says so.
 [frozen]
 start = "build/srf_hub_reva/results/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
