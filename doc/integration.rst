@@ -799,8 +799,8 @@ the memory controller's new budget is approved.
      - along the spine's reserved tracks, with at most 3 LVT repeaters a net
    * - Hub and banks
      - as built
-     - pins unchanged; the banks' layout unchanged, the hub's repaired where
-       the memory budgets need it
+     - pins and layout unchanged: the hub meets the revision B memory
+       budgets as built (signoff-23, signoff-24)
    * - Clock tree
      - as built
      - unchanged, with insertion delays within 5 ps of revision A
@@ -814,12 +814,16 @@ the memory controller's new budget is approved.
 Revision B has been tried as a global route of its network bus on a copy of
 the revision A top, on the earlier outline (revb-1), and its ECO stage
 (``make top-revb``) passed its change step on a copy of top-route-1
-(revb-eco-1). Its sign-off configurations exist for every level. Its routed
-layout and its views do not exist yet. The hub keeps its layout unless its
-revision B sign-off needs a repair under the 578 ps memory budgets
-(``hub-revb-eco``, within 2% of its instances); with the flow's parasitics
-on the hub of signoff-3 those budgets miss setup by 20.0 ps at the
-``mem1_in_valid`` input (handoff-sdc-1).
+(revb-eco-1). Its sign-off configurations exist for every level. The top's
+routed revision B layout and its views do not exist yet. Both partitions
+keep their revision A layout and views in revision B: the hub meets the
+578 ps memory budgets at its pins as built, setup +43.0 ps in sign-off with
+its worst path not a memory path (signoff-23, signoff-24; the hub of
+signoff-3 had missed them by 20.0 ps at ``mem1_in_valid`` on the flow's
+parasitics, handoff-sdc-1), and every partition register's clock arrives
+as in revision A (clock-revb-2). The hub's repair under those budgets
+(``make REVB_ECO_srf_hub=hub-revb-eco``) stays in the flow, and stops with
+RSZ-0074 on the revision A hub (close-11).
 
 .. list-table::
    :header-rows: 1

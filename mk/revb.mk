@@ -367,8 +367,8 @@ revb: $(revb_levels)
 	test -z "$$missing"
 	@echo "revb: every level of revision B is in place"
 
-# Sign off every level of revision B and compare the clock trees with
-# revision A. Every run goes on after a failed one, and the target fails if
+# Sign off every level of revision B, compare the clock trees with
+# revision A, and compare each unchanged level's files with revision A's. Every run goes on after a failed one, and the target fails if
 # any did.
 signoff-revb: $(revb_levels)
 	@failed=""; \
@@ -376,4 +376,5 @@ signoff-revb: $(revb_levels)
 		$(SIGNOFF) run signoff/$${level}_revb.toml --out $(BUILD)/signoff/$${level}_revb || failed="$$failed $${level}_revb"; \
 	done; \
 	$(MAKE) --no-print-directory clock-revb || failed="$$failed clock-revb"; \
+	$(MAKE) --no-print-directory revb-same || failed="$$failed revb-same"; \
 	if [ -n "$$failed" ]; then echo "signoff-revb: failed:$$failed"; exit 1; fi

@@ -8,7 +8,7 @@ picoseconds at the slow corner for setup and the fast corner for hold, with
 a record of its own, linked in the last column. Figures that rest on the SRAM's
 typical-only Liberty view are estimates. runs/signoff.csv is written by
 ``signoff run --record`` and holds the main figures of the last recorded run
-of each level (the top's from signoff-13, the hub's from signoff-15, the bank's from signoff-17), against which the record check
+of each level (the top's from signoff-13, the hub's from signoff-22, the bank's from signoff-18, the partitions' revision B from signoff-21 and signoff-24), against which the record check
 compares later runs.
 
 Flow runs
@@ -749,6 +749,126 @@ Flow runs
      - 52.0% (final report)
      - 25,244
      - :doc:`close-10`
+   * - close-11
+     - ``srf_bank``
+     - a47d40a, by ``make`` from synthesis in an empty build folder
+     - synthesis to views, no hand step; global route as close-8's to 0.1 ps; route 0 faults in 46 min 39 s (ten threads, 16.4 GB); repair one pass, routing 0 faults at the first attempt
+     - estimate +25.6; routed -45.2; final report -41.8
+     - routed -1011.7; final report -796.4
+     - estimate +10.0; routed +8.0; final report +7.2
+     - 0
+     - 0 after the router and the repair's router; 11 slew pins by the flow's extraction
+     - 52.0% (final report)
+     - 25,244 (378 added, 46 resized by the repair)
+     - :doc:`close-11`
+   * - close-11
+     - ``srf_hub``
+     - a47d40a, by ``make`` from synthesis in an empty build folder
+     - synthesis to views, no hand step; global route as close-8's to 0.1 ps; route 0 faults in 48 min 9 s (six threads, 13.9 GB); repair one pass, routing stopped three times on a pin without access point, 0 faults at the fourth attempt
+     - estimate +39.0; routed +39.3; final report +40.3
+     - 0
+     - estimate +10.2; routed +1.2; final report +1.2
+     - 0
+     - 0 after the router and the repair's router; no slew pin
+     - 48.3% (final report)
+     - 30,040 (137 added, 2 resized by the repair)
+     - :doc:`close-11`
+   * - signoff-18
+     - ``srf_bank``
+     - a47d40a, close-11's bank
+     - ``signoff run --record``, both modes, 7 minutes
+     - +2.1 (``cl_rd_ready[2]`` to cluster 2's output clock gate)
+     - 0
+     - +8.5
+     - 0
+     - ``SIGNOFF PASS srf_bank``: 28 checks pass; clock slew 49.3 ps, port registers 36.3 ps from the mean; figures equal signoff-17's
+     - 52.0% (final report)
+     - 25,244
+     - :doc:`close-11`
+   * - signoff-19
+     - ``srf_bank_revb``
+     - a47d40a, close-11's bank copied as revision B
+     - ``signoff run --record``, both modes, 6 minutes
+     - +2.1
+     - 0
+     - +8.5
+     - 0
+     - ``SIGNOFF FAIL``: 27 checks pass; frozen stops with "frozen.start is the final layout itself", and goals finds no changed-cell figure
+     - 52.0%
+     - 25,244
+     - :doc:`close-11`
+   * - signoff-20
+     - ``srf_bank_revb``
+     - c8e3195's files before their commit
+     - ``signoff run`` without ``--record``, both modes
+     - +2.1
+     - 0
+     - +8.5
+     - 0
+     - ``SIGNOFF OPEN``: 28 checks pass; open on frozen and goals, each a 'tool:' row
+     - 52.0%
+     - 25,244
+     - :doc:`close-11`
+   * - signoff-21
+     - ``srf_bank_revb``
+     - c8e3195
+     - ``signoff run --record``, both modes, 6 minutes
+     - +2.1
+     - 0
+     - +8.5
+     - 0
+     - ``SIGNOFF OPEN``: 27 checks pass; open on frozen and goals ('tool:' rows)
+     - 52.0%
+     - 25,244
+     - :doc:`close-11`
+   * - signoff-22
+     - ``srf_hub``
+     - c8e3195 (the hub's inputs as at a47d40a), close-11's hub
+     - ``signoff run --record``, both modes, 11 minutes beside the top's placement
+     - +43.0 (``hub_grant[1]`` to an input FIFO entry's clock gate)
+     - 0
+     - +7.3
+     - 0
+     - ``SIGNOFF PASS srf_hub``: 27 checks pass; clock slew 47.1 ps, port registers 35.2 ps from the mean
+     - 48.3% (final report)
+     - 30,040
+     - :doc:`close-11`
+   * - close-11
+     - ``srf_hub`` revision B
+     - c8e3195, ``hub-revb-eco`` on a copy of close-11's hub
+     - the repair under the revision B memory budgets: 2 slew buffers, no setup violation at its 25 ps margin, 2 hold buffers, then RSZ-0074 on ``net5161`` (17 of 18 pins reached) in its second slew repair
+     - no setup violation (estimate)
+     - 0
+     - +1.2 before its hold step (estimate)
+     -
+     - not routed
+     -
+     -
+     - :doc:`close-11`
+   * - signoff-23
+     - ``srf_hub_revb``
+     - 48fde19, close-11's hub copied as revision B (``REVB_ECO_srf_hub`` empty on the command line)
+     - ``signoff run`` without ``--record``, both modes, 11 minutes
+     - +43.0 (``hub_grant[1]``; no memory path near it)
+     - 0
+     - +7.3
+     - 0
+     - ``SIGNOFF FAIL``: 26 checks pass; frozen and goals as on the bank, and record (no recorded run of the hub's revision B yet)
+     - 48.3%
+     - 30,040
+     - :doc:`close-11`
+   * - signoff-24
+     - ``srf_hub_revb``
+     - 6c91163
+     - ``signoff run --record``, both modes, 12 minutes
+     - +43.0 (``hub_grant[1]``)
+     - 0
+     - +7.3
+     - 0
+     - ``SIGNOFF OPEN``: 26 checks pass; open on frozen and goals ('tool:' rows)
+     - 48.3%
+     - 30,040
+     - :doc:`close-11`
    * - eco-2
      - ``srf_hub``, ``srf_bank``
      - 6d2edc9 (scripts), on copies of route-2
@@ -1014,6 +1134,16 @@ Function runs
      - ``make clock-revb`` and ``make clock-revb-faults`` with the hub's close-1 clock tree database standing in for both revisions (placement parasitics, estimated)
      - against an identical copy every one of 7,357 registers matches at both corners; with the tree buffer that clocks the most registers resized (BUFx12 to BUFx4), 19 registers are up to +10.5 ps late at the slow corner and 5 are +5.1 ps late at the fast corner, and the comparison fails as it must, while insertion and skew do not move
      - none
+   * - clock-revb-2
+     - 6c91163
+     - ``make clock-revb REVB_LEVELS='srf_bank srf_hub'`` on close-11's partitions, revision B being revision A's layout copied, extracted parasitics, slow and fast corners
+     - every one of 11,690 registers (bank 4,333, hub 7,357) at its revision A arrival (largest difference 0.0 ps); insertion 345.1 ps slow and 225.4 ps fast, skew 74.8 and 64.0 ps over both partitions, the same in both revisions; ``CLOCK_COMPARE PASS``
+     - :doc:`close-11`
+   * - clock-revb-faults-2
+     - 6c91163
+     - ``make clock-revb-faults`` on close-11's hub: the leaf buffer of ``g_chan[0]``'s inbound input registers resized from ``BUFx12`` to ``BUFx4`` in a copy
+     - 30 registers late by up to 17.4 ps slow and 8.9 ps fast; the comparison fails, as it must
+     - :doc:`close-11`
    * - fifo-depth-1
      - 39e2ee4
      - ``scripts/check_hub_fifo_depth.sh`` on the top and on ``srf_hub_channel`` with its depth overridden

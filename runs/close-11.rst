@@ -1,0 +1,149 @@
+=========================================================================
+close-11: every level from synthesis by ``make``, both partitions signed
+off again, revision B of both partitions, and the top's scan outputs at
+timing-driven placement
+=========================================================================
+
+The build folder started empty on a new machine, so ``make`` built every
+level from synthesis at a47d40a, with no hand step: the bank and the hub
+side by side (``make build/srf_bank/views.done`` and
+``make build/srf_hub/views.done``; four threads up to global routing, ten
+(bank) and six (hub) for routing), then the top from its synthesis. The
+figures below come from the flow's logs (``SUMMARY`` lines), the router's
+logs and sign-off's reports (``report.json``).
+
+The partitions from synthesis
+=============================
+
+Synthesis to global routing took 15 minutes (bank) and 9 minutes (hub).
+The global routes give close-8's figures to the tenth of a picosecond
+(bank setup +10.7 ps, hold +8.8 ps at the fast corner; hub +15.2 and
++10.1 ps), so the clock tree and placement are close-8's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Detailed route
+     - Repair after routing
+     - Final report
+     - Synthesis to views
+   * - ``srf_bank``
+     - 0 faults, 46 min 39 s, 16.4 GB, ten threads
+     - one pass: estimate setup +25.6 ps, hold +10.0 ps, 378 cells added,
+       46 resized, 842 nets routed again; routing 0 faults at the first
+       attempt (46 minutes); routed and extracted setup -45.2 ps, hold
+       +8.0 ps, 11 slew pins (the flow's extraction)
+     - 25,244 cells, 52.0%, setup -41.8 ps, hold +7.2 ps
+     - 1 h 58 min
+   * - ``srf_hub``
+     - 0 faults, 48 min 9 s, 13.9 GB, six threads
+     - one pass: estimate setup +39.0 ps, hold +10.2 ps, 137 cells added,
+       2 resized, 264 nets routed again (267 with the three below);
+       routing stopped three times on a pin without access point (a scan
+       enable, a scan input and a scan enable of three FIFO and lane
+       registers, after 5.6, 28.7 and 31.6 minutes) and ended at 0 faults
+       at the fourth attempt (39.2 minutes); routed and extracted setup
+       +39.3 ps, hold +1.2 ps, no slew pin
+     - 30,040 cells, 48.3%, setup +40.3 ps, hold +1.2 ps
+     - 2 h 54 min
+
+The bank's figures equal close-10's at c63f2ea at every step. The hub's
+repair estimate and routed figures equal close-10's too; its routing
+needed one attempt more (close-10: three), and sign-off reads its setup
+0.1 ps better (below), so its layout differs from close-10's in a few
+wires at least. Not traced further.
+
+Sign-off of revision A
+======================
+
+- signoff-18, ``signoff run signoff/srf_bank.toml --record`` at a47d40a,
+  7 minutes: ``SIGNOFF PASS srf_bank``, 28 checks. Setup +2.1 ps at the
+  slow corner (``cl_rd_ready[2]`` to cluster 2's output clock gate), hold
+  +8.5 ps at the fast corner, clock slew 49.3 ps at the typical corner,
+  port registers 36.3 ps from the mean (at most 53.3). Its figures in
+  runs/signoff.csv equal signoff-17's, so the file did not change.
+- signoff-22, ``signoff run signoff/srf_hub.toml --record`` at c8e3195
+  (the hub's inputs as at a47d40a), 12 minutes beside the top's
+  placement: ``SIGNOFF PASS srf_hub``, 27 checks. Setup +43.0 ps
+  (``hub_grant[1]`` to an input FIFO entry's clock gate), hold +7.3 ps,
+  clock slew 47.1 ps, port registers 35.2 ps from the mean.
+
+Revision B of the partitions
+============================
+
+``make build/srf_bank_revb/revb.done`` copied the bank's revision A into
+build/srf_bank_reva and build/srf_bank_revb, as the requirements leave the
+bank unchanged.
+
+- signoff-19, ``signoff run signoff/srf_bank_revb.toml --record`` at
+  a47d40a: ``SIGNOFF FAIL``, 27 checks pass, slack among them under the
+  revision B configuration. frozen stops with "frozen.start is the final
+  layout itself", and goals then finds no ``cells_added`` figure for the
+  changed-cell goal.
+- c8e3195 adds ``make revb-same``, which compares every file of a revision
+  B folder with revision A's byte for byte, and its fault case
+  (``make revb-same-faults``: passes on equal copies, fails on a changed
+  byte and an added view, cannot run without a database; all four seen),
+  and lists the two items in signoff/pending as 'tool:' rows.
+- signoff-20 (without ``--record``, with c8e3195's files before their
+  commit) and signoff-21 (``--record`` at c8e3195): ``SIGNOFF OPEN
+  srf_bank_revb``, 28 and 27 checks pass, open only on frozen and goals.
+
+The hub's revision B first ran as its repair under the revision B memory
+budgets (``hub-revb-eco``, at c8e3195, from a copy of the hub's revision A
+final layout). The repair found 6 pins within its 20% slew margin (2
+buffers), no setup violation at its margin of 25 ps, and 2 hold endpoints
+under its 10 ps margin (2 buffers; the worst at +1.2 ps), then stopped in
+its second slew repair with RSZ-0074 on ``net5161`` (driven by
+``place5188``, 17 of 18 pins reached by its global route), one of the 267
+nets that revision A's repair had changed: the cause read in close-10 for
+the second pass. So the unchanged hub was judged under the revision B
+configuration:
+
+- signoff-23, ``signoff run signoff/srf_hub_revb.toml`` at 48fde19 on the
+  copy of revision A (``REVB_ECO_srf_hub`` empty on the command line):
+  ``SIGNOFF FAIL``, 26 checks pass, slack among them: setup +43.0 ps, the
+  worst path again ``hub_grant[1]`` to a clock gate, no memory path near
+  it. frozen and goals fail as on the bank, and record, since no run had
+  recorded the hub's revision B.
+- 6c91163 makes the unchanged hub revision B's default, as the plan's
+  memory paths built for 555 ps intend, and adds the hub's two 'tool:'
+  rows. ``make revb-same``: 10 files equal on each partition.
+- signoff-24, ``signoff run signoff/srf_hub_revb.toml --record`` at
+  6c91163: see the runs table.
+
+``make clock-revb REVB_LEVELS='srf_bank srf_hub'`` (clock-revb-2) wrote
+every register's clock arrival of both revisions at the slow and fast
+corners from the extracted parasitics: see the runs table.
+
+The top
+=======
+
+``make build/srf_top/own_views.done``. The top's synthesis had run at
+23:51 (30 seconds) once the partitions were placed; its floorplan waited
+for both partitions' routed views.
+
+Its placement stopped at a47d40a with FLW-0855: ``scan_out[0] is not
+driven by a port buffer of its own``. Read on a scratch copy of the top's
+``3_2_place_iop.odb``: before global placement each scan output is driven
+by the synthesized ``BUFx2`` from a tie cell, as c39ed11's check had read
+it; but with timing-driven global placement the flow first removes the
+synthesized buffers (132 on the top), then buffers the ports, and
+``buffer_ports`` leaves a port driven by a tie cell without a buffer. All
+nine scan outputs reached the stitch hook driven by a ``TIELOx1``. The
+check of c39ed11 ran on the database before that step, so it did not see
+this. 48fde19 removes the tie cell and makes a ``BUFx2`` beside the port,
+as ``buffer_ports`` makes the other port buffers, fed by the chain's last
+net; a port buffer that the flow left is used as before, and the guard
+still stops on any other driver. On the scratch copy, after
+``remove_buffers`` and ``buffer_ports``, every scan output got its buffer
+and nine tie cells went. The top's placement then ran through.
+
+TOP-STAGES
+
+Machine time
+============
+
+Bank and hub from synthesis side by side: 1 h 58 min and 2 h 54 min; the
+routers took 16.4 and 13.9 GB. Sign-off: bank 7 minutes, hub 12 minutes.

@@ -17,7 +17,7 @@ The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
 are the port zones. The routed levels are drawn in doc/figures/srf_route.png
 (run close-9, with the partitions merged), doc/figures/srf_bank_route.png
-(close-10) and doc/figures/srf_hub_route.png (close-10), each after the
+(close-11) and doc/figures/srf_hub_route.png (close-11), each after the
 repair: macros, pins and wiring on M4 and above.
 
 ## Status
@@ -103,6 +103,21 @@ restores them, and the stage runs one pass, since the second repairs on
 placement estimates that replace every net's extraction (c63f2ea).
 **The bank, repaired again by `make` at c63f2ea in one pass, is signed
 off: `SIGNOFF PASS srf_bank` (signoff-17), setup +2.1 ps, hold +8.5 ps.**
+In close-11 the build folder started empty and `make` built both
+partitions from synthesis at a47d40a with no hand step: the bank's figures
+equal close-10's at every step, and the hub's routing needed one attempt
+more. **Both are signed off again: `SIGNOFF PASS srf_bank` (signoff-18),
+setup +2.1 ps, hold +8.5 ps; `SIGNOFF PASS srf_hub` (signoff-22), setup
++43.0 ps, hold +7.3 ps.** Their revision B is revision A's layout: the
+hub meets the revision B memory budgets unchanged (setup +43.0 ps under
+them), as the plan intends, and the clock comparison finds every one of
+11,690 registers at its revision A arrival (clock-revb-2). Sign-off's
+frozen check refuses to compare an unchanged layout with itself, so both
+revision B runs end `SIGNOFF OPEN` on frozen and goals, each a 'tool:' row
+in signoff/pending, with `make revb-same` standing in (signoff-21,
+signoff-24). The top's placement stopped on its scan outputs, which
+timing-driven placement leaves driven by tie cells; 48fde19 gives each a
+port buffer, and the top then ran on the new partitions (close-11).
 **The top is not signed off**: only a `SIGNOFF PASS` from the
 `signoff` command counts as sign-off.
 
@@ -112,15 +127,17 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -41.8 ps and +7.2 ps (the flow's extraction; sign-off reads the bank at +2.1 ps); top +17.9 ps and -14.2 ps | close-10 (hub at 6500eb8, bank at c63f2ea), close-9 (top, 32c3ce3) |
-| Sign-off slack | none negative | hub setup +42.9 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +2.1 ps (`cl_rd_ready[2]` to an output clock gate), hold +8.5 ps (`SIGNOFF PASS`); top setup +16.3 ps, hold -5.7 ps (4 endpoints, `cmd_valid` and `cmd_data` inputs) | signoff-15 (hub, c39ed11), signoff-17 (bank, 46684c7, repair at c63f2ea), signoff-13 (top, 32c3ce3 on close-8's partitions) |
-| Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 49.3 ps, top 44.8 ps (all pass) | signoff-15, signoff-17, signoff-13 |
+| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -41.8 ps and +7.2 ps (the flow's extraction; sign-off reads the bank at +2.1 ps); top +17.9 ps and -14.2 ps | close-11 (hub and bank, a47d40a), close-9 (top, 32c3ce3) |
+| Sign-off slack | none negative | hub setup +43.0 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +2.1 ps (`cl_rd_ready[2]` to an output clock gate), hold +8.5 ps (`SIGNOFF PASS`); top setup +16.3 ps, hold -5.7 ps (4 endpoints, `cmd_valid` and `cmd_data` inputs) | signoff-22 (hub, c8e3195), signoff-18 (bank, a47d40a), both built from synthesis in close-11; signoff-13 (top, 32c3ce3 on close-8's partitions) |
+| Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +43.0 ps, hold +7.3 ps; bank +2.1 ps and +8.5 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows); top not run | signoff-24 (hub, 6c91163), signoff-21 (bank, c8e3195) |
+| Clock arrival, revision B against A | within 5 ps at every register | 0.0 ps on all 11,690 partition registers at the slow and fast corners (own script); the top not run | clock-revb-2 (6c91163) |
+| Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 49.3 ps, top 44.8 ps (all pass) | signoff-22, signoff-18, signoff-13 |
 | Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -74.4 ps slow (270 endpoints, arbiter through bank 3 to an SRAM), hold -15.9 ps fast (35 endpoints); shift mode: hold -17.0 ps fast (10 endpoints) | signoff-2 (5fa07c1) |
-| Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-9, close-10, signoff-13, signoff-15, signoff-17 |
+| Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-9, close-11, signoff-13, signoff-18, signoff-22 |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
-| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired, final report: hub 48.3% (under its band), bank 52.0% | close-10 |
+| Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired, final report: hub 48.3% (under its band), bank 52.0% | close-11 |
 | SLVT share | at most 25% of cells | routed: bank 10.0%, hub 19.6%, top 10.7%, whole 12.5% (own script) | signoff-2 (5fa07c1) |
 | Insertion delay inside a partition | at most 280 ps | sign-off's clock latency: bank 283.3 ps (over), hub 258.3 ps; own script, latest arrival with the clock port's driving cell and late derate: bank 326.0 ps, hub 311.7 ps (both over) | signoff-1 (0b652dc, 740d15d), route-2 (6e328e3) |
 | Skew inside a level | at most 40 ps | own script, slow / fast: bank 54.5 / 40.2 ps, hub 52.9 / 41.8 ps (over); the top's own 26.3 / 27.2 ps at global route | route-2 (6e328e3), top-grt-2 (0b652dc) |
@@ -187,15 +204,15 @@ Closed:
 - Both partitions' routing, drc and lvs pass sign-off after routing and the
   repair's first pass (signoff-7, signoff-8, signoff-9, signoff-11).
 - The hub partition `srf_hub` is signed off: `SIGNOFF PASS srf_hub` with
-  `--record` (signoff-15, close-10: the clock tree stage at 1833506 and the
-  repair at 6500eb8, run by `make` in the build folder with no hand step;
-  signoff-14 had passed it repaired at 32c3ce3, signoff-11 at f74166b).
+  `--record` (signoff-22, close-11: built from synthesis by `make` at
+  a47d40a in an empty build folder, no hand step; signoff-15 had passed it
+  repaired at 6500eb8, signoff-14 at 32c3ce3, signoff-11 at f74166b).
 - The bank partition `srf_bank` is signed off: `SIGNOFF PASS srf_bank` with
-  `--record` (signoff-17, close-10: the repair at c63f2ea, one pass, run by
-  `make` in the build folder with no hand step). Its setup margin in
-  sign-off is 2.1 ps, while the flow's own extraction reads the same bank
-  at -41.8 ps; the two part by 44 to 51 ps on its worst paths (signoff-16,
-  signoff-17). The clock slew at its registers, open since
+  `--record` (signoff-18, close-11: built from synthesis by `make` at
+  a47d40a, no hand step, the same figures as signoff-17). Its setup margin
+  in sign-off is 2.1 ps, while the flow's own extraction reads the same
+  bank at -41.8 ps; the two part by 44 to 51 ps on its worst paths
+  (signoff-16, signoff-17). The clock slew at its registers, open since
   signoff-4, passes at 47.1 ps after the leaf split and the repair's clock
   leaf twins.
 - The top's detailed route and its repair's routing converge to 0 faults,
@@ -221,10 +238,6 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   each partition, which sign-off's checker does not find.
 - The hub's routed utilization is 48.3%, under its band of a point under
   50% (close-10).
-- The hub in the build folder was repaired at 6500eb8's scripts; at the
-  final commit the repair's inputs differ (the extraction's supply rules,
-  one pass, a comment), so `make` repairs it again. Its repair needed one
-  pass, so the same layout is expected; not run.
 - The top (signoff-13, on close-8's partitions): hold -5.7 ps at the fast
   corner on 4 endpoints (`cmd_valid` and `cmd_data[17]` inputs). Cause: its
   repair read the constraints before the extracted parasitics and so took a
@@ -246,13 +259,20 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   21.9 ps over; it is not in the flow.
 - Revision B: its sign-off configurations, the clock comparison against
   revision A (`make clock-revb`), the top's ECO stage and final stage, the
-  hub's repair under the 578 ps memory budgets (`hub-revb-eco`), the
   revision folders (`make revb`) and the hand-off of both revisions with
-  plain per-corner constraints and a manifest (`make handoff`) exist. The
-  top's ECO has not run to the end (revb-eco-1), and nothing has run on a
-  closed revision A. On the hub of signoff-3 and the flow's parasitics, the
-  revision B budgets miss setup by 20.0 ps (`mem1_in_valid` to the input
-  clock gate, handoff-sdc-1), which the hub's revision B repair is for.
+  plain per-corner constraints and a manifest (`make handoff`) exist. Both
+  partitions keep revision A's layout in revision B (6c91163): the hub's
+  meets the 578 ps memory budgets at its pins unchanged (signoff-23,
+  signoff-24), where the hub of signoff-3 had missed them by 20.0 ps on the
+  flow's parasitics (handoff-sdc-1). Their clock arrivals equal revision
+  A's (clock-revb-2), and the comparison fails on a resized clock buffer of
+  the revision A hub (clock-revb-faults-2). Their revision B runs end
+  `SIGNOFF OPEN` only because the frozen check refuses a layout equal to
+  its start ('tool:' rows; `make revb-same` stands in). The hub's repair
+  under the revision B budgets (`make REVB_ECO_srf_hub=hub-revb-eco`) stops
+  with RSZ-0074 on a net that revision A's repair changed, the cause of
+  the second pass's stop (close-11). The top's ECO has not run to the end
+  (revb-eco-1) and waits for a signed-off revision A top.
 
 ## Tools
 
@@ -278,7 +298,8 @@ level, the four-state reset simulation and its fault case, the flow of both
 partitions through placement and of the top through synthesis, the
 placed-design and floorplan checks with the floorplan check's fault case, the
 clock tree stage's scan reorder on the placed bank with its fault case, the
-hub FIFO depth check and the hand-off collection with their fault cases, and
+hub FIFO depth check, the hand-off collection and the revision B
+unchanged-level check with their fault cases, and
 `signoff run --early` on every level.
 
 Other targets:
@@ -297,8 +318,9 @@ Other targets:
 | `make top-eco` | the top's repair after routing |
 | `make top-revb`, `make top-revb-faults` | the top's revision B ECO from build/srf_top_reva into build/srf_top_revb, and its checks on their fault case |
 | `make revb` | revision A copied into the revision folders, the partitions' revision B, and the top's ECO, final report, GDS and views |
-| `make signoff-revb` | `signoff run` on every level's revision B configuration, then `make clock-revb` |
+| `make signoff-revb` | `signoff run` on every level's revision B configuration, then `make clock-revb` and `make revb-same` |
 | `make clock-revb`, `make clock-revb-faults` | every register's clock arrival in revision B against revision A, and the comparison on a resized clock buffer |
+| `make revb-same`, `make revb-same-faults` | every file of an unchanged level's revision B folder against revision A's, byte for byte, and the check on a changed byte, an added view and a missing database |
 | `make handoff`, `make handoff-faults` | GDS, LEF, Liberty, netlist, SPEF and each mode's SDC of both revisions of every level in build/handoff with MANIFEST.tsv, and the collection on fake trees with a missing and an empty view |
 | `make bench` | the design checks and the testbench through `signoff` |
 | `bash tb/run.sh [TEST ...]` | the testbench alone, with Verilator |
