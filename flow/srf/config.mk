@@ -59,7 +59,7 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(SRF_FLOW)/pdn.tcl
 # Fix the grant registers at the banks' grant pins once the rows are cut
-export POST_PDN_TCL = $(SRF_FLOW)/grant_place.tcl
+export POST_PDN_TCL = $(SRF_FLOW)/post_pdn.tcl
 
 # Scan
 # The top's own flops become scan flops after the floorplan. After global

@@ -11,7 +11,8 @@ srf_backend_views = $(srf_backend)/views
 # Inputs of each stage
 srf_view_inputs = flow/srf/abstract.tcl \
 	$(foreach p,$(srf_partitions),$(BUILD)/$(p)/results/3_place.odb $(BUILD)/$(p)/results/3_place.sdc)
-srf_floorplan_inputs = flow/srf/floorplan.tcl flow/srf/pins.tcl flow/srf/pdn.tcl flow/scripts/scan_swap.tcl flow/srf/grant_place.tcl
+srf_floorplan_inputs = flow/srf/floorplan.tcl flow/srf/pins.tcl flow/srf/pdn.tcl flow/scripts/scan_swap.tcl flow/srf/grant_place.tcl \
+	flow/srf/post_pdn.tcl flow/srf/pdn_junction.tcl
 srf_place_inputs = flow/srf/global_place_hook.tcl flow/srf/scan_stitch.tcl flow/scripts/scan_ports.tcl \
 	flow/scripts/supply_connect.tcl flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl
 srf_report_inputs = flow/srf/report_place.tcl
