@@ -140,7 +140,52 @@ still stops on any other driver. On the scratch copy, after
 ``remove_buffers`` and ``buffer_ports``, every scan output got its buffer
 and nine tie cells went. The top's placement then ran through.
 
-TOP-STAGES
+Its clock tree stage then ran (setup +0.7 ps, hold +9.8 ps at the fast
+corner; the top's registers' clock spread 32.8 ps slow, the partitions
+from -0.6 ps (bank 3) to +7.2 ps (the hub) about the top's mean), and its global routing stopped after 27
+minutes with GRT-0116: 6 overflow after 30 extra iterations, the clock
+non-default rule dropped on one net, and 30 more. Every congestion report
+(iterations 5 to 30, and the last) lies in one grid column, x = 82.08 to
+82.65 um, between y = 192 and 214 um: horizontal congestion of one track
+(capacity 12 to 22, usage one more), on the hub's and banks' lane buses,
+the lane pipe's nets and two clock nets. That is the corridor east of the
+hub, between the hub's east edge (69.6 um), the foot's east edge (89.6 um)
+and bank 0's north edge (191 um), where close-8's top route had cleared its
+last congestion (x = 82 um, y = 190 to 210 um). Read on the failed
+database: the column holds the M5 strap pair of the top's grid at x = 82.2
+to 82.5 um, whose via stacks (M2 to M3, M3 to M4 and M4 to M5, with an M3
+landing piece) sit on the M1 and M2 rails at every row and take horizontal
+tracks on M2 to M4 there. The scan output buffers of 48fde19 lie at the
+arm's north edge (x = 205 to 214 um), far from it; the placement differs
+from close-9's as a whole, so the junction, which had cleared last there,
+now did not.
+
+3a84c3b removes those stacks in the rows from y = 191 to 216 um after the
+grid is built (352 shapes; the straps, their vias to M6 and the rails stay,
+fed by the strap pairs 5.4 um to either side). Its guards were seen
+stopping on the database before the grid (FLW-0861, no supply net) and on
+a grid whose stacks it had already removed (FLW-0862). The top then ran
+again from its floorplan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage (3a84c3b)
+     - Setup / hold (fast)
+     - Spread over all levels, slow (fast)
+     - Partitions from the top's mean, slow
+   * - Clock tree (the same figures as before the grid change)
+     - +0.7 / +9.8 ps
+     - top's own registers 32.8 (34.0) ps
+     - bank 0 +0.9, bank 1 +5.3, bank 2 +1.3, bank 3 -0.6, hub +7.2
+   * - Global route: no overflow after 7 extra iterations, 4 minutes
+     - -7.8 (TNS -7.8) / +9.8 ps
+     - 104.4 (60.5) ps
+     - bank 0 +1.3, bank 1 +15.7, bank 2 -4.1, bank 3 -16.8, hub +18.0
+
+The global route ran through with no overflow in 4 minutes, against 27
+minutes and 6 overflow before the grid change, on the same placement and
+clock tree. TOP-ROUTE
 
 Machine time
 ============

@@ -117,7 +117,12 @@ revision B runs end `SIGNOFF OPEN` on frozen and goals, each a 'tool:' row
 in signoff/pending, with `make revb-same` standing in (signoff-21,
 signoff-24). The top's placement stopped on its scan outputs, which
 timing-driven placement leaves driven by tie cells; 48fde19 gives each a
-port buffer, and the top then ran on the new partitions (close-11).
+port buffer. Its global route then overflowed by one track in one grid
+column of the corridor east of the hub, where an M5 strap pair's via
+stacks take horizontal tracks at every row; 3a84c3b removes those stacks
+in the crossing's rows, and the top then routed globally without overflow
+(close-11). Its repair after routing and its sign-off on these partitions
+have not run.
 **The top is not signed off**: only a `SIGNOFF PASS` from the
 `signoff` command counts as sign-off.
 
@@ -246,9 +251,12 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   scratch run from close-9's routed top its routed result read hold
   +1.0 ps and setup +11.3 ps (close-10, not judged by sign-off). Slew
   388.6 ps at `scan_out[1]` to `scan_out[3]`: the top's scan stitch removed
-  the buffers beside those ports; it keeps them since c39ed11, which the top
-  has not been placed with. Levels: the top must run again, from its
-  placement, on the partitions that pass.
+  the buffers beside those ports; since 48fde19 each scan output has a
+  port buffer of its own beside its port (c39ed11's form stopped the top's
+  placement, since timing-driven placement leaves those ports driven by tie
+  cells; close-11). Levels: the top runs again on the partitions of
+  signoff-18 and signoff-22 (close-11); it is placed with the port buffers
+  and routed globally, and has not yet been repaired or judged by sign-off.
 - Clock budgets: the partitions' insertion and skew are over their shares of
   280 ps and 40 ps (bank mean 324.5 ps, skew 46.0 ps after its tree, close-1)
   and the skew over all levels was 104.4 ps against 100 (signoff-2), and
