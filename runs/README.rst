@@ -1119,6 +1119,16 @@ Function runs
      - ``bash .ci/run`` on a fresh clone with an empty HOME, after the repair's single pass and the extraction's supply rules (the repair stage is not in CI), beside the bank's repair route
      - 23 steps passed, 0 failed, 9 minutes in all
      - none
+   * - ci-32
+     - af99451
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, with the revision B unchanged-level check's fault case added, beside the top's global route
+     - 24 steps passed, 0 failed, 13 minutes in all
+     - none
+   * - ci-33
+     - 37d08c0
+     - ``bash .ci/run`` on a fresh clone with an empty HOME, beside the top's detailed route; the commit holds the top's scan output buffers (48fde19) and the grid change at the bus crossing (3a84c3b), which CI's steps do not reach (they take the top through synthesis only), and the unchanged hub in revision B (6c91163)
+     - 24 steps passed, 0 failed, 14 minutes in all
+     - none
    * - handoff-sdc-1
      - ba99688, with its scripts before commit
      - ``scripts/handoff_sdc.tcl`` on copies of the hub of signoff-3 and the top of top-route-1 (earlier outline), both modes, three corners each, and on the hub with the revision B constraints; ``make handoff-sdc-faults``

@@ -64,7 +64,7 @@ Sign-off of revision A
   port registers 36.3 ps from the mean (at most 53.3). Its figures in
   runs/signoff.csv equal signoff-17's, so the file did not change.
 - signoff-22, ``signoff run signoff/srf_hub.toml --record`` at c8e3195
-  (the hub's inputs as at a47d40a), 12 minutes beside the top's
+  (the hub's inputs as at a47d40a), 11 minutes beside the top's
   placement: ``SIGNOFF PASS srf_hub``, 27 checks. Setup +43.0 ps
   (``hub_grant[1]`` to an input FIFO entry's clock gate), hold +7.3 ps,
   clock slew 47.1 ps, port registers 35.2 ps from the mean.
@@ -97,8 +97,13 @@ buffers), no setup violation at its margin of 25 ps, and 2 hold endpoints
 under its 10 ps margin (2 buffers; the worst at +1.2 ps), then stopped in
 its second slew repair with RSZ-0074 on ``net5161`` (driven by
 ``place5188``, 17 of 18 pins reached by its global route), one of the 267
-nets that revision A's repair had changed: the cause read in close-10 for
-the second pass. So the unchanged hub was judged under the revision B
+nets that revision A's repair had changed. Read with a short script in a
+scratch folder: one of its pins is the input of ``wire7543``, a wire
+buffer that revision A's repair added, whose access point lies at
+y = 155.025 um, in the grid row below the one that the net's guides cover
+at that column; the cause read in close-10 for the second pass. A count of
+such pins over the whole database, by guide boxes, was not exact enough to
+list them all, and was not kept. So the unchanged hub was judged under the revision B
 configuration:
 
 - signoff-23, ``signoff run signoff/srf_hub_revb.toml`` at 48fde19 on the
@@ -111,11 +116,16 @@ configuration:
   memory paths built for 555 ps intend, and adds the hub's two 'tool:'
   rows. ``make revb-same``: 10 files equal on each partition.
 - signoff-24, ``signoff run signoff/srf_hub_revb.toml --record`` at
-  6c91163: see the runs table.
+  6c91163, 12 minutes: ``SIGNOFF OPEN srf_hub_revb``, 26 checks pass,
+  open only on frozen and goals; setup +43.0 ps, hold +7.3 ps.
 
 ``make clock-revb REVB_LEVELS='srf_bank srf_hub'`` (clock-revb-2) wrote
 every register's clock arrival of both revisions at the slow and fast
-corners from the extracted parasitics: see the runs table.
+corners from the extracted parasitics: all 11,690 registers at their
+revision A arrival, ``CLOCK_COMPARE PASS``. ``make clock-revb-faults``
+(clock-revb-faults-2) resized the leaf buffer of 30 of the hub's registers
+from ``BUFx12`` to ``BUFx4`` in a copy: up to 17.4 ps late at the slow
+corner and 8.9 ps at the fast, and the comparison failed, as it must.
 
 The top
 =======
@@ -191,4 +201,7 @@ Machine time
 ============
 
 Bank and hub from synthesis side by side: 1 h 58 min and 2 h 54 min; the
-routers took 16.4 and 13.9 GB. Sign-off: bank 7 minutes, hub 12 minutes.
+routers took 16.4 and 13.9 GB. Sign-off: bank 6 to 7 minutes a run, hub
+11 to 12 minutes. The top from its floorplan to the end of its global
+route: 15 minutes at 3a84c3b (its failed global route alone had taken 27).
+CI (ci-32) took 13 minutes beside the top's global route.
