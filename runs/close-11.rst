@@ -195,7 +195,22 @@ again from its floorplan:
 
 The global route ran through with no overflow in 4 minutes, against 27
 minutes and 6 overflow before the grid change, on the same placement and
-clock tree. TOP-ROUTE
+clock tree. The detailed route (six threads) converged to 0 faults in 45 min 14 s
+at 14.7 GB (6,057, 933, 846, 40, 5, 3, 3 and 0 faults after its eight
+passes), beside CI. The repair after routing then started; its first pass, at 3a84c3b:
+
+- Routed and extracted, before repair: setup -16.7 ps (TNS -23.0 ps), hold
+  -18.0 ps at the fast corner (TNS -535.3 ps), 260 slew pins.
+- The feed step added 2 pad stages and removed 3, and one register clock
+  pin got a twin leaf buffer.
+- Repair estimate: setup +8.8 ps, hold +10.2 ps at the fast corner, no
+  slew pin (close-9's left three at ``scan_out[1]`` to ``scan_out[3]``);
+  270 cells added, 6 resized, 3 removed, 557 nets to route again.
+
+Its routing step was stopped by hand after 5.6 minutes, before its end,
+to commit these records; nothing of it was kept. The build folder
+holds the top through its detailed route (``route.done``), so ``make``
+starts the top again from this repair.
 
 Machine time
 ============

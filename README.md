@@ -121,8 +121,10 @@ port buffer. Its global route then overflowed by one track in one grid
 column of the corridor east of the hub, where an M5 strap pair's via
 stacks take horizontal tracks at every row; 3a84c3b removes those stacks
 in the crossing's rows, and the top then routed globally without overflow
-(close-11). Its repair after routing and its sign-off on these partitions
-have not run.
+and in detail to 0 faults; its repair's estimate reads setup +8.8 ps, hold
++10.2 ps and no slew pin, and its routing was stopped by hand before its
+end (close-11). Its repaired result and its sign-off on these
+partitions have not run.
 **The top is not signed off**: only a `SIGNOFF PASS` from the
 `signoff` command counts as sign-off.
 
@@ -256,7 +258,8 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   placement, since timing-driven placement leaves those ports driven by tie
   cells; close-11). Levels: the top runs again on the partitions of
   signoff-18 and signoff-22 (close-11); it is placed with the port buffers
-  and routed globally, and has not yet been repaired or judged by sign-off.
+  and routed to 0 faults, its repair estimate has no slew pin, and it has
+  not yet been repaired or judged by sign-off.
 - Clock budgets: the partitions' insertion and skew are over their shares of
   280 ps and 40 ps (bank mean 324.5 ps, skew 46.0 ps after its tree, close-1)
   and the skew over all levels was 104.4 ps against 100 (signoff-2), and
