@@ -368,8 +368,8 @@ revb: $(revb_levels)
 	@echo "revb: every level of revision B is in place"
 
 # Sign off every level of revision B, compare the clock trees with
-# revision A, and compare each unchanged level's files with revision A's. Every run goes on after a failed one, and the target fails if
-# any did.
+# revision A, and compare each unchanged level's files with revision A's.
+# Every run goes on after a failed one, and the target fails if any did.
 signoff-revb: $(revb_levels)
 	@failed=""; \
 	for level in $(REVB_LEVELS); do \

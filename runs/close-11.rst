@@ -134,7 +134,7 @@ The top
 23:51 (30 seconds) once the partitions were placed; its floorplan waited
 for both partitions' routed views.
 
-Its placement stopped at a47d40a with FLW-0855: ``scan_out[0] is not
+Its placement stopped at c8e3195 (the top's scripts as at a47d40a) with FLW-0855: ``scan_out[0] is not
 driven by a port buffer of its own``. Read on a scratch copy of the top's
 ``3_2_place_iop.odb``: before global placement each scan output is driven
 by the synthesized ``BUFx2`` from a tie cell, as c39ed11's check had read
