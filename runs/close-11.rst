@@ -220,3 +220,14 @@ routers took 16.4 and 13.9 GB. Sign-off: bank 6 to 7 minutes a run, hub
 11 to 12 minutes. The top from its floorplan to the end of its global
 route: 15 minutes at 3a84c3b (its failed global route alone had taken 27).
 CI (ci-32) took 13 minutes beside the top's global route.
+
+Hand steps
+==========
+
+- The top's repair routing was stopped by hand (above).
+- ``make -n signoff-revb`` at 4d27a69, meant as a dry run, ran the
+  target's recipe, since that line calls ``$(MAKE)``: ``signoff run`` on
+  the bank's and the hub's revision B configurations without
+  ``--record`` (both ``SIGNOFF OPEN``, as signoff-21 and signoff-24) and
+  on the top's (``SIGNOFF FAIL``, its revision B layout does not exist),
+  20 minutes in all. Nothing in the build folder's levels changed.
