@@ -27,17 +27,21 @@ sdc = ["constraints/srf_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
-# Hardened partitions
+# Hardened partitions. Each names its own revision A sign-off run: revision
+# B of a partition is the same layout, and its run (which stays open on the
+# frozen check) would otherwise be the one found for this GDS.
 [[macro]]
 name = "srf_bank"
 lef = "$views/srf_bank.lef"
 gds = "build/srf_bank/results/6_final.gds"
+report = "build/signoff/srf_bank/report.json"
 lib = { slow = "$views/srf_bank_slow.lib", typical = "$views/srf_bank_typ.lib", fast = "$views/srf_bank_fast.lib" }
 
 [[macro]]
 name = "srf_hub"
 lef = "$views/srf_hub.lef"
 gds = "build/srf_hub/results/6_final.gds"
+report = "build/signoff/srf_hub/report.json"
 lib = { slow = "$views/srf_hub_slow.lib", typical = "$views/srf_hub_typ.lib", fast = "$views/srf_hub_fast.lib" }
 
 # Scan

@@ -40,12 +40,14 @@ name = "fakeram_256x128"
 name = "srf_bank"
 lef = "$views/srf_bank.lef"
 gds = "build/srf_bank_revb/results/6_final.gds"
+report = "build/signoff/srf_bank_revb/report.json"
 lib = { slow = "$views/srf_bank_slow.lib", typical = "$views/srf_bank_typ.lib", fast = "$views/srf_bank_fast.lib" }
 
 [[macro]]
 name = "srf_hub"
 lef = "$views/srf_hub.lef"
 gds = "build/srf_hub_revb/results/6_final.gds"
+report = "build/signoff/srf_hub_revb/report.json"
 lib = { slow = "$views/srf_hub_slow.lib", typical = "$views/srf_hub_typ.lib", fast = "$views/srf_hub_fast.lib" }
 
 # Scan
