@@ -71,7 +71,7 @@ clock-revb-faults:
 # views. Each run empties the folder's results, logs, reports and objects.
 REVB_FROM ?= srf_top_reva
 REVB_TO ?= srf_top_revb
-REVB_ECO_CORES ?= 2
+REVB_ECO_CORES ?= $(call route_cores,srf)
 REVB_ROUTE_LAST_PASS ?= $(ROUTE_LAST_PASS)
 revb_eco_from = $(CURDIR)/$(BUILD)/$(REVB_FROM)
 revb_eco_to = $(CURDIR)/$(BUILD)/$(REVB_TO)

@@ -103,8 +103,46 @@ foreach net [$block getNets] {
   }
 }
 
+# Collect the clock wires that run along the band
+# The clock tree is frozen, and its insertion delays must stay within 5 ps
+# of revision A's. A bus wire beside a clock wire, or on M6 right above an
+# M4 clock wire, adds coupling to the clock net: a trial with the bus on
+# every free track moved register clock arrivals by up to 16.5 ps
+# (close-12). So the bus keeps three of its layer's pitches from a clock
+# wire on its own layer, and one pitch from one two layers below or above.
+# Wires shorter than 1 um (a via's landing) are left out.
+set clock_wires {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach segment [revb_wire_segments $net] {
+    lassign $segment layer_name x_low y_low x_high y_high
+    if {$y_high < $low || $y_low > $high || $x_high < $hub_x || max($x_high - $x_low, $y_high - $y_low) < $dbu} {
+      continue
+    }
+    dict lappend clock_wires $layer_name [list $y_low $y_high]
+  }
+}
+set keep_off {}
+foreach layer_name {M4 M6} {
+  set layer [$tech findLayer $layer_name]
+  set level [$layer getRoutingLevel]
+  foreach {other reach} [list $layer_name [expr {3 * [$layer getPitch]}] \
+      M[expr {$level - 2}] [$layer getPitch] M[expr {$level + 2}] [$layer getPitch]] {
+    if {[dict exists $clock_wires $other]} {
+      foreach span [dict get $clock_wires $other] {
+        dict lappend keep_off $layer_name [list [expr {[lindex $span 0] - $reach}] [expr {[lindex $span 1] + $reach}]]
+      }
+    }
+  }
+}
+foreach layer_name [lsort [dict keys $clock_wires]] {
+  revb_figure band_${layer_name}_clock_wires [llength [dict get $clock_wires $layer_name]]
+}
+
 # Return whether a wire of the layer on track y would touch a strap
-proc blocked {layer_name y} {
+proc on_strap {layer_name y} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set reach [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
   if {![dict exists $::straps $layer_name]} {
@@ -118,59 +156,126 @@ proc blocked {layer_name y} {
   return 0
 }
 
+# Return whether a wire of the layer on track y would come near a clock wire
+proc near_clock {layer_name y} {
+  if {![dict exists $::keep_off $layer_name]} {
+    return 0
+  }
+  foreach span [dict get $::keep_off $layer_name] {
+    if {$y >= [lindex $span 0] && $y <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Return whether the bus may not take track y of the layer
+proc blocked {layer_name y} {
+  return [expr {[on_strap $layer_name $y] || [near_clock $layer_name $y]}]
+}
+
 # Count the band's free tracks on M4 and M6
 foreach layer_name {M4 M6} {
   set free 0
   set total 0
+  set near 0
   foreach y [[$block findTrackGrid [$tech findLayer $layer_name]] getGridY] {
     if {$y >= $low && $y <= $high} {
       incr total
-      if {![blocked $layer_name $y]} {
+      if {![on_strap $layer_name $y]} {
         incr free
+        if {[near_clock $layer_name $y]} {
+          incr near
+        }
       }
     }
   }
   set hub_pins [llength [lsearch -all -index 5 $ports $layer_name]]
   revb_figure band_${layer_name}_tracks $total
   revb_figure band_${layer_name}_tracks_free_of_straps $free
+  revb_figure band_${layer_name}_tracks_near_clock_wires $near
   revb_figure band_${layer_name}_hub_pins $hub_pins
 }
 
-# Give every net a track of its hub pin's layer
-# Each net runs level with its hub pin on that pin's layer, so the bus
-# splits between M4 and M6 as the hub's pins do and no net changes layer
-# along the spine. A net whose track a strap covers takes the nearest free
-# track of the same layer.
-set taken {}
-foreach entry $ports {
-  dict set taken [lindex $entry 5],[lindex $entry 0] 1
+# Give the bus the plan's layer, M6, where the band has room
+# The plan runs the network bus on M6 along the spine's reserved tracks.
+# The band level with the hub's network pins has fewer M6 tracks free of
+# straps than there are nets, so the surplus keeps its hub pin's layer: M4
+# nets spread evenly over the band. Every other net takes a free M6 track,
+# in the order of the hub pins, so that no two M6 nets cross, each as near
+# its hub pin as that order allows; a net whose hub pin is on M4 or off its
+# track changes layer and track in a via stack beside the hub. A net that
+# stays on M4 runs level with its hub pin, or on the nearest free M4 track
+# when a strap covers that one.
+set free_m6 {}
+foreach track [[$block findTrackGrid [$tech findLayer M6]] getGridY] {
+  if {$track >= $low && $track <= $high && ![blocked M6 $track]} {
+    lappend free_m6 $track
+  }
 }
+set m4_nets [lsearch -all -index 5 $ports M4]
+set surplus [expr {max(0, [llength $ports] - [llength $free_m6])}]
+if {$surplus > [llength $m4_nets]} {
+  utl::error FLW 916 "[llength $free_m6] free M6 tracks and [llength $m4_nets] M4 hub pins cannot carry [llength $ports] nets"
+}
+set keep_m4 {}
+for {set i 0} {$i < $surplus} {incr i} {
+  dict set keep_m4 [lindex $m4_nets [expr {int(($i + 0.5) * [llength $m4_nets] / $surplus)}]] 1
+}
+set m6_count [expr {[llength $ports] - $surplus}]
+set taken {}
 set assigned {}
 set shifted 0
+set offset_max 0
+set next 0
+set placed_m6 0
+set index 0
 foreach entry $ports {
-  lassign $entry y port direction buffers hub_pin layer_name
-  if {[blocked $layer_name $y]} {
-    set tracks [[$block findTrackGrid [$tech findLayer $layer_name]] getGridY]
-    set best ""
-    foreach track $tracks {
-      if {$track < $low || $track > $high || [blocked $layer_name $track] || [dict exists $taken $layer_name,$track]} {
-        continue
-      }
-      if {$best eq "" || abs($track - $y) < abs($best - $y)} {
-        set best $track
+  lassign $entry y port direction buffers hub_pin hub_layer
+  if {![dict exists $keep_m4 $index]} {
+    # The nearest free M6 track that leaves one for each M6 net after this one
+    set last [expr {[llength $free_m6] - ($m6_count - $placed_m6)}]
+    set best $next
+    for {set k $next} {$k <= $last} {incr k} {
+      if {abs([lindex $free_m6 $k] - $y) < abs([lindex $free_m6 $best] - $y)} {
+        set best $k
       }
     }
-    if {$best eq ""} {
-      utl::error FLW 913 "No free $layer_name track in the band for $port"
+    set track [lindex $free_m6 $best]
+    set next [expr {$best + 1}]
+    incr placed_m6
+    set layer_name M6
+  } else {
+    set layer_name M4
+    set track $y
+    if {[blocked M4 $y] || [dict exists $taken M4,$y]} {
+      set track ""
+      foreach candidate [[$block findTrackGrid [$tech findLayer M4]] getGridY] {
+        if {$candidate < $low || $candidate > $high || [blocked M4 $candidate] || [dict exists $taken M4,$candidate]} {
+          continue
+        }
+        if {$track eq "" || abs($candidate - $y) < abs($track - $y)} {
+          set track $candidate
+        }
+      }
+      if {$track eq ""} {
+        utl::error FLW 913 "No free M4 track in the band for $port"
+      }
     }
-    dict set taken $layer_name,$best 1
-    set y $best
+    dict set taken M4,$track 1
+  }
+  if {$track != $y || $layer_name ne $hub_layer} {
     incr shifted
   }
-  lappend assigned [list $y $port $direction $buffers $hub_pin $layer_name]
+  set offset_max [expr {max($offset_max, abs($track - $y))}]
+  lappend assigned [list $track $port $direction $buffers $hub_pin $layer_name $hub_layer]
+  incr index
 }
 set ports $assigned
-revb_figure network_tracks_shifted_off_straps $shifted
+revb_figure network_nets_on_M6 $placed_m6
+revb_figure network_nets_on_M4 $surplus
+revb_figure network_nets_off_their_hub_pin_track $shifted
+revb_figure network_track_offset_max_um [expr {$offset_max / double($dbu)}] %.3f
 
 # Route globally once, so that the incremental route has the usage
 if {![grt::have_routes]} {
@@ -191,11 +296,17 @@ foreach entry $ports {
 puts "ECO: [llength $ports] network pins placed on the east edge"
 
 # Place three repeaters a net
-# The port buffer moves into the east port ring and two more go at a third
-# and two thirds of the run to the hub pin. They are placed explicitly
-# rather than by repair_design, which would buffer and resize nets outside
-# the bus and does not spread a set count evenly.
-set repeater BUFx6f_ASAP7_75t_L
+# The port buffer moves into the east port ring, and two more go along the
+# run. On an input they stand at a third and two thirds of the run to the
+# hub pin. An output's first repeater stands beside the hub pin instead:
+# the hub's network outputs are timed in its view at 476 ps from the clock
+# into 1.4 fF and 592 ps into 46 fF, the wire of a third of the run, which
+# cost a trial 100 ps of setup at the network outputs (close-12); its second
+# stands halfway to the ring. They are placed explicitly rather than by
+# repair_design, which would buffer and resize nets outside the bus and does
+# not spread a set count evenly. Each is a BUFx12f: on 46 fF it is 19 ps
+# faster than a BUFx6f at the slow corner, for 1.1 fF more at its input.
+set repeater BUFx12f_ASAP7_75t_L
 set repeaters_per_net 3
 set master [[ord::get_db] findMaster $repeater]
 set ring_x [expr {$east - 4.0}]
@@ -203,12 +314,18 @@ set start_x [expr {$hub_x / double($dbu)}]
 
 # Return the x in um of a net's repeater, stage 1 nearest the hub and the last in the ring
 # Neighbouring nets are staggered, so that their pins do not pile up in one column.
-proc repeater_x {stage index} {
-  set x [expr {$::start_x + ($::ring_x - $::start_x) * $stage / double($::repeaters_per_net)}]
-  if {$stage < $::repeaters_per_net} {
-    set x [expr {$x + (($index % 5) - 2) * 2.0}]
+proc repeater_x {stage index direction} {
+  set n $::repeaters_per_net
+  if {$stage == $n} {
+    return $::ring_x
   }
-  return $x
+  if {$direction eq "INPUT"} {
+    set x [expr {$::start_x + ($::ring_x - $::start_x) * $stage / double($n)}]
+    return [expr {$x + (($index % 5) - 2) * 2.0}]
+  }
+  set first [expr {$::start_x + 3.0}]
+  set x [expr {$first + ($::ring_x - $first) * ($stage - 1) / double($n - 1)}]
+  return [expr {$x + ($index % 5) * 1.5}]
 }
 
 set bus_cells {}
@@ -239,7 +356,7 @@ foreach entry $ports {
   }
   for {set stage [expr {$repeaters_per_net - 1}]} {$stage >= 1} {incr stage -1} {
     set inserted [insert_buffer -buffer_cell $repeater -load_pins [list $load] \
-      -location [list [repeater_x $stage $index] [expr {$y / double($dbu)}]] \
+      -location [list [repeater_x $stage $index $direction] [expr {$y / double($dbu)}]] \
       -buffer_name revb_repeater -net_name revb_bus]
     set name [get_full_name $inserted]
     dict set bus_cells $name 1
@@ -253,10 +370,10 @@ foreach entry $ports {
 # Collect the bus nets with the layer of each
 set bus_nets {}
 foreach entry $ports {
-  lassign $entry y port direction buffers hub_pin layer_name
+  lassign $entry y port direction buffers hub_pin layer_name hub_layer
   lassign [revb_network_chain $port $hub] chain nets
   foreach net $nets {
-    dict set bus_nets [$net getName] [list $layer_name $y]
+    dict set bus_nets [$net getName] [list $layer_name $y $hub_layer $port]
   }
 }
 puts "ECO: [dict size $bus_cells] repeaters on [dict size $bus_nets] bus nets"
@@ -330,7 +447,7 @@ if {[info exists ::env(SRF_REVB_FAULTS)] && $::env(SRF_REVB_FAULTS) ne ""} {
 
 # Check the network pins
 # Every pin must be on the east edge, level with the hub's pins, on a track
-# of its hub pin's layer.
+# of its assigned layer.
 set misplaced {}
 foreach entry $ports {
   lassign $entry y port direction buffers hub_pin layer_name
@@ -344,7 +461,7 @@ foreach entry $ports {
   }
 }
 revb_verdict east_pins [expr {![llength $misplaced]}] \
-  "[expr {[llength $ports] - [llength $misplaced]}] of [llength $ports] network pins on the east edge on their hub pin's layer [lrange $misplaced 0 4]"
+  "[expr {[llength $ports] - [llength $misplaced]}] of [llength $ports] network pins on the east edge on their tracks' layer [lrange $misplaced 0 4]"
 
 # Check the repeaters of every network net
 set counts {}
@@ -517,7 +634,7 @@ foreach layer [$tech getLayers] {
 }
 set bus_guides {}
 dict for {name track} $bus_nets {
-  lassign $track layer_name y
+  lassign $track layer_name y hub_layer port
   set top [lsearch $routing_layers $layer_name]
   set xs {}
   set rects {}
@@ -530,13 +647,21 @@ dict for {name track} $bus_nets {
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
     lappend xs [$box xMin] [$box xMax]
-    if {[$iterm getInst] eq $hub} {
-      continue
-    }
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [gcell_span $grid_x [$box xMin] [$box xMax] [$die xMax]] column_low column_high
+    set bottom 0
+    set east_x [$box xMax]
+    if {[$iterm getInst] eq $hub} {
+      # At the hub, a stack from the pin's layer up to the track's, and M5
+      # for a jog on one layer, reaching two gcells east of the hub's edge
+      if {$hub_layer eq $layer_name && $pin_y == $y} {
+        continue
+      }
+      set bottom [expr {min([lsearch $routing_layers $hub_layer], $top - 1)}]
+      set east_x [expr {$east_x + 2 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+    }
+    lassign [gcell_span $grid_x [$box xMin] $east_x [$die xMax]] column_low column_high
     lassign [gcell_span $grid_y [expr {min($pin_y, $y)}] [expr {max($pin_y, $y)}] [$die yMax]] stack_low stack_high
-    foreach layer [lrange $routing_layers 0 $top] {
+    foreach layer [lrange $routing_layers $bottom $top] {
       lappend rects "$column_low $stack_low $column_high $stack_high $layer"
     }
   }

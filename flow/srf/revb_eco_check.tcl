@@ -59,52 +59,50 @@ revb_figure clock_arrival_change_ps $shift %.2f
 revb_verdict clock_arrivals [expr {abs($shift) <= 5.0}] "largest register clock arrival change [format %.2f $shift] ps, 5 ps allowed"
 
 # Measure the bus's routed wires by layer
+# A port's bus is the chain of nets from its pin to the hub, and at least
+# 80% of the chain's wire must run on its track's layer. The short nets at
+# either end (the port buffer's, and an output's first repeater's beside
+# the hub) are mostly the stacks down to the cells, so a chain is judged
+# as a whole.
 set lengths {}
-set off_layer 0
+set chains {}
+set chains_on {}
 set file [open $::env(OBJECTS_DIR)/revb_bus_nets.txt]
 set nets 0
 while {[gets $file line] >= 0} {
-  lassign $line name layer_name y
+  lassign $line name layer_name y hub_layer port
+  if {$port eq ""} {
+    revb_verdict bus_routed 0 "bus net $name names no port"
+    continue
+  }
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     revb_verdict bus_routed 0 "bus net $name has no wire"
     continue
   }
   incr nets
-  set own {}
-  set paths [odb::new_dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape getType] != 2} {
-        continue
-      }
-      set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-      dict incr own [[$shape getTechLayer] getName] $length
-    }
-  }
-  odb::delete_dbWirePathItr $paths
-  set total [tcl::mathop::+ 0 {*}[dict values $own]]
-  set on [expr {[dict exists $own $layer_name] ? [dict get $own $layer_name] : 0}]
-  if {$total > 0 && $on < 0.8 * $total} {
-    incr off_layer
-  }
-  dict for {layer length} $own {
+  foreach segment [revb_wire_segments $net] {
+    lassign $segment layer x_low y_low x_high y_high
+    set length [expr {max($x_high - $x_low, $y_high - $y_low)}]
     dict incr lengths $layer $length
+    dict incr chains $port $length
+    dict incr chains_on $port [expr {$layer eq $layer_name ? $length : 0}]
   }
 }
 close $file
+set off_layer {}
+dict for {port total} $chains {
+  if {[dict get $chains_on $port] < 0.8 * $total} {
+    lappend off_layer $port
+  }
+}
 set dbu [$block getDbUnitsPerMicron]
 set wire [tcl::mathop::+ 0 {*}[dict values $lengths]]
 revb_figure network_wire_length_um [expr {$wire / double($dbu)}] %.0f
 foreach layer_name [lsort [dict keys $lengths]] {
   revb_figure network_wire_pct_$layer_name [expr {100.0 * [dict get $lengths $layer_name] / $wire}] %.1f
 }
-revb_figure network_nets_off_their_layer $off_layer
-revb_verdict bus_layers [expr {$nets > 0 && $off_layer == 0}] \
-  "$off_layer of $nets bus nets have less than 80% of their wire on their track's layer"
-
+revb_figure network_ports_off_their_layer [llength $off_layer]
+revb_verdict bus_layers [expr {$nets > 0 && [dict size $chains] > 0 && ![llength $off_layer]}] \
+  "[llength $off_layer] of [dict size $chains] network ports have less than 80% of their bus's wire on their track's layer [lrange $off_layer 0 4]"
 revb_result

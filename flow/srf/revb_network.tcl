@@ -151,3 +151,25 @@ proc revb_port_slack {side ports check scene} {
   }
   return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
+
+# Return the wire segments of a net as {layer xmin ymin xmax ymax} in dbu
+proc revb_wire_segments {net} {
+  set segments {}
+  if {[$net getWire] eq "NULL"} {
+    return $segments
+  }
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape getType] == 2} {
+        lappend segments [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $paths
+  return $segments
+}
