@@ -277,10 +277,18 @@ revb_figure network_nets_on_M4 $surplus
 revb_figure network_nets_off_their_hub_pin_track $shifted
 revb_figure network_track_offset_max_um [expr {$offset_max / double($dbu)}] %.3f
 
-# Route globally once, so that the incremental route has the usage
-if {![grt::have_routes]} {
-  global_route -congestion_iterations 30 -allow_congestion
+# Route every net globally afresh, as the flow's global route stage does,
+# with the pins' access points found first, so that the incremental route
+# has the usage and the repair's estimates find every pin on its net's
+# route. The global routes that revision A's database keeps are those of
+# its own repair, where the pins of the cells that the repair added sit in
+# a grid cell beside their route once their access points are found again:
+# the repair here stopped on such a net (RSZ-0074 on _2013_, close-12).
+foreach net [$block getNets] {
+  $net clearGuides
 }
+eco_pin_access
+global_route -congestion_iterations 30 -allow_congestion
 global_route -start_incremental
 eco_progress "routed the design globally"
 
