@@ -292,6 +292,17 @@ global_route -congestion_iterations 30 -allow_congestion
 global_route -start_incremental
 eco_progress "routed the design globally"
 
+# Keep only the port buffer of each network chain. Revision A's repair may
+# have added buffers along a chain. They go before the pins move, while
+# each chain's global route still reaches its port: removed after the move,
+# the first stopped the estimate of its joined net (GRT-0703, close-12).
+foreach entry $ports {
+  set buffers [lindex $entry 3]
+  if {[llength $buffers] > 1} {
+    remove_buffers [lmap inst [lrange $buffers 1 end] {sta::find_instance [$inst getName]}]
+  }
+}
+
 # Move the network pins to the arm's east end
 set pin_length 0.24
 set east [expr {[$die xMax] / double($dbu)}]
@@ -340,9 +351,6 @@ set bus_cells {}
 foreach entry $ports {
   lassign $entry y port direction buffers
   set port_buffer [lindex $buffers 0]
-  if {[llength $buffers] > 1} {
-    remove_buffers [lmap inst [lrange $buffers 1 end] {sta::find_instance [$inst getName]}]
-  }
   if {[$port_buffer getMaster] ne $master} {
     $port_buffer swapMaster $master
   }
