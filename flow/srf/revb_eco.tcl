@@ -277,25 +277,8 @@ revb_figure network_nets_on_M4 $surplus
 revb_figure network_nets_off_their_hub_pin_track $shifted
 revb_figure network_track_offset_max_um [expr {$offset_max / double($dbu)}] %.3f
 
-# Route every net globally afresh, as the flow's global route stage does,
-# with the pins' access points found first, so that the incremental route
-# has the usage and the repair's estimates find every pin on its net's
-# route. The global routes that revision A's database keeps are those of
-# its own repair, where the pins of the cells that the repair added sit in
-# a grid cell beside their route once their access points are found again:
-# the repair here stopped on such a net (RSZ-0074 on _2013_, close-12).
-foreach net [$block getNets] {
-  $net clearGuides
-}
-eco_pin_access
-global_route -congestion_iterations 30 -allow_congestion
-global_route -start_incremental
-eco_progress "routed the design globally"
-
-# Keep only the port buffer of each network chain. Revision A's repair may
-# have added buffers along a chain. They go before the pins move, while
-# each chain's global route still reaches its port: removed after the move,
-# the first stopped the estimate of its joined net (GRT-0703, close-12).
+# Keep only the port buffer of each network chain: revision A's repair may
+# have added buffers along a chain
 foreach entry $ports {
   set buffers [lindex $entry 3]
   if {[llength $buffers] > 1} {
@@ -382,6 +365,24 @@ foreach entry $ports {
   }
   incr index
 }
+
+# Route every net globally afresh, as the flow's global route stage does,
+# with the pins' access points found first, so that the incremental route
+# has the usage and the repair's estimates find every pin on its net's
+# route. The global routes that revision A's database keeps are those of
+# its own repair, where the pins of the cells that the repair added sit in
+# a grid cell beside their route once their access points are found again:
+# the repair here stopped on such a net (RSZ-0074 on _2013_, close-12).
+# This comes after the bus's edits, which ran on the stored routes: with
+# fresh routes, removing revision A's extra chain buffers stopped where the
+# router joins the two nets' routes (GRT-0703, close-12).
+foreach net [$block getNets] {
+  $net clearGuides
+}
+eco_pin_access
+global_route -congestion_iterations 30 -allow_congestion
+global_route -start_incremental
+eco_progress "routed the design globally"
 
 # Collect the bus nets with the layer of each
 set bus_nets {}
