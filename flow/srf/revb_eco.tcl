@@ -277,14 +277,12 @@ revb_figure network_nets_on_M4 $surplus
 revb_figure network_nets_off_their_hub_pin_track $shifted
 revb_figure network_track_offset_max_um [expr {$offset_max / double($dbu)}] %.3f
 
-# Keep only the port buffer of each network chain: revision A's repair may
-# have added buffers along a chain
-foreach entry $ports {
-  set buffers [lindex $entry 3]
-  if {[llength $buffers] > 1} {
-    remove_buffers [lmap inst [lrange $buffers 1 end] {sta::find_instance [$inst getName]}]
-  }
+# Route globally once, so that the incremental route has the usage
+if {![grt::have_routes]} {
+  global_route -congestion_iterations 30 -allow_congestion
 }
+global_route -start_incremental
+eco_progress "routed the design globally"
 
 # Move the network pins to the arm's east end
 set pin_length 0.24
@@ -334,6 +332,9 @@ set bus_cells {}
 foreach entry $ports {
   lassign $entry y port direction buffers
   set port_buffer [lindex $buffers 0]
+  if {[llength $buffers] > 1} {
+    remove_buffers [lmap inst [lrange $buffers 1 end] {sta::find_instance [$inst getName]}]
+  }
   if {[$port_buffer getMaster] ne $master} {
     $port_buffer swapMaster $master
   }
@@ -366,24 +367,6 @@ foreach entry $ports {
   incr index
 }
 
-# Route every net globally afresh, as the flow's global route stage does,
-# with the pins' access points found first, so that the incremental route
-# has the usage and the repair's estimates find every pin on its net's
-# route. The global routes that revision A's database keeps are those of
-# its own repair, where the pins of the cells that the repair added sit in
-# a grid cell beside their route once their access points are found again:
-# the repair here stopped on such a net (RSZ-0074 on _2013_, close-12).
-# This comes after the bus's edits, which ran on the stored routes: with
-# fresh routes, removing revision A's extra chain buffers stopped where the
-# router joins the two nets' routes (GRT-0703, close-12).
-foreach net [$block getNets] {
-  $net clearGuides
-}
-eco_pin_access
-global_route -congestion_iterations 30 -allow_congestion
-global_route -start_incremental
-eco_progress "routed the design globally"
-
 # Collect the bus nets with the layer of each
 set bus_nets {}
 foreach entry $ports {
@@ -412,19 +395,40 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 est::set_parasitics_src detailed_routing
 
+# Run one repair step. Revision A's database keeps the global routes of its
+# own repair, on which the pins of the cells that repair added can sit in
+# a grid cell beside their route. A step that has to estimate such a net
+# stops with RSZ-0074 (_2013_ in the slew repair, close-12; the same cause
+# as a second repair pass on revision A, close-10), and routing every net
+# globally afresh did not serve: the router left the nets that hold wires
+# as they were, and the repair stopped on one of those (close-12). Such a
+# stop is printed as a figure, and the ECO goes on: what a step left
+# undone shows in the routed checks and in sign-off.
+proc revb_repair {name args} {
+  if {[catch {uplevel #0 $args} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+      error $message
+    }
+    puts "ECO: the $name repair stopped: $message"
+    revb_figure repair_${name}_stopped 1
+  } else {
+    revb_figure repair_${name}_stopped 0
+  }
+}
+
 # Repair slew and capacitance with scan_en free
 eco_free_scan_enable
-repair_design_helper
+revb_repair slew repair_design_helper
 eco_hold_scan_enable
 eco_progress "repaired slew and capacitance"
 
 # Repair setup in the functional mode
-repair_timing_helper -setup
+revb_repair setup repair_timing_helper -setup
 eco_progress "repaired setup"
 
 # Repair hold of both modes
 eco_free_scan_enable
-repair_timing_helper -hold -max_buffer_percent 5
+revb_repair hold repair_timing_helper -hold -max_buffer_percent 5
 eco_hold_scan_enable
 eco_progress "repaired hold"
 
