@@ -12,18 +12,18 @@ srf,bench_store_credit_loop_cycles,8
 srf,bench_store_credits_best_rate,10
 srf,bench_store_credits_full_rate,10
 srf,bench_stream_bits_per_cycle,768
-srf,cell_area_um2,1784.27
+srf,cell_area_um2,1750.9
 srf,core_area_um2,162557
 srf,die_area_um2,164280
 srf,excepted_endpoints,0
 srf,exceptions,2
-srf,hold_slack_ns,-0.005727
+srf,hold_slack_ns,0.005599
 srf,period_ns,1.06667
-srf,power_mw,6.66993
-srf,setup_slack_ns,0.016325
+srf,power_mw,143.082
+srf,setup_slack_ns,0.014319
 srf,synth_cells,5570
 srf,timed_endpoints,17410
-srf,wire_length_um,523085
+srf,wire_length_um,513576
 srf_bank,bench_bank_busy_pct,75.16
 srf_bank,bench_cluster_stall_cycles,0
 srf_bank,bench_cycles,2135

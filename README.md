@@ -16,7 +16,7 @@ descriptors, AXI4-Lite registers and the hub-to-bank pipeline registers).
 The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
 are the port zones. The routed levels are drawn in doc/figures/srf_route.png
-(run close-9, with the partitions merged), doc/figures/srf_bank_route.png
+(run close-12, with the partitions merged), doc/figures/srf_bank_route.png
 (close-11) and doc/figures/srf_hub_route.png (close-11), each after the
 repair: macros, pins and wiring on M4 and above.
 
@@ -123,10 +123,17 @@ stacks take horizontal tracks at every row; 3a84c3b removes those stacks
 in the crossing's rows, and the top then routed globally without overflow
 and in detail to 0 faults; its repair's estimate reads setup +8.8 ps, hold
 +10.2 ps and no slew pin, and its routing was stopped by hand before its
-end (close-11). Its repaired result and its sign-off on these
-partitions have not run.
-**The top is not signed off**: only a `SIGNOFF PASS` from the
-`signoff` command counts as sign-off.
+end (close-11). In close-12 `make` took the top on from that route
+through its repair (one pass, routed to 0 faults in 40 minutes), final
+report and views at 3ef22d1. **The top is signed off: `SIGNOFF PASS srf`
+(signoff-28, 29 checks), setup +14.3 ps, hold +5.6 ps, clock slew
+46.5 ps, IR drop 0.83%, on the partitions of signoff-18 and signoff-22.**
+So every level of revision A is signed off with `--record`; only a
+`SIGNOFF PASS` from the `signoff` command counts as sign-off. The
+project's own checks on these databases meet the clock targets through
+the hierarchy (core_clk 584.3 ps, ctl_clk 571.4 ps, skew 85.2 ps) and the
+IR split (1.24% on VDD), and miss the plan's per-level clock shares and
+the functional mode's flat timing (close-12).
 
 Each figure below names its run and the commit that the run was made on;
 runs/ holds a record of each. Setup is at the slow corner and hold at the
@@ -134,22 +141,22 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -41.8 ps and +7.2 ps (the flow's extraction; sign-off reads the bank at +2.1 ps); top +17.9 ps and -14.2 ps | close-11 (hub and bank, a47d40a), close-9 (top, 32c3ce3) |
-| Sign-off slack | none negative | hub setup +43.0 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +2.1 ps (`cl_rd_ready[2]` to an output clock gate), hold +8.5 ps (`SIGNOFF PASS`); top setup +16.3 ps, hold -5.7 ps (4 endpoints, `cmd_valid` and `cmd_data` inputs) | signoff-22 (hub, c8e3195), signoff-18 (bank, a47d40a), both built from synthesis in close-11; signoff-13 (top, 32c3ce3 on close-8's partitions) |
+| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -41.8 ps and +7.2 ps (the flow's extraction; sign-off reads the bank at +2.1 ps); top +5.0 ps and +2.4 ps | close-11 (hub and bank, a47d40a), close-12 (top, 3ef22d1) |
+| Sign-off slack | none negative | hub setup +43.0 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +2.1 ps (`cl_rd_ready[2]` to an output clock gate), hold +8.5 ps (`SIGNOFF PASS`); top setup +14.3 ps, hold +5.6 ps (`SIGNOFF PASS`) | signoff-22 (hub, c8e3195), signoff-18 (bank, a47d40a), both built from synthesis in close-11; signoff-28 (top, bf3e380, built in close-11 and close-12 on those partitions) |
 | Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +43.0 ps, hold +7.3 ps; bank +2.1 ps and +8.5 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows); top not run | signoff-24 (hub, 6c91163), signoff-21 (bank, c8e3195) |
 | Clock arrival, revision B against A | within 5 ps at every register | 0.0 ps on all 11,690 partition registers at the slow and fast corners (own script); the top not run | clock-revb-2 (6c91163) |
-| Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 49.3 ps, top 44.8 ps (all pass) | signoff-22, signoff-18, signoff-13 |
-| Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -74.4 ps slow (270 endpoints, arbiter through bank 3 to an SRAM), hold -15.9 ps fast (35 endpoints); shift mode: hold -17.0 ps fast (10 endpoints) | signoff-2 (5fa07c1) |
-| Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-9, close-11, signoff-13, signoff-18, signoff-22 |
+| Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 49.3 ps, top 46.5 ps (all pass) | signoff-22, signoff-18, signoff-28 |
+| Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -21.9 ps slow (36 endpoints, `u_arbiter.grant_slot` through bank 3 to `u_sram1_east` `wd_in`, on the flow's extraction of the bank), hold -10.3 ps fast (100 endpoints, `cl3_wr_data` to bank 3's slice registers, clocked 66 ps after the top's mean); shift mode passes (hold +4.7 ps fast) | close-12 (bf3e380, the databases of signoff-18, -22 and -28) |
+| Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-11, close-12, signoff-18, signoff-22, signoff-28 |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
 | Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired, final report: hub 48.3% (under its band), bank 52.0% | close-11 |
 | SLVT share | at most 25% of cells | routed: bank 10.0%, hub 19.6%, top 10.7%, whole 12.5% (own script) | signoff-2 (5fa07c1) |
-| Insertion delay inside a partition | at most 280 ps | sign-off's clock latency: bank 283.3 ps (over), hub 258.3 ps; own script, latest arrival with the clock port's driving cell and late derate: bank 326.0 ps, hub 311.7 ps (both over) | signoff-1 (0b652dc, 740d15d), route-2 (6e328e3) |
-| Skew inside a level | at most 40 ps | own script, slow / fast: bank 54.5 / 40.2 ps, hub 52.9 / 41.8 ps (over); the top's own 26.3 / 27.2 ps at global route | route-2 (6e328e3), top-grt-2 (0b652dc) |
-| Port registers from the top's mean | within 30 ps | top's own registers, sign-off: 27.5 ps slow (signoff-13); final report: -30.1 ps slow, +23.0 ps fast (close-9); own script through the routed hierarchy: 42 buses at 30.1 to 65.0 ps slow, 17 at 30.7 to 43.1 ps fast, all with their registers inside the partitions (over) | signoff-13, close-9 (32c3ce3), signoff-2 (5fa07c1) |
-| Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | the top's flow, slow / fast: spread 108.4 / 63.7 ps at global route and 135.0 / 89.1 ps routed before its repair balanced the partitions' feeds (expected within 9.7 ps of the top's mean after it; not measured after it) (close-9); own script through the routed hierarchy, slow / fast: core_clk latest 565.4 / 369.9 ps, ctl_clk 504.4 / 328.4 ps, skew 104.4 ps (over) / 62.5 ps; partition pins 206.8 to 253.7 ps slow (share 280) | close-9 (32c3ce3), signoff-2 (5fa07c1) |
+| Insertion delay inside a partition | at most 280 ps | own script, latest arrival at the slow corner: bank 345.1 ps, hub 320.9 ps (both over) | close-12 (bf3e380) |
+| Skew inside a level | at most 40 ps | own script at the slow corner: bank 59.6 ps, hub 54.9 ps, the top's own 61.0 ps (over; 47.4 ps fast) | close-12 (bf3e380) |
+| Port registers from the top's mean | within 30 ps | top's own registers, sign-off: 32.7 ps (signoff-28, within sign-off's limit); final report: +33.7 ps slow, +23.5 ps fast; own script through the routed hierarchy: up to 54.7 ps slow (`cl3_wr_data`) and 37.9 ps fast, with their registers inside the partitions (over) | signoff-28, close-12 (bf3e380) |
+| Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | own script through the routed hierarchy, slow / fast: core_clk latest 584.3 / 391.2 ps, ctl_clk 571.4 / 373.7 ps, skew 85.2 / 62.1 ps (all met); partition pins 224.9 to 257.5 ps slow (share 280) | close-12 (bf3e380) |
 | Revision B network bus on the revision A floorplan | routable on the spine, at most 3 repeaters a net | no overflow, 3 repeaters a net; each net on its hub pin's layer, 57% on M4 and 43% on M6 (M6 has 467 free tracks in the band for 516 wires); 1,891 of 12,502 top cells changed against 3,125; detailed route not finished | revb-eco-1 (c70874f, on top-route-1's outline) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | srf 27 / 18, srf_hub 28 / 16, srf_bank 30 / 20 | mutants-2 (4314a73) |
 | Cluster stall cycles after the first row | 0 | 0 | bench-3 (4314a73) |
@@ -157,7 +164,7 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | Stream bandwidth, 4 cluster streams and one memory stream | 768 bits per cycle | 768 | bench-3 (4314a73) |
 | Bank busy share at that load | 75% | 75.16% | bench-3 (4314a73) |
 | Scan shift through every chain | every flop on a chain | routed levels: bank 4,329 and hub 9,415 scan flops on 8 chains each; top with both partitions 28,843 on 9 chains in 3,861 shift cycles | signoff-2 (5fa07c1) |
-| Static IR drop | 2% per rail, 1.0% a partition | bank 0.35%, hub 0.18%, each from its M6 pins; top 0.58% from its M7 pins; through the hierarchy 0.931% on VSS and 0.855% on VDD (own IR split) | signoff-1 (0b652dc, 740d15d), signoff-2 (3b652c7) |
+| Static IR drop | 2% per rail, 1.0% a partition | bank 0.42%, hub 0.18%, each from its M6 pins; top 0.83% from its M7 pins; through the hierarchy 1.240% on VDD and 1.096% on VSS (own IR split) | signoff-18, signoff-22, signoff-28; close-12 (bf3e380) |
 | Routing layers | partitions M1 to M6, top M1 to M7 | set in the flows, held by the routed partitions | route-2 (6e328e3) |
 
 ## What is closed and what is open
@@ -222,8 +229,14 @@ Closed:
   (signoff-16, signoff-17). The clock slew at its registers, open since
   signoff-4, passes at 47.1 ps after the leaf split and the repair's clock
   leaf twins.
-- The top's detailed route and its repair's routing converge to 0 faults,
-  and its routing, drc, lvs, equiv and macros pass sign-off (signoff-13).
+- The top `srf` is signed off: `SIGNOFF PASS srf` with `--record`
+  (signoff-28, close-12), on the partitions of signoff-18 and signoff-22,
+  each named as its level's run in the top's configuration. Its hold at
+  the command port and the slew at its scan outputs, open since
+  signoff-13, pass.
+- The clock targets through the hierarchy (595 ps, 714 ps, 100 ps skew)
+  and the IR split within 2% per rail are met on the signed-off databases
+  (own scripts, close-12).
 
 Open, each with its figure in runs/, and the sign-off misses also in signoff/pending:
 - The repair after routing: its routing step ends at 0 faults at every
@@ -245,26 +258,17 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   each partition, which sign-off's checker does not find.
 - The hub's routed utilization is 48.3%, under its band of a point under
   50% (close-10).
-- The top (signoff-13, on close-8's partitions): hold -5.7 ps at the fast
-  corner on 4 endpoints (`cmd_valid` and `cmd_data[17]` inputs). Cause: its
-  repair read the constraints before the extracted parasitics and so took a
-  register 11 ps later at the fast corner than sign-off as the port
-  budgets' reference; the repair now reads them after (6500eb8), and in a
-  scratch run from close-9's routed top its routed result read hold
-  +1.0 ps and setup +11.3 ps (close-10, not judged by sign-off). Slew
-  388.6 ps at `scan_out[1]` to `scan_out[3]`: the top's scan stitch removed
-  the buffers beside those ports; since 48fde19 each scan output has a
-  port buffer of its own beside its port (c39ed11's form stopped the top's
-  placement, since timing-driven placement leaves those ports driven by tie
-  cells; close-11). Levels: the top runs again on the partitions of
-  signoff-18 and signoff-22 (close-11); it is placed with the port buffers
-  and routed to 0 faults, its repair estimate has no slew pin, and it has
-  not yet been repaired or judged by sign-off.
-- Clock budgets: the partitions' insertion and skew are over their shares of
-  280 ps and 40 ps (bank mean 324.5 ps, skew 46.0 ps after its tree, close-1)
-  and the skew over all levels was 104.4 ps against 100 (signoff-2), and
-  135.0 ps on the top's routed database before its repair balanced the
-  partitions' feeds, which was not measured after (close-9). A third
+- Flat timing of all levels in the functional mode (own script on the
+  flow's extraction, close-12): setup -21.9 ps on the grant path through
+  bank 3 to an SRAM's write data, where the flow's extraction of the bank
+  reads 44 to 51 ps slower than sign-off's; hold -10.3 ps from bank 3's
+  cluster write inputs to registers that are clocked 66 ps after the top's
+  mean. The shift mode passes.
+- Clock budgets below the targets through the hierarchy: the partitions'
+  insertion (bank 345.1 ps, hub 320.9 ps) and every level's skew (bank
+  59.6 ps, hub 54.9 ps, the top's own 61.0 ps) are over their shares of
+  280 ps and 40 ps, and port registers lie up to 54.7 ps from the top's
+  mean against 30 (close-12). A third
   structure (gate clones, free-register groups, a port trunk; clock-3) meets
   both shares in the hub and the skew in the bank, whose insertion stays
   21.9 ps over; it is not in the flow.
