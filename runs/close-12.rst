@@ -104,3 +104,11 @@ Run at bf3e380 on the databases of signoff-18, signoff-22 and signoff-28.
   the top's mean, the lateness that the port-register figure above shows.
 - ``make checks-ir``: ``IR_SPLIT PASS``, VDD 0.832% (top) + 0.408% (bank)
   = 1.240%, VSS 0.673% + 0.423% = 1.096%, each within 2%.
+- ``make checks-scan CHECK_STAGE=6_final SCAN_LEVELS='srf_bank srf_hub srf'``:
+  ``SCAN_SHIFT PASS`` on each level: the bank's 4,329 and the hub's 7,357
+  scan flops on their chains, and the top with four banks and the hub,
+  26,785 scan flops on 9 chains, shifted through in 3,616 cycles.
+- ``make checks-slvt CHECK_STAGE=6_final``: ``SLVT_SHARE PASS``, top
+  9.53%, bank 9.84%, hub 18.55%, whole 11.63% of 143,902 cells.
+- ``make checks-xprop-netlist CHECK_STAGE=6_final`` with the three final
+  netlists: ``XPROP_SIM PASS``, 2,709 output checks, none unknown.
