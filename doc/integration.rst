@@ -15,11 +15,15 @@ The ports, their protocols and the register map are specified in the
 *Duqm-SRF Interface Specification*. The floorplan, the clocking and the
 budgets are derived in the *Duqm-SRF Design Specification*.
 
-The block is not signed off yet (section Status of the views). Every measured
-figure below names the run that made it, as the project's table of runs lists
-it. Where no run has measured a figure on the final layout, it is marked as
-not yet measured, with the latest run's figure if one exists. Figures that
-rest on the SRAM's typical-only Liberty view are estimates.
+Every level of revision A is signed off. ``signoff run --record`` gave
+``SIGNOFF PASS`` for ``srf_bank`` (signoff-18), ``srf_hub`` (signoff-22) and
+the top ``srf`` with both partitions (signoff-28). Some targets that the
+project's own checks cover are still missed (section Status of the views).
+Every measured figure below names the run that made it, as the project's
+table of runs lists it. Where no run has measured a figure on the final
+layout, it is marked as not yet measured, with the latest run's figure if
+one exists. Figures that rest on the SRAM's typical-only Liberty view are
+estimates.
 
 Outline
 =======
@@ -62,11 +66,11 @@ your routes over it may use M8 and above. A 6 um ring inside every die edge
 that has ports holds the block's port buffers.
 
 The outline above follows the partitions' present sizes (run close-1). The
-top level has not yet been placed on it. Its recorded runs (top-grt-1,
+top level was placed and routed on it (close-11, close-12) and signed off
+there with both partitions (signoff-28, die 444 x 370 um). The pin zones
+below are those of that routed top. The earlier top-level runs (top-grt-1,
 top-grt-2, top-route-1, signoff-2 and revb-1) were made on an earlier outline,
 460 um long with a foot 102 um wide, around partitions 105 um and 76 um wide.
-The pin zones below are those that the block's pin placement gives on the
-present outline, and no layout holds them yet.
 
 Pins
 ====
@@ -307,9 +311,16 @@ level's own registers, since the port budgets count from that mean. The
 block's Liberty views carry the internal arrivals in their arcs, so
 chip-level timing with those views shows them directly.
 
-None of these figures is measured on the final layout yet. The table gives
-the latest ones, from a top routed in one router pass on the earlier outline
-(top-route-1) and from global routing (top-grt-2).
+Inside the block the *Duqm-SRF Design Specification* (section Clock tree)
+shares the insertion out as 280 ps from the pin to each partition's clock
+pin and 280 ps inside the partition, with at most 40 ps of skew inside each
+level. The totals are met on the signed-off layouts, and the shares inside
+the levels are missed.
+
+The figures below are measured on the signed-off databases. The mean
+arrivals come from sign-off's own extraction (signoff-28). The other figures
+come from the project's clock check through the hierarchy on the flow's
+extraction (checks-close-12).
 
 .. list-table::
    :header-rows: 1
@@ -320,56 +331,74 @@ the latest ones, from a top routed in one router pass on the earlier outline
      - Slow (ps)
      - Fast (ps)
      - Run
-   * - ``core_clk`` at the top's own registers, min / mean / max
+   * - ``core_clk`` mean arrival at the top's own registers
      -
-     - 425.3 / 446.8 / 464.5
-     - 315.9 / 329.5 / 343.1 at global route, not measured routed
-     - top-route-1, top-grt-2
+     - 483.4
+     - 323.5
+     - signoff-28
+   * - ``ctl_clk`` mean arrival at the top's own registers
+     -
+     - 527.5
+     - 343.9
+     - signoff-28
    * - ``core_clk`` latest arrival, all levels
      - 595
-     - 565.4
-     - 369.9
-     - signoff-2
+     - 584.3
+     - 391.2
+     - checks-close-12
    * - ``ctl_clk`` latest arrival
      - 714
-     - 504.4
-     - 328.4
-     - signoff-2
+     - 571.4
+     - 373.7
+     - checks-close-12
    * - ``core_clk`` skew over all levels
      - 100
-     - 104.4 (over)
-     - 62.5
-     - signoff-2
+     - 85.2
+     - 62.1
+     - checks-close-12
    * - ``ctl_clk`` skew
      - 100
-     - 10.8
-     - 7.8
-     - signoff-2
+     - 11.7
+     - 8.5
+     - checks-close-12
    * - Arrival at the partitions' clock pins
      - 280
-     - 206.8 to 253.7
-     - 141.1 to 168.3
-     - signoff-2
-   * - ``ctl_clk`` mean less ``core_clk`` mean
-     -
-     - -3.8 at global route, not measured routed
-     - -12.9 at global route, not measured routed
-     - top-grt-2
+     - 224.9 to 257.5
+     - 153.1 to 169.2
+     - checks-close-12
+   * - Latest arrival inside a partition, from its clock pin
+     - 280
+     - bank 345.1, hub 320.9 (over)
+     - bank 225.4, hub 209.6
+     - checks-close-12
+   * - ``core_clk`` skew inside each level
+     - 40
+     - bank 59.6, hub 54.9, top 61.0 (over)
+     - bank 42.2, hub 50.1, top 47.4 (over)
+     - checks-close-12
    * - Top's own port registers, farthest from the mean
      - 30
-     - -21.5
-     - +17.0
-     - top-route-1
-   * - Port registers inside the partitions, farthest from the mean
+     - 32.7 (over)
+     - 20.3
+     - signoff-28
+   * - Port registers of all levels, farthest from the mean
      - 30
-     - 30.1 to 65.0 on 42 buses (over)
-     - 30.7 to 43.1 on 17 buses (over)
-     - signoff-2
+     - 58.0 at ``cl3_rd_data``, 38 buses over
+     - 37.9 at ``cl3_rd_data``, 2 buses over
+     - checks-close-12
 
-The port registers inside the partitions are the channel registers in the hub
-and the cluster port registers in the banks. Until they are brought within
-30 ps, their ports can differ from the budgets by the amounts above, so time
-them with the Liberty views rather than the budgets alone.
+The ``ctl_clk`` registers are reached 44.1 ps later than the ``core_clk``
+registers on average at the slow corner and 20.4 ps later at the fast
+corner, so the AXI budgets start that much later than the core budgets.
+
+The port registers farthest from the mean are the cluster port registers in
+the banks, which are clocked late, and the worst of them are in bank 3. The
+channel registers in the hub lie up to 36.3 ps from the mean at the slow
+corner (``net_in_valid``, checks-close-12). Sign-off holds port registers
+to 53.3 ps (5% of the core period), so it passes them. Until they are
+brought within 30 ps, their ports can differ from the budgets by the
+amounts above, so time them with the Liberty views rather than the budgets
+alone.
 
 Resets
 ======
@@ -433,7 +462,8 @@ reset is sampled high.
      - ``ctl_clk`` edge R+3 at the earliest
 
 The four-state reset simulation finds no control output unknown after reset
-on the RTL and on the final netlists of all three levels (signoff-2).
+on the RTL (ci-34) and on the signed-off netlists of all three levels, with
+2,709 output checks (checks-close-12).
 
 Handshakes and credits
 ======================
@@ -517,19 +547,17 @@ constraints time them.
      - ``core_clk``
      - ``scan_in[i]``, hub, bank 0, bank 1, bank 2, bank 3, an eighth of the
        top's own core flops, ``scan_out[i]``
-     - 3,576 to 3,605
+     - 3,301 to 3,360
    * - 8
      - ``ctl_clk``
      - ``scan_in[8]``, the top's control flops, ``scan_out[8]``
      - 135
 
-The lengths are those of the scan shift check of signoff-2, on the netlists
-of route-2 and top-route-1. It shifted all 28,843 scan flops through the nine
-chains in 3,861 cycles. Inside the partitions the core chains held 538 to 545
-flops a bank and 1,174 to 1,180 in the hub. The lengths for the final layout
-are not yet measured. The hub on its present outline has no ``mem0`` inbound
-FIFO, about 2,050 flops fewer, so each core chain will be about 256 flops
-shorter.
+The lengths are those of the scan shift check on the signed-off netlists of
+all three levels (checks-close-12). It shifted all 26,785 scan flops through
+the nine chains in 3,616 cycles, and no sequential cell is off a chain.
+Inside the partitions the core chains hold 537 to 543 flops a bank and 906
+to 941 in the hub.
 
 The ASAP7 scan flop has only an inverted output, so a chain can invert
 between stages. The hand-off carries no separate scan description, so take
@@ -562,28 +590,32 @@ starts at its M7 pins, and the drop in your grid above them lies outside it.
      - Run
    * - ``srf_bank``, from its M6 pins
      - 1.0%
-     - 0.35% (2.46 mV)
-     - signoff-1
+     - ``VDD`` 0.41% (2.85 mV), ``VSS`` 0.42% (2.96 mV), estimate
+     - signoff-18
    * - ``srf_hub``, from its M6 pins
      - 1.0%
-     - 0.18% (1.27 mV)
-     - signoff-1
+     - ``VDD`` 0.18% (1.24 mV), ``VSS`` 0.17% (1.22 mV)
+     - signoff-22
    * - ``srf``, from its M7 pins
      - 1.0%
-     - 0.58% (4.05 mV, ``VSS``)
-     - signoff-2
+     - ``VDD`` 0.83% (5.83 mV), ``VSS`` 0.67% (4.71 mV), estimate
+     - signoff-28
    * - Through the hierarchy, worst partition and top
      - 2%
-     - ``VDD`` 0.855%, ``VSS`` 0.931%
-     - signoff-2
+     - ``VDD`` 1.240%, ``VSS`` 1.096%, estimate
+     - checks-close-12
 
-Two parts of the drop are not yet measured. The specification takes the
-block's sources as the points where your M8 straps cross its M7 straps, but
-no M8 pitch has been set, and every recorded run fed each rail over the whole
-length of its M7 straps. The drop along the straps between your vias is
-therefore not counted. The top's power in signoff-2 counts the partitions
-only as their Liberty views state, so its 0.58% does not carry the
-partitions' current through the top's grid.
+The bank's drop, and with it the top's and the sum, rests on the SRAM power
+described below and is an estimate. In signoff-28 the top counts each
+partition at the power of its own sign-off run, and the worst drop of each
+rail lies over a bank (``VDD`` over bank 0, ``VSS`` over bank 3).
+
+One part of the drop is not measured. The specification takes the block's
+sources as the points where your M8 straps cross its M7 straps, but no M8
+pitch has been set, and every recorded run, signoff-28 included, fed each
+rail over all of its M7 pin shapes, that is over the whole length of the
+straps. The drop along the straps between your vias is therefore not
+counted.
 
 .. list-table::
    :header-rows: 1
@@ -593,20 +625,24 @@ partitions' current through the top's grid.
      - Power on the testbench's workload
      - Run
    * - ``srf_bank``, each of four
-     - 33.4 mW, 24.8 mW of it in the four SRAMs (estimate)
-     - signoff-1
+     - 33.2 mW, 24.7 mW of it in the four SRAMs (estimate)
+     - signoff-18
    * - ``srf_hub``
-     - 4.2 mW
-     - signoff-1
+     - 3.7 mW
+     - signoff-22
    * - ``srf``, own cells
-     - 7.4 mW
-     - signoff-2
+     - 6.5 mW
+     - signoff-28
+   * - ``srf`` with both partitions, the whole block
+     - 143.1 mW (estimate)
+     - signoff-28
 
 The block holds 16 ``fakeram_256x128`` SRAMs, four in each bank. The
 specification takes each at 3.5 mW, which sign-off adds to the power that the
-SRAM's typical-only Liberty view gives. The figures above come from the
-route-2 partitions and the top-route-1 top, and the power of the final layout
-is not yet measured.
+SRAM's typical-only Liberty view gives. The figures above are those of the
+signed-off layouts at the typical corner. Their activity comes from a
+simulation of the workload without cell delays, so glitch power is not
+included.
 
 Hand-off
 ========
@@ -768,8 +804,8 @@ corner.
 No collection of both revisions has been made yet. The revision B top's final
 stage takes the ECO's routed database through the stock final report, merges
 the revision B partitions' GDS and writes the top's own views from the
-revision A constraints followed by the revision B memory budgets. It has not
-run yet.
+revision A constraints followed by the revision B memory budgets. No run of
+it is recorded yet.
 
 Revision B
 ==========
@@ -814,14 +850,14 @@ the memory controller's new budget is approved.
 Revision B has been tried as a global route of its network bus on a copy of
 the revision A top, on the earlier outline (revb-1), and its ECO stage
 (``make top-revb``) passed its change step on a copy of top-route-1
-(revb-eco-1). Its sign-off configurations exist for every level. The top's
-routed revision B layout and its views do not exist yet. Both partitions
-keep their revision A layout and views in revision B: the hub meets the
-578 ps memory budgets at its pins as built, setup +43.0 ps in sign-off with
-its worst path not a memory path (signoff-23, signoff-24; the hub of
-signoff-3 had missed them by 20.0 ps at ``mem1_in_valid`` on the flow's
-parasitics, handoff-sdc-1), and every partition register's clock arrives
-as in revision A (clock-revb-2). The hub's repair under those budgets
+(revb-eco-1). Its sign-off configurations exist for every level. No routed
+revision B layout of the top, and no view of one, is recorded yet. Both
+partitions keep their revision A layout and views in revision B: the hub
+meets the 578 ps memory budgets at its pins as built, setup +43.0 ps in
+sign-off with its worst path not a memory path (signoff-23, signoff-24;
+the hub of signoff-3 had missed them by 20.0 ps at ``mem1_in_valid`` on the
+flow's parasitics, handoff-sdc-1), and every partition register's clock
+arrives as in revision A (clock-revb-2). The hub's repair under those budgets
 (``make REVB_ECO_srf_hub=hub-revb-eco``) stays in the flow, and stops with
 RSZ-0074 on the revision A hub (close-11).
 
@@ -854,31 +890,85 @@ RSZ-0074 on the revision A hub (close-11).
      - 58.2%
      -
 
-Not yet measured for revision B: the insertion delays against revision A,
-setup at the fast corner, the 555 ps memory budget and the whole revision on
-a routed layout.
+Not yet measured for the top's revision B: the insertion delays against
+revision A, setup at the fast corner, the 555 ps memory budget and the whole
+revision on a routed layout.
 
 Status of the views
 ===================
 
-The latest routed databases are those of route-2 for the partitions, on their
-earlier outlines with the router stopped after its second pass, and of
-top-route-1 for the top, routed in one pass. They still hold router faults
-(bank 1,422, hub 1,552, top 6,293), and sign-off fails on routing, DRC, LVS,
-slack and slew at every level (signoff-1, signoff-2). Views made from them
-can serve floorplanning and early chip timing, but not tape-out.
+The views are made from the signed-off layouts of revision A. Both
+partitions were built from synthesis by ``make`` with no hand step
+(close-11). The top was placed and routed on the present outline on those
+partitions (close-11) and repaired after routing (close-12). The routers left
+no fault at any level, and ``signoff run --record`` passed every level.
 
-These misses reach the block's ports or clocks:
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 12 12 12 14
 
-* Hold at the ``cmd_data`` inputs misses by 22.5 ps at the fast corner on
-  36 endpoints (signoff-2). It was met at global route and no timing repair
-  ran after routing.
-* Port registers inside the partitions lie up to 65.0 ps from the top's mean
-  arrival, and the skew over all levels is 104.4 ps (signoff-2, section
-  Clocks).
-* Flat timing of all three levels misses setup by 74.4 ps at the slow corner,
-  from the arbiter through bank 3 to an SRAM (signoff-2). The path lies
-  inside the block.
+   * - Level
+     - Run
+     - Verdict
+     - Setup, slow
+     - Hold, fast
+     - Clock slew
+     - IR drop, worst rail
+   * - ``srf_bank``
+     - signoff-18
+     - ``SIGNOFF PASS``, 28 checks
+     - +2.1 ps
+     - +8.5 ps
+     - 49.3 ps
+     - 0.42% (estimate)
+   * - ``srf_hub``
+     - signoff-22
+     - ``SIGNOFF PASS``, 27 checks
+     - +43.0 ps
+     - +7.3 ps
+     - 47.1 ps
+     - 0.18%
+   * - ``srf``
+     - signoff-28
+     - ``SIGNOFF PASS``, 29 checks
+     - +14.3 ps
+     - +5.6 ps
+     - 46.5 ps
+     - 0.83% (estimate)
 
-On the present outlines the partitions have been taken through global
-routing (close-1), and their detailed routes have not converged yet.
+Slack into and out of the SRAMs rests on the SRAM's typical-only Liberty
+view at every corner and is an estimate. The worst setup paths of the three
+runs above do not touch an SRAM. ASAP7 has no LVS deck and no antenna
+rules, so sign-off's LVS traces the metal and vias of the GDS to the cells'
+pins without extracting devices, and no antenna check runs. Its DRC deck
+runs on a sample of windows at every level (333 of 1,665 on the top), and
+the SRAMs enter DRC and LVS as their LEF pins only.
+
+The delivered SPEF is the flow's own extraction, and it reads the bank
+slower than sign-off's extraction does. On it the bank alone misses setup by
+41.8 ps (close-11), where sign-off reads +2.1 ps, and the two part by 44 to
+51 ps on the bank's worst paths (signoff-16, signoff-17).
+
+These items are still open:
+
+* Flat timing of all three levels in the functional mode, on the final
+  netlists with the flow's SPEF, misses setup by 21.9 ps at the slow corner
+  on 36 endpoints. All of them lie on the path from the arbiter's
+  ``grant_slot`` through bank 3 to the write data (``wd_in``) of an SRAM,
+  inside the block. This setup figure ends at an SRAM pin and is an
+  estimate. It misses hold by 10.3 ps at the fast corner on 100
+  endpoints, from the ``cl3_wr_data`` inputs to bank 3's slice registers,
+  whose clock arrives 66 ps after the top's mean. The shift mode passes
+  (hold +4.7 ps at the fast corner). The check also reports 1,959 drivers
+  without parasitics, which no run has explained yet (checks-close-12).
+* The specification's clock shares inside the levels are missed: the
+  insertion inside each partition, the skew inside each level and the port
+  registers' distance from the top's mean (section Clocks, checks-close-12).
+* The hub's utilization is 48.3%, under the specification's band of 49 to
+  50% (close-11).
+* The partitions' revision B sign-off runs end ``SIGNOFF OPEN``, open only
+  on the frozen check and the goals that take their figures from it. The
+  check refuses to compare a layout with itself, and revision B of both
+  partitions is revision A's layout unchanged (signoff-25, signoff-26).
+  ``make revb-same`` finds every file of their revision B folders equal to
+  revision A's (close-11).

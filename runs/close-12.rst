@@ -91,8 +91,10 @@ Run at bf3e380 on the databases of signoff-18, signoff-22 and signoff-28.
   each level (bank 59.6 ps, hub 54.9 ps, the top's own 61.0 ps at the slow
   corner, against 40), insertion inside each partition (bank 345.1 ps, hub
   320.9 ps, against 280; the top reaches the partition pins in 224.9 to
-  257.5 ps), and port registers up to 54.7 ps (``cl3_wr_data``, slow) and
-  37.9 ps (fast) from the top's mean, against 30.
+  257.5 ps), and port registers up to 58.0 ps (slow) and 37.9 ps (fast) from the
+  top's mean over the 227 that it checks, against 30 (its log names the
+  first register over 30 ps of each bus, up to 54.7 ps at ``cl3_wr_data``,
+  and the worst of all in its summary).
 - ``make checks-flat`` (four threads): shift mode passes at both corners
   (hold +24.8 ps slow, +4.7 ps fast). The functional mode fails: setup
   -21.9 ps at the slow corner on 36 endpoints, all from
@@ -112,3 +114,127 @@ Run at bf3e380 on the databases of signoff-18, signoff-22 and signoff-28.
   9.53%, bank 9.84%, hub 18.55%, whole 11.63% of 143,902 cells.
 - ``make checks-xprop-netlist CHECK_STAGE=6_final`` with the three final
   netlists: ``XPROP_SIM PASS``, 2,709 output checks, none unknown.
+
+The flat timing runs report 1,959 unannotated drivers. A run of the same
+script with ``report_parasitic_annotation -report_unannotated`` at the slow
+corner lists them: every one drives no load, so no timed path passes them.
+They are 1,915 clock-tree load cells (``clkload*``: 365 in each bank, 237
+in the hub, 218 in the top), the four unread AXI address inputs, 36 of the
+top's placement buffers (``place11835`` and others) whose output nets have
+no load, and in each bank one leaf buffer of the ``piece_clk`` tree
+(``clkbuf_3_3__f_g_channel[0].u_slot.piece_clk``) with no register left
+on its leaf. The dead buffers are left in place; where they come from was
+not traced.
+
+Revision B of the top
+=====================
+
+A trial first ran ``make top-revb`` with the M6 track assignment alone
+(before its commit in 58d95ca) on a scratch copy
+of close-11's routed top before its repair (four threads, 06:00 to 06:55),
+to judge the bus before revision A was signed off. Then ``make revb`` ran
+on the signed-off revision A, copied into build/srf_top_reva.
+
+Trial, on the unrepaired route
+------------------------------
+
+Each bus net takes a free M6 track in the order of the hub pins where the
+band has one (467 of 516 nets; 49 M4 nets spread over the band), against
+each net on its hub pin's layer before (57% on M4 in revb-eco-1). The change
+step passed its checks in 2.4 minutes (1,760 of 12,619 own cells changed,
+3 repeaters a net, no clocked cell changed, no overflow), the changed nets
+(2,493) routed to 0 faults in 57 minutes, and 87.3% of the bus's wire lay
+on M6. The routed checks failed:
+
+- Network outputs -99.8 ps at the slow corner: the hub's output pin drove
+  the first third of the run, 44 fF, and its view times that at 589 ps
+  from its clock pin, against 476 ps into 1.4 fF. Network inputs -32.7 ps
+  (three BUFx6f stages of about 100 ps each).
+- Register clock arrivals moved by up to 16.5 ps (167 registers over
+  5 ps, +3.0 ps on average). The clock wires in the band are mostly M4
+  along the arm's north edge (735 um of them, the partitions' feed lines
+  among them), and the extraction gives them the bus's coupling:
+  ``clknet_2_3_0_core_clk_regs`` 18.1 fF before, 24.9 fF after, and
+  ``clknet_partitions`` 25.4 and 28.5 fF.
+- 379 of 2,064 bus nets had less than 80% of their wire on their track's
+  layer. These are the short nets at the ends of each chain, so the check
+  now judges each port's chain as a whole (58d95ca).
+
+58d95ca keeps the bus off the clock wires (three pitches on its own layer,
+one from an M4 clock wire under M6), puts an output's first repeater beside
+the hub pin, and makes every repeater a BUFx12f.
+
+On the signed-off revision A
+----------------------------
+
+- 58d95ca: the slew repair stopped with RSZ-0074 on ``_2013_``, a net of
+  a cell that revision A's repair added, whose pin sits beside its stored
+  global route (the cause read in close-10).
+- e540d5e routed every net globally afresh after finding the pins' access
+  points. Removing revision A's extra chain buffers then stopped with
+  GRT-0703, where the router joins two nets' routes; with those edits made
+  first (ddffef2, 7ec958c) the slew repair stopped with RSZ-0074 on
+  ``net10473``, a net that holds wires and whose fresh route reached 1 of
+  its 26 pins. The fresh route leaves such nets as they are.
+- 84ff360 goes back to the stored routes and lets a
+  repair step that stops with RSZ-0074 print the stop as a figure and go
+  on. The slew repair stopped at once, on ``_2013_``; the setup and hold
+  repairs ran and changed 12 cells. 1,560 of 12,886 own cells changed
+  (1,044 added, 516 resized, 516 moved, 1 removed) against 3,221, no
+  clocked cell changed, no overflow. The 2,091 changed nets routed to 0
+  faults in 40.9 minutes on six threads.
+
+The routed checks (``revb_check``) on that result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial
+     - Revision A signed off
+     - Limit
+   * - Network inputs, setup slow (ps)
+     - -32.7
+     - -29.5
+     - 0
+   * - Network outputs, setup slow (ps)
+     - -99.8
+     - -63.2
+     - 0
+   * - Memory inputs / outputs, setup slow (ps)
+     - +113.1 / +79.1
+     - +75.6 / +121.3
+     - 0
+   * - Hold, fast, worst port group (ps)
+     - +10.8
+     - +29.3
+     - 0
+   * - Largest register clock arrival change (ps)
+     - 16.5
+     - 5.9
+     - 5
+   * - Bus wire on M6
+     - 87.3%
+     - 72.3% (388 nets on M6, 128 on M4)
+     - the plan's M6
+   * - Ports with under 80% of their chain on its layer
+     - not judged per port
+     - 10 of 516
+     - 0
+   * - Slew pins over 320 ps
+     - 69
+     - 24, all at repeater and port buffer inputs
+     - 0
+
+With the first repeater beside the hub, each of the other two drives
+235 um of wire: 197.5 ps and 153.9 ps on the worst output, with up to 405 ps
+of slew at its far end. The inputs keep three stages of about 90 ps on
+157 um each, and the budget leaves them 226 ps from the port to the hub
+pin, so three repeaters on M6 fall about 30 ps short there as the hub's
+pins stand. The largest clock shift is now at ``u_descriptors`` registers
+by the arm's north edge (5.89 ps), and 22 registers move by more than
+5 ps.
+
+870a83f places an output's first repeater 100 um from the hub and
+keeps the bus five pitches from clock wires on its own layer and two
+across. Its run is recorded below if it ended in time.

@@ -155,7 +155,7 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | SLVT share | at most 25% of cells | routed: bank 10.0%, hub 19.6%, top 10.7%, whole 12.5% (own script) | signoff-2 (5fa07c1) |
 | Insertion delay inside a partition | at most 280 ps | own script, latest arrival at the slow corner: bank 345.1 ps, hub 320.9 ps (both over) | close-12 (bf3e380) |
 | Skew inside a level | at most 40 ps | own script at the slow corner: bank 59.6 ps, hub 54.9 ps, the top's own 61.0 ps (over; 47.4 ps fast) | close-12 (bf3e380) |
-| Port registers from the top's mean | within 30 ps | top's own registers, sign-off: 32.7 ps (signoff-28, within sign-off's limit); final report: +33.7 ps slow, +23.5 ps fast; own script through the routed hierarchy: up to 54.7 ps slow (`cl3_wr_data`) and 37.9 ps fast, with their registers inside the partitions (over) | signoff-28, close-12 (bf3e380) |
+| Port registers from the top's mean | within 30 ps | top's own registers, sign-off: 32.7 ps (signoff-28, within sign-off's limit); final report: +33.7 ps slow, +23.5 ps fast; own script through the routed hierarchy: worst 58.0 ps slow and 37.9 ps fast over 227 port registers, with their registers inside the partitions (over) | signoff-28, close-12 (bf3e380) |
 | Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | own script through the routed hierarchy, slow / fast: core_clk latest 584.3 / 391.2 ps, ctl_clk 571.4 / 373.7 ps, skew 85.2 / 62.1 ps (all met); partition pins 224.9 to 257.5 ps slow (share 280) | close-12 (bf3e380) |
 | Revision B network bus on the revision A floorplan | routable on the spine, at most 3 repeaters a net | no overflow, 3 repeaters a net; each net on its hub pin's layer, 57% on M4 and 43% on M6 (M6 has 467 free tracks in the band for 516 wires); 1,891 of 12,502 top cells changed against 3,125; detailed route not finished | revb-eco-1 (c70874f, on top-route-1's outline) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | srf 27 / 18, srf_hub 28 / 16, srf_bank 30 / 20 | mutants-2 (4314a73) |
@@ -267,7 +267,7 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
 - Clock budgets below the targets through the hierarchy: the partitions'
   insertion (bank 345.1 ps, hub 320.9 ps) and every level's skew (bank
   59.6 ps, hub 54.9 ps, the top's own 61.0 ps) are over their shares of
-  280 ps and 40 ps, and port registers lie up to 54.7 ps from the top's
+  280 ps and 40 ps, and port registers lie up to 58.0 ps from the top's
   mean against 30 (close-12). A third
   structure (gate clones, free-register groups, a port trunk; clock-3) meets
   both shares in the hub and the skew in the bank, whose insertion stays
