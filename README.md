@@ -143,8 +143,8 @@ fast corner, with 5% OCV and the specification's uncertainty.
 |---|---|---|---|
 | Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -41.8 ps and +7.2 ps (the flow's extraction; sign-off reads the bank at +2.1 ps); top +5.0 ps and +2.4 ps | close-11 (hub and bank, a47d40a), close-12 (top, 3ef22d1) |
 | Sign-off slack | none negative | hub setup +43.0 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +2.1 ps (`cl_rd_ready[2]` to an output clock gate), hold +8.5 ps (`SIGNOFF PASS`); top setup +14.3 ps, hold +5.6 ps (`SIGNOFF PASS`) | signoff-22 (hub, c8e3195), signoff-18 (bank, a47d40a), both built from synthesis in close-11; signoff-28 (top, bf3e380, built in close-11 and close-12 on those partitions) |
-| Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +43.0 ps, hold +7.3 ps; bank +2.1 ps and +8.5 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows); top not run | signoff-24 (hub, 6c91163), signoff-21 (bank, c8e3195) |
-| Clock arrival, revision B against A | within 5 ps at every register | 0.0 ps on all 11,690 partition registers at the slow and fast corners (own script); the top not run | clock-revb-2 (6c91163) |
+| Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +43.0 ps, hold +7.3 ps; bank +2.1 ps and +8.5 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows, again with signoff 1.6d); top not signed off: its routed ECO meets the memory ports (+75.6 ps in, +121.3 ps out) and misses the network ports (-29.5 ps in, -63.2 ps out) in the ECO's own routed check | signoff-25 (bank), signoff-26 (hub), both 3ef22d1; close-12 (top, 84ff360) |
+| Clock arrival, revision B against A | within 5 ps at every register | 0.0 ps on all 11,690 partition registers at the slow and fast corners (own script); the top's registers up to 5.9 ps (22 over 5 ps) in the ECO's routed check, from the bus's coupling to clock wires along the arm's north edge | clock-revb-2 (6c91163), close-12 (84ff360) |
 | Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 49.3 ps, top 46.5 ps (all pass) | signoff-22, signoff-18, signoff-28 |
 | Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -21.9 ps slow (36 endpoints, `u_arbiter.grant_slot` through bank 3 to `u_sram1_east` `wd_in`, on the flow's extraction of the bank), hold -10.3 ps fast (100 endpoints, `cl3_wr_data` to bank 3's slice registers, clocked 66 ps after the top's mean); shift mode passes (hold +4.7 ps fast) | close-12 (bf3e380, the databases of signoff-18, -22 and -28) |
 | Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-11, close-12, signoff-18, signoff-22, signoff-28 |
@@ -157,7 +157,7 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | Skew inside a level | at most 40 ps | own script at the slow corner: bank 59.6 ps, hub 54.9 ps, the top's own 61.0 ps (over; 47.4 ps fast) | close-12 (bf3e380) |
 | Port registers from the top's mean | within 30 ps | top's own registers, sign-off: 32.7 ps (signoff-28, within sign-off's limit); final report: +33.7 ps slow, +23.5 ps fast; own script through the routed hierarchy: worst 58.0 ps slow and 37.9 ps fast over 227 port registers, with their registers inside the partitions (over) | signoff-28, close-12 (bf3e380) |
 | Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | own script through the routed hierarchy, slow / fast: core_clk latest 584.3 / 391.2 ps, ctl_clk 571.4 / 373.7 ps, skew 85.2 / 62.1 ps (all met); partition pins 224.9 to 257.5 ps slow (share 280) | close-12 (bf3e380) |
-| Revision B network bus on the revision A floorplan | routable on the spine, at most 3 repeaters a net | no overflow, 3 repeaters a net; each net on its hub pin's layer, 57% on M4 and 43% on M6 (M6 has 467 free tracks in the band for 516 wires); 1,891 of 12,502 top cells changed against 3,125; detailed route not finished | revb-eco-1 (c70874f, on top-route-1's outline) |
+| Revision B network bus on the signed-off revision A | routable on the spine, at most 3 repeaters a net | no overflow, 3 BUFx12f a net, routed to 0 faults in 40.9 minutes; 388 nets on M6 and 128 on M4, kept off the clock wires (72.3% of the wire on M6); 1,560 of 12,886 top cells changed against 3,221; 24 slew pins on the two 235 um segments of each output | close-12 (84ff360) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | srf 27 / 18, srf_hub 28 / 16, srf_bank 30 / 20 | mutants-2 (4314a73) |
 | Cluster stall cycles after the first row | 0 | 0 | bench-3 (4314a73) |
 | Memory stall cycles | 0 | 0 | bench-3 (4314a73) |
@@ -286,8 +286,18 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   its start ('tool:' rows; `make revb-same` stands in). The hub's repair
   under the revision B budgets (`make REVB_ECO_srf_hub=hub-revb-eco`) stops
   with RSZ-0074 on a net that revision A's repair changed, the cause of
-  the second pass's stop (close-11). The top's ECO has not run to the end
-  (revb-eco-1) and waits for a signed-off revision A top.
+  the second pass's stop (close-11). The top's ECO runs from the
+  signed-off revision A and routes to 0 faults (close-12, 84ff360), but its
+  routed check misses the network ports (inputs -29.5 ps, outputs
+  -63.2 ps), the clock arrivals (5.9 ps against 5) and the slew limit on
+  24 bus pins, and its slew repair stops at once with RSZ-0074 on a net of
+  revision A's repair. Three repeaters on M6 give the inputs about 90 ps
+  per 157 um stage against 226 ps from the port to the hub pin, so the
+  input budget is missed as the hub's pins stand. 870a83f moves each
+  output's first repeater 100 um from the hub and keeps the bus further
+  from the clock wires; the top's revision B has no final database, views
+  or sign-off run yet, and the hand-off of both revisions and the release
+  run have not been made.
 
 ## Tools
 
