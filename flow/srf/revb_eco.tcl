@@ -108,10 +108,8 @@ foreach net [$block getNets] {
 # of revision A's. A bus wire beside a clock wire, or on M6 right above an
 # M4 clock wire, adds coupling to the clock net: a trial with the bus on
 # every free track moved register clock arrivals by up to 16.5 ps
-# (close-12), and with the bus kept three pitches from a clock wire on its
-# own layer and one from an M4 clock wire under M6, by up to 5.9 ps
-# (close-12). So the bus keeps five of its layer's pitches from a clock
-# wire on its own layer, and two from one two layers below or above.
+# (close-12). So the bus keeps three of its layer's pitches from a clock
+# wire on its own layer, and one pitch from one two layers below or above.
 # Wires shorter than 1 um (a via's landing) are left out.
 set clock_wires {}
 foreach net [$block getNets] {
@@ -130,9 +128,8 @@ set keep_off {}
 foreach layer_name {M4 M6} {
   set layer [$tech findLayer $layer_name]
   set level [$layer getRoutingLevel]
-  set pitch [$layer getPitch]
-  foreach {other reach} [list $layer_name [expr {5 * $pitch}] \
-      M[expr {$level - 2}] [expr {2 * $pitch}] M[expr {$level + 2}] [expr {2 * $pitch}]] {
+  foreach {other reach} [list $layer_name [expr {3 * [$layer getPitch]}] \
+      M[expr {$level - 2}] [$layer getPitch] M[expr {$level + 2}] [$layer getPitch]] {
     if {[dict exists $clock_wires $other]} {
       foreach span [dict get $clock_wires $other] {
         dict lappend keep_off $layer_name [list [expr {[lindex $span 0] - $reach}] [expr {[lindex $span 1] + $reach}]]
@@ -301,12 +298,11 @@ puts "ECO: [llength $ports] network pins placed on the east edge"
 # Place three repeaters a net
 # The port buffer moves into the east port ring, and two more go along the
 # run. On an input they stand at a third and two thirds of the run to the
-# hub pin. An output's first repeater stands 100 um from the hub pin, and
-# its second halfway from there to the ring. The hub's network outputs are
-# timed in its view at 476 ps from the clock into 1.4 fF and 592 ps into
-# 46 fF, the wire of a third of the run. With the first repeater beside the
-# hub, each of the other two drove 235 um of wire in 150 to 200 ps, and 24
-# repeater and port buffer inputs saw over 320 ps of slew (close-12). They are placed explicitly rather than by
+# hub pin. An output's first repeater stands beside the hub pin instead:
+# the hub's network outputs are timed in its view at 476 ps from the clock
+# into 1.4 fF and 592 ps into 46 fF, the wire of a third of the run, which
+# cost a trial 100 ps of setup at the network outputs (close-12); its second
+# stands halfway to the ring. They are placed explicitly rather than by
 # repair_design, which would buffer and resize nets outside the bus and does
 # not spread a set count evenly. Each is a BUFx12f: on 46 fF it is 19 ps
 # faster than a BUFx6f at the slow corner, for 1.1 fF more at its input.
@@ -327,9 +323,9 @@ proc repeater_x {stage index direction} {
     set x [expr {$::start_x + ($::ring_x - $::start_x) * $stage / double($n)}]
     return [expr {$x + (($index % 5) - 2) * 2.0}]
   }
-  set first [expr {$::start_x + 100.0}]
+  set first [expr {$::start_x + 3.0}]
   set x [expr {$first + ($::ring_x - $first) * ($stage - 1) / double($n - 1)}]
-  return [expr {$x + (($index % 5) - 2) * 2.0}]
+  return [expr {$x + ($index % 5) * 1.5}]
 }
 
 set bus_cells {}
