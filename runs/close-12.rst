@@ -235,6 +235,33 @@ pins stand. The largest clock shift is now at ``u_descriptors`` registers
 by the arm's north edge (5.89 ps), and 22 registers move by more than
 5 ps.
 
-870a83f places an output's first repeater 100 um from the hub and
-keeps the bus five pitches from clock wires on its own layer and two
-across. Its run is recorded below if it ended in time.
+870a83f placed an output's first repeater 100 um from the hub and kept the
+bus five pitches from clock wires on its own layer and two across. Its run
+(08:30 to 09:14) routed the changed nets to 0 faults in 35.3 minutes, with
+367 nets on M6 and 149 on M4 (a net moved up to 11.5 um off its hub pin's
+track), and no slew pin. It was worse at the outputs and no better on the
+clock:
+
+- Network outputs -109.7 ps: the hub drove 32.8 fF at 566 ps, and its
+  slow edge (162 ps) made the first repeater's stage 109.8 ps, while the
+  two 185 um stages took 126.6 and 127.6 ps. Network inputs -32.0 ps.
+- Largest register clock arrival change 5.82 ps (5.89 before), 11 ports
+  with under 80% of their chain on its layer.
+
+So af384ab reverts 870a83f, and the ECO's script is again 84ff360's. The
+output path needs about 60 ps more than the best placement gives, and the
+input path about 30 ps. Within the plan's three repeaters on M6 the hub's
+network pins (476 ps from its clock pin into a light load, 23.7 ps of
+setup behind 162 ps of slew) leave too little of the 480 ps port budget
+for 470 um of wire. The next step lies in the budget's split between the
+hub and the top or in the repeater count, which the plan, not the
+requirements, sets at three. The clock shift comes from the bus's
+coupling to the clock wires along the arm's north edge and does not yield
+to a wider keep-off. The top's revision B has no final database, views or
+sign-off run.
+
+CI
+==
+
+- ci-34 at 7817afd and ci-35 at d09a6a0, ``bash .ci/run`` on fresh clones
+  with an empty HOME: 24 of 24 steps passed each, 19 minutes each.

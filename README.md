@@ -157,7 +157,7 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | Skew inside a level | at most 40 ps | own script at the slow corner: bank 59.6 ps, hub 54.9 ps, the top's own 61.0 ps (over; 47.4 ps fast) | close-12 (bf3e380) |
 | Port registers from the top's mean | within 30 ps | top's own registers, sign-off: 32.7 ps (signoff-28, within sign-off's limit); final report: +33.7 ps slow, +23.5 ps fast; own script through the routed hierarchy: worst 58.0 ps slow and 37.9 ps fast over 227 port registers, with their registers inside the partitions (over) | signoff-28, close-12 (bf3e380) |
 | Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | own script through the routed hierarchy, slow / fast: core_clk latest 584.3 / 391.2 ps, ctl_clk 571.4 / 373.7 ps, skew 85.2 / 62.1 ps (all met); partition pins 224.9 to 257.5 ps slow (share 280) | close-12 (bf3e380) |
-| Revision B network bus on the signed-off revision A | routable on the spine, at most 3 repeaters a net | no overflow, 3 BUFx12f a net, routed to 0 faults in 40.9 minutes; 388 nets on M6 and 128 on M4, kept off the clock wires (72.3% of the wire on M6); 1,560 of 12,886 top cells changed against 3,221; 24 slew pins on the two 235 um segments of each output | close-12 (84ff360) |
+| Revision B network bus on the signed-off revision A | routable on the spine, at most 3 repeaters a net | no overflow, 3 BUFx12f a net, routed to 0 faults in 40.9 minutes; 388 nets on M6 and 128 on M4, kept off the clock wires (72.3% of the wire on M6); 1,560 of 12,886 top cells changed against 3,221; 24 slew pins on the two 235 um segments of each output | close-12 (revb-eco-2, 84ff360) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | srf 27 / 18, srf_hub 28 / 16, srf_bank 30 / 20 | mutants-2 (4314a73) |
 | Cluster stall cycles after the first row | 0 | 0 | bench-3 (4314a73) |
 | Memory stall cycles | 0 | 0 | bench-3 (4314a73) |
@@ -293,9 +293,10 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   24 bus pins, and its slew repair stops at once with RSZ-0074 on a net of
   revision A's repair. Three repeaters on M6 give the inputs about 90 ps
   per 157 um stage against 226 ps from the port to the hub pin, so the
-  input budget is missed as the hub's pins stand. 870a83f moves each
-  output's first repeater 100 um from the hub and keeps the bus further
-  from the clock wires; the top's revision B has no final database, views
+  input budget is missed as the hub's pins stand. Moving each output's
+  first repeater 100 um from the hub made the outputs worse (-109.7 ps),
+  and a wider clock keep-off left the clock shift at 5.8 ps, so that change
+  was reverted (af384ab). The top's revision B has no final database, views
   or sign-off run yet, and the hand-off of both revisions and the release
   run have not been made.
 
