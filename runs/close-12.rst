@@ -265,3 +265,4 @@ CI
 
 - ci-34 at 7817afd and ci-35 at d09a6a0, ``bash .ci/run`` on fresh clones
   with an empty HOME: 24 of 24 steps passed each, in 10 and 9 minutes.
+- ci-36 at 8f7c66f, the same: 24 of 24 steps passed.
