@@ -206,7 +206,7 @@ foreach layer_name {M4 M6} {
 # its hub pin as that order allows; a net whose hub pin is on M4 or off its
 # track changes layer and track in a via stack beside the hub. A net that
 # stays on M4 runs level with its hub pin, or on the nearest free M4 track
-# when a strap covers that one.
+# when a strap or a clock wire's keep-off covers that one.
 set free_m6 {}
 foreach track [[$block findTrackGrid [$tech findLayer M6]] getGridY] {
   if {$track >= $low && $track <= $high && ![blocked M6 $track]} {
