@@ -163,6 +163,7 @@ if {$clocking eq "propagated"} {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 puts "flat: [join [dict keys $netlists] {, }] at the $corner corner, $clocking clocks, constraints $::env(SRF_SDC)"
 if {[llength $estimated]} {
