@@ -124,7 +124,7 @@ eco_scripts = flow/scripts/eco_timing.tcl flow/scripts/eco_extract.tcl flow/scri
 # the top balances its partitions' clock feeds on the extracted parasitics
 eco_level_srf = flow/srf/eco_partition_clocks.tcl flow/srf/partition_feeds.tcl flow/srf/clock_arrivals.tcl
 final_scripts = flow/scripts/final_parasitics.tcl flow/scripts/route_image.tcl
-view_scripts = flow/scripts/partition_views.tcl
+view_scripts = flow/scripts/partition_views.tcl flow/scripts/view_ocv.tcl
 
 # Repair timing and slew on a routed database: extract it, repair in the
 # sign-off modes with the clock tree and unchanged cells held, route the

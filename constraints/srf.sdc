@@ -32,8 +32,8 @@ set_timing_derate -late -net_delay 1.05
 
 # Hold scan shift off
 # scan_en selects the scan path of every scan flop and forces the clock gates open, so the functional
-# mode times the design with it at 0. The shift mode has its own constraints. The implementation flow
-# leaves it free, so that its net is buffered and hold repair covers shift too.
+# mode times the design with it held at 0. The shift mode has its own constraints. The implementation
+# flow leaves it free, so that its net is buffered and hold repair covers shift too.
 if {![info exists ::env(SRF_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -76,12 +76,17 @@ set_output_delay {*}$core_outside -max 480 $network_outputs
 set_output_delay {*}$core_outside -min 0 $network_outputs
 
 # Budget the core reset and the core scan chains
-set core_test_inputs [get_ports {core_rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_test_inputs [get_ports {core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_outside -max 427 $core_test_inputs
 set_input_delay {*}$core_outside -min 0 $core_test_inputs
 set_output_delay {*}$core_outside -max 427 $core_test_outputs
 set_output_delay {*}$core_outside -min 0 $core_test_outputs
+
+# Give scan_en a hold budget only, as in the shift mode. Held at 0, it times nothing in this mode; the
+# implementation flow, which leaves it free, repairs its hold with it. Its setup is timed in the shift
+# mode, at the shift period.
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # Budget the control clock interfaces
 set control_outside [at_mean_arrival ctl_clk]

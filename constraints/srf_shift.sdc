@@ -25,9 +25,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
-# Hold scan shift on
-# scan_en stays at 1 for the whole shift, so every scan flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Leave scan_en free
+# scan_en stays at 1 for the whole shift and at 0 in capture. Left free, as in the partitions' shift
+# constraints, both the shift paths and the capture paths are timed at the shift clock, and so is the
+# scan-enable tree from the scan_en port to every scan flop, clock gate and partition.
 
 source /opt/signoff/sdc.tcl
 

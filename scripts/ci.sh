@@ -75,6 +75,11 @@ for depth in 3 1; do
     --top srf_hub_channel -GFIFO_DEPTH=$depth --out "$out/hub_fifo_depth_$depth"
 done
 
+# Time a small block flat and on its view with the derates, and see the view
+# without its OCV tables fail
+step view_ocv bash scripts/view_ocv_check.sh --out "$out/view_ocv"
+step_fails view_ocv_fault "VIEW_OCV FAIL" bash scripts/view_ocv_check.sh --no-margins --out "$out/view_ocv_fault"
+
 # See the hand-off collection pass on a whole fake tree and fail on a missing and an empty view
 step handoff_faults make --no-print-directory handoff-faults
 

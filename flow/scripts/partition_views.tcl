@@ -35,9 +35,19 @@ read_sdc $views/${level}_views.sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# Write the timing view, and the abstract once
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
-puts "Views: wrote $views/${level}_$corner.lib"
+# Write the timing view, then its check arcs again with the level's derates
+# and over the transitions at its pins (view_ocv.tcl), and the abstract once
+source [file join [file dirname [info script]] view_ocv.tcl]
+set view $views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $view
+set tables [view_ocv_tables]
+set worst {0.0 0.0 0.0 0.0}
+dict for {port table} $tables {
+  set worst [lmap kept $worst rows $table {expr {max($kept, [lindex $rows 0 0])}}]
+}
+puts [format "Views: worst margin at ideal transitions: setup %.2f/%.2f ps, hold %.2f/%.2f ps (rise/fall)" {*}$worst]
+puts "Views: [view_ocv_apply $view $tables] check arcs written with the level's derates"
+puts "Views: wrote $view"
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   puts "Views: wrote $views/$level.lef"

@@ -92,7 +92,7 @@ $(srf_backend)/final.done: $(srf_backend)/eco.done $(srf_backend)/final.sha $(sr
 	touch $@
 
 # Write the top's own views for the chip, one corner a session
-$(srf_backend)/own_views.done: $(srf_backend)/final.done flow/scripts/partition_views.tcl constraints/srf.sdc
+$(srf_backend)/own_views.done: $(srf_backend)/final.done flow/scripts/partition_views.tcl flow/scripts/view_ocv.tcl constraints/srf.sdc
 	@echo "srf: views"
 	mkdir -p $(srf_backend)/own_views
 	grep -v '^set_driving_cell' constraints/srf.sdc > $(srf_backend)/own_views/srf_views.sdc

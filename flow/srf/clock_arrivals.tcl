@@ -1,8 +1,10 @@
 # Clock arrival helpers
 
 # Return {min max} in ps of a partition's clock tree paths for a rising edge
-# at a corner, from its view. The view gives the early and the late path, so
-# both include the partition's derates.
+# at a corner, from its view. The view gives the early and the late path,
+# without the partition's derates, at an ideal transition at its clock pin
+# (write_timing_model writes them so; view_ocv.tcl gives only the check
+# arcs the derates and transitions).
 proc clock_tree_paths {partition corner} {
   if {[info exists ::srf_clock_tree_paths($partition,$corner)]} {
     return $::srf_clock_tree_paths($partition,$corner)

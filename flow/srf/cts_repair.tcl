@@ -13,12 +13,9 @@ source $::env(SRF_SDC)
 
 # The flow leaves scan_en free, so that hold repair covers the shift mode.
 # Setup from scan_en is timed in the shift mode only, at ten times the core
-# period (the shift constraints). In the functional period it cannot be
-# met: the hub's view asks for scan_en 512 ps before its clock pin (slow
-# corner), and the top's clock tree stage ended at -300.4 ps with its
-# repair spent on u_hub/scan_en and the banks' scan_en (close-8); with this
-# rule it ends at +2.3 ps. The same rule holds in the partitions' repair
-# after routing.
+# period (the shift constraints), at every level; the top's functional
+# constraints give it a hold budget alone. The false path states that rule
+# for repair here, as eco_timing.tcl does after routing.
 if {[info exists ::env(SRF_SCAN_FREE)]} {
   set_false_path -setup -from [get_ports scan_en]
 }
