@@ -67,20 +67,33 @@ checks-clock:
 	exit $$failed
 
 # Flat timing of the routed levels in each mode, setup and hold at both
-# corners
+# corners. In the shift mode scan_en must start timed paths.
 flat_levels = srf $(check_partitions)
 flat_modes = srf srf_shift
+flat_run = SRF_LEVELS="$(foreach level,$(flat_levels),$(level)=$(call check_odb,$(level),6_final))" \
+	SRF_SPEFS="$(foreach level,$(flat_levels),$(level)=$(call check_spef,$(level),6_final))" \
+	$(STA) -no_init -exit -threads $(CORES) scripts/flat_timing.tcl
 checks-flat:
 	@failed=0; \
 	for mode in $(flat_modes); do \
 		for corner in slow fast; do \
-			SRF_LEVELS="$(foreach level,$(flat_levels),$(level)=$(call check_odb,$(level),6_final))" \
-			SRF_SPEFS="$(foreach level,$(flat_levels),$(level)=$(call check_spef,$(level),6_final))" \
-			SRF_SDC=constraints/$$mode.sdc SRF_CORNER=$$corner SRF_FLAT_DIR=$(CHECKS)/flat/$${mode}_$$corner \
-				$(STA) -no_init -exit -threads $(CORES) scripts/flat_timing.tcl || failed=1; \
+			SRF_FLAT_TIMED="$$(test $$mode = srf_shift && echo scan_en)" SRF_SDC=constraints/$$mode.sdc SRF_CORNER=$$corner \
+				SRF_FLAT_DIR=$(CHECKS)/flat/$${mode}_$$corner $(flat_run) || failed=1; \
 		done; \
 	done; \
 	exit $$failed
+
+# The shift mode with scan_en held at 1: the flat run must find no path
+# from scan_en and fail. Needs the routed levels.
+.PHONY: faults-flat-scan-en
+faults-flat-scan-en:
+	mkdir -p $(CHECKS)/faults
+	cat constraints/srf_shift.sdc tests/cases/shift_scan_en_held.sdc > $(CHECKS)/faults/shift_scan_en_held.sdc
+	SRF_FLAT_TIMED=scan_en SRF_SDC=$(CHECKS)/faults/shift_scan_en_held.sdc SRF_CORNER=slow \
+		SRF_FLAT_DIR=$(CHECKS)/faults/flat_scan_en $(flat_run) > $(CHECKS)/faults/flat_scan_en.log 2>&1; \
+	$(call expect_exit,1,the shift mode with scan_en held); \
+	grep 'FLAT ERROR scan_en starts no' $(CHECKS)/faults/flat_scan_en.log || \
+		{ echo "faults: the shift mode with scan_en held MISSED: no path error for scan_en"; exit 1; }
 
 # IR drop of every level added up from the sign-off reports
 checks-ir:

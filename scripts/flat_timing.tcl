@@ -188,6 +188,33 @@ foreach side {max min} check {setup hold} {
 }
 report_checks -path_delay min_max -digits 1 -format end
 
+# Each port that SRF_FLAT_TIMED names must start a setup and a hold path in
+# this mode, and meet both
+if {[info exists ::env(SRF_FLAT_TIMED)]} {
+  foreach name $::env(SRF_FLAT_TIMED) {
+    set port [get_ports -quiet $name]
+    if {![llength $port]} {
+      cannot_run "no port $name to time"
+    }
+    foreach side {max min} check {setup hold} {
+      set paths [find_timing_paths -from $port -path_delay $side -group_path_count 1]
+      if {![llength $paths]} {
+        puts "FLAT ERROR $name starts no $check path at the $corner corner"
+        incr failures
+        continue
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      puts [format "flat: %-5s from %s: worst slack %.1f ps at %s" $check $name $slack \
+        [get_full_name [get_property $path endpoint]]]
+      if {$slack < 0} {
+        puts "FLAT ERROR $check from $name fails at the $corner corner"
+        incr failures
+      }
+    }
+  }
+}
+
 if {$failures} {
   puts "FLAT_TIMING FAIL $top at the $corner corner, $clocking clocks"
   exit 1
