@@ -438,13 +438,16 @@ stages, so every register of a domain leaves reset in the same cycle.
 The partners must be reset with the block because a reset of one domain
 withdraws every valid and ready on its ports. A partner outside that reset
 could wait forever for a read word or an AXI response that was dropped.
-While the logic behind a port is in reset, its ready, valid and credit
-outputs are low and the port takes no transfer. The AXI port keeps working
-through a core reset alone, and every core port through a control reset
-alone.
+While the logic behind a port is in reset, the port takes no transfer, and
+its ready, valid and credit outputs are low from edge A+2 (below). The AXI
+port keeps working through a core reset alone, and every core port through a
+control reset alone.
 
-In the table below, R is the first edge of the reset's own clock at which the
-reset is sampled high.
+A is the first edge of the reset's own clock at which the reset is sampled
+low, and R the first at which it is sampled high. Each reset passes two
+register stages, so the ready, valid and credit outputs keep their values
+after edges A and A+1, and STATUS and the counters hold their reset values
+from edge A+2.
 
 .. list-table::
    :header-rows: 1
@@ -490,25 +493,21 @@ no credits after a core reset.
        never without a credit. The block returns credits only while a load
        is active on the channel and only for words that the stream still
        needs, and holds at most 8 credited words.
-     - A load keeps 256 bits per cycle if your partner answers a credit at
-       the block's pins with its word within about 6 cycles. This is derived
-       from the pipeline and not yet measured.
+     - A load keeps 256 bits per cycle if your partner drives its word at
+       most 5 cycles after the credit pulse at the pins.
    * - Outbound (stores)
      - Return one pulse on ``C_out_credit`` for each word of buffer that you
        have, at any time, with or without a store. Keep at most 63 credits
        outstanding (credits returned less words received). Take every word
        that the block sends, since it sends none without a credit.
-     - A store at 256 bits per cycle needs 8 + P credits, where P is the
+     - A store at 256 bits per cycle needs 9 + P credits, where P is the
        number of cycles from the edge at which your partner takes a word to
        the edge at which the block samples the credit returned for it.
-       The loop is 8 cycles inside the block, and a partner with P = 2
+       The loop is 8 cycles inside the block to the word on ``C_out_data``,
+       and your partner takes it one edge later. A partner with P = 1
        reaches full rate with 10 credits (measured in bench-3, ``stores``
        run).
        Fewer credits only slow the store.
-
-The testbench names its partner of P = 2 a partner of latency 1, since the
-partner returns the credit one cycle after the cycle in which it takes the
-word.
 
 Unused outbound credits are kept for the next store. Each channel has one
 stream slot, so a load and a store never overlap on the same channel.

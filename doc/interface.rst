@@ -399,8 +399,10 @@ Each command taken has exactly one of these outcomes.
 
 A dropped command changes no stream and no ``cmd_busy`` bit, and counts once
 in REJECT_COUNT. A slot is busy from the edge after the command that started
-it is taken, so a second command to the same slot taken one or two cycles
-later is dropped even though ``cmd_busy`` does not show it yet. An illegal
+it is taken until one cycle before ``cmd_busy[slot]`` falls. So a second
+command to the same slot taken one or two cycles later is dropped even though
+``cmd_busy`` does not show it yet, and a legal command taken at either of the
+last two edges that sample ``cmd_busy[slot]`` high is accepted. An illegal
 command sets only ILLEGAL_CMD, even when its slot is busy.
 
 End of a stream
@@ -463,7 +465,9 @@ Lockstep
 A row is granted only when all four banks can take it, so every cluster
 stream advances in all four banks together. A cluster that stops taking or
 giving words stops the stream for the other clusters once their slices fill
-or empty, which is at most ``SB_DEPTH`` rows later.
+or empty. While one cluster has taken w words of a read stream, no other has
+taken more than 8(⌊(w+1)/8⌋ + ``SB_DEPTH``). While one has given w words of
+a write stream, no other has given more than 8(⌊w/8⌋ + ``SB_DEPTH``).
 
 Channel ports
 =============
@@ -485,10 +489,8 @@ specified.
 A network word sampled at the pins at edge E is in its bank's slice at edge
 E+4. The limit is 5 cycles.
 
-Eight credits keep a load at 256 bits per cycle if the partner answers a
-credit at the SRF's pins with its word within about 6 cycles. This figure is
-derived from the pipeline in the *Duqm-SRF Design Specification* and is not
-yet measured.
+Eight credits keep a load at 256 bits per cycle if the partner drives its
+word at most 5 cycles after the credit pulse at the pins.
 
 Outbound (stores)
 -----------------
@@ -504,11 +506,11 @@ received.
 The SRF drives ``C_out_valid`` for one cycle per word, in order of j, and never
 without a credit. The partner must take every word.
 
-The loop from a credit at the pins to a word at the pins is 8 cycles inside
-the SRF. A partner that returns a credit P cycles after the word at its pins
-needs 8 + P credits for a store at 256 bits per cycle. The ``stores``
-testbench run measures the loop at 8 cycles, and full rate with 10 credits
-from a partner with P = 2.
+The loop from a credit at the pins to a word on ``C_out_data`` is 8 cycles
+inside the SRF, and the partner takes the word one edge later. With P the
+cycles from the edge at which the partner takes a word to the edge at which
+the SRF samples the credit returned for it, a store at 256 bits per cycle
+needs 9 + P credits. A partner with P = 1 reaches full rate with 10 credits.
 
 Only one stream uses a channel at a time, because a channel has one slot. A
 load and a store on the same channel can never overlap.
@@ -548,7 +550,8 @@ read-write registers honour ``axi_wstrb``, and the COMMAND bits act only when
      - CONTROL
      - RW
      - 0x00000001
-     - bit 0 COUNT_EN, the event counters count only while it is 1
+     - bit 0 COUNT_EN: all four counters, CYCLE_COUNT included, count
+       only while it is 1
    * - 0x008
      - COMMAND
      - WO, reads 0 with OKAY
@@ -589,18 +592,23 @@ read-write registers honour ``axi_wstrb``, and the COMMAND bits act only when
 
 The counters are 32 bits wide and wrap. They and the sticky flags live on
 ``core_clk``, so every event is seen. A read returns a value at most 2 core
-cycles old when ``axi_rvalid`` rises. A change of COUNT_EN and a clear reach
-the core logic within 2 core cycles of the write's response, and an event in
-those cycles may fall on either side of the change. The share of bank cycles
-used over a window is 100 x GRANT_COUNT / CYCLE_COUNT.
+cycles old when ``axi_rvalid`` rises. A command taken at edge E is counted in
+CMD_COUNT or REJECT_COUNT, and sets ILLEGAL_CMD or BUSY_CMD, at edge E+2. A
+row grant is counted before the row's first word is valid at a port and, for
+a stream into the SRF, before ``cmd_busy`` falls. A change of COUNT_EN and a
+clear reach the core logic within 2 core cycles of the edge at which
+``axi_bvalid`` rises, and not before it, and an event in those cycles may
+fall on either side of the change. The share of bank cycles used over a
+window is 100 x GRANT_COUNT / CYCLE_COUNT.
 
 Resets
 ======
 
 Each reset must be held low for at least 4 cycles of its own clock. While the
 logic behind a port is in reset, the port takes no transfer. In the tables
-below, R is the first edge of the reset's own clock at which the reset is
-sampled high.
+below, A is the first edge of the reset's own clock at which the reset is
+sampled low, and R the first at which it is sampled high. Each reset passes
+two register stages, so the outputs keep their values after edges A and A+1.
 
 Core reset alone
 ----------------
@@ -618,22 +626,22 @@ contents, and the rows that one was writing are undefined.
      - During the reset
      - After the reset
    * - ``cmd_ready``
-     - low
+     - low from edge A+2
      - high from edge R+2, so the first command is taken at R+3
    * - ``cmd_busy``
-     - low
+     - low from edge A+2
      - low until a command is accepted
    * - ``clK_rd_valid``
-     - low
+     - low from edge A+2
      - low until a read stream has a word
    * - ``clK_wr_ready``
-     - low
+     - low from edge A+2
      - low until a write stream starts on the slot
    * - ``C_in_credit``
-     - low
+     - low from edge A+2
      - low until a load starts on the channel
    * - ``C_out_valid``
-     - low
+     - low from edge A+2
      - low until a store has a word and a credit
    * - ``C_out_credit``
      - pulses ignored
@@ -643,8 +651,8 @@ contents, and the rows that one was writing are undefined.
      - must stay low until the partner holds a credit
    * - AXI4-Lite port
      - works
-     - works. STATUS and the counters read their reset values within
-       2 core cycles of the reset's start.
+     - works. STATUS and the counters hold their reset values from edge
+       A+2.
 
 A command offered in the first cycle after the reset is held by
 ``cmd_ready`` until edge R+3 and then handled as usual.
@@ -665,10 +673,10 @@ COUNT_EN returning to 1 restarts counting if it was stopped.
      - During the reset
      - After the reset
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``
-     - low
+     - low from edge A+2
      - the first handshake is at ``ctl_clk`` edge R+3 at the earliest
    * - ``axi_bvalid``, ``axi_rvalid``
-     - low
+     - low from edge A+2
      - low until a new transaction
    * - every core port
      - not affected
