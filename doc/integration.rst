@@ -243,7 +243,7 @@ out, so your input must not change before that arrival.
      - ``ctl_clk``
      - 1,067
      - 1,067
-   * - ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``core_rst_n``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
      - 427
      - 427
@@ -252,8 +252,11 @@ out, so your input must not change before that arrival.
      - 427
      - 427
 
-In scan shift both clocks run at 100 MHz and every port has 3,000 ps in and
-out, which is 30% of the shift period.
+``scan_en`` is held static, low, in the functional mode and has no
+functional budget. In scan shift both clocks run at 100 MHz and every port,
+``scan_en`` included, has 3,000 ps in and out, which is 30% of the shift
+period; ``scan_en`` is timed there to every scan flop, clock gate and
+partition, for the shift and the capture paths.
 
 In every mode the block takes each input as driven by a
 ``BUFx4_ASAP7_75t_R`` and each output as loaded by 10 fF. Drive every input
@@ -309,7 +312,12 @@ port must lie within 30 ps of the top's mean arrival. To balance your tree,
 take each clock pin as a sink whose insertion is the mean arrival at the top
 level's own registers, since the port budgets count from that mean. The
 block's Liberty views carry the internal arrivals in their arcs, so
-chip-level timing with those views shows them directly.
+chip-level timing with those views shows them directly. Their setup and
+hold arcs also carry the block's own 5% OCV and the SRAM's 10%: each is a
+table over the transition at the clock pin (0 to 80 ps, the clock pin's
+``max_transition``) and at the input (0 to 320 ps), timed inside the block
+with its derates. Their delay arcs carry no derate, so derate the block's
+instance as you derate your own cells.
 
 Inside the block the *Duqm-SRF Design Specification* (section Clock tree)
 shares the insertion out as 280 ps from the pin to each partition's clock
