@@ -8,8 +8,10 @@ CORES = 4
 # Detailed routing, fill, final report and GDS run on more threads. The count
 # is fixed, since the router's result depends on it.
 ROUTE_CORES = 6
-# The bank routes on 10 threads, which its recorded route used
+# The bank routes on 10 threads, which its recorded route used. The top
+# routes on 12, since it runs after both partitions, alone on the machine.
 ROUTE_CORES_srf_bank = 10
+ROUTE_CORES_srf = 12
 route_cores = $(or $(ROUTE_CORES_$(1)),$(ROUTE_CORES))
 # Last pass of the detailed router, counted from 0, the stock 64 unless a run
 # gives an earlier one. A run that stops early keeps its faults, which
