@@ -904,7 +904,12 @@ revision on a routed layout.
 Status of the views
 ===================
 
-The views are made from the signed-off layouts of revision A. Both
+The figures in this section are those of the views made before the views'
+setup and hold arcs carried the block's OCV. Those views timed every
+partition input about 17 ps (slow) and 11 ps (fast) too kindly, and the
+sign-off runs below read the top through them; views with the OCV have not
+yet been made of a routed top, and the present constraints also derate the
+SRAM's hold check and time ``scan_en`` in scan shift (close-13). Both
 partitions were built from synthesis by ``make`` with no hand step
 (close-11). The top was placed and routed on the present outline on those
 partitions (close-11) and repaired after routing (close-12). The routers left
@@ -965,8 +970,10 @@ These items are still open:
   inside the block. This setup figure ends at an SRAM pin and is an
   estimate. It misses hold by 10.3 ps at the fast corner on 100
   endpoints, from the ``cl3_wr_data`` inputs to bank 3's slice registers,
-  whose clock arrives 66 ps after the top's mean. The shift mode passes
-  (hold +4.7 ps at the fast corner). The check also reports 1,959 drivers
+  whose clock arrives 66 ps after the top's mean. Both lie at the
+  interfaces that the views of the sign-off runs above timed without the
+  partitions' OCV. The shift mode passes (hold +4.7 ps at the fast corner,
+  with ``scan_en`` then held at 1). The check also reports 1,959 drivers
   without parasitics, which no run has explained yet (checks-close-12).
 * The specification's clock shares inside the levels are missed: the
   insertion inside each partition, the skew inside each level and the port

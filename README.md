@@ -135,6 +135,21 @@ the hierarchy (core_clk 584.3 ps, ctl_clk 571.4 ps, skew 85.2 ps) and the
 IR split (1.24% on VDD), and miss the plan's per-level clock shares and
 the functional mode's flat timing (close-12).
 
+**These sign-off runs predate three mends of close-13, so no level is
+signed off on the present constraints and views.** The levels' Liberty
+views carried none of the partitions' derates on their setup and hold
+arcs (`write_timing_model` leaves them out), so the top's sign-off timed
+every partition input about 17 ps (slow) and 11 ps (fast) too kindly,
+which is where the flat run misses; the views now carry the level's OCV as
+tables over the clock-pin and input transitions (99273e5, checked against
+flat timing in CI). The SRAM's hold check is now derated by 10% as its
+setup check is (0902887), and the top's shift mode times `scan_en` to every
+scan flop, clock gate and partition (99273e5). In close-13 both partitions
+ran again from synthesis on a new machine: the hub's run is described in
+runs/close-13, and the bank's repair after routing stopped at its own guard
+on a clock leaf net whose wire the slew repair had deleted, with its cells
+unchanged. The top has not run on the new views.
+
 Each figure below names its run and the commit that the run was made on;
 runs/ holds a record of each. Setup is at the slow corner and hold at the
 fast corner, with 5% OCV and the specification's uncertainty.
@@ -146,7 +161,7 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +43.0 ps, hold +7.3 ps; bank +2.1 ps and +8.5 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows, again with signoff 1.6d); top not signed off: its routed ECO meets the memory ports (+75.6 ps in, +121.3 ps out) and misses the network ports (-29.5 ps in, -63.2 ps out) in the ECO's own routed check | signoff-25 (bank), signoff-26 (hub), both 3ef22d1; close-12 (top, 84ff360) |
 | Clock arrival, revision B against A | within 5 ps at every register | 0.0 ps on all 11,690 partition registers at the slow and fast corners (own script); the top's registers up to 5.9 ps (22 over 5 ps) in the ECO's routed check, from the bus's coupling to clock wires along the arm's north edge | clock-revb-2 (6c91163), close-12 (84ff360) |
 | Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 49.3 ps, top 46.5 ps (all pass) | signoff-22, signoff-18, signoff-28 |
-| Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -21.9 ps slow (36 endpoints, `u_arbiter.grant_slot` through bank 3 to `u_sram1_east` `wd_in`, on the flow's extraction of the bank), hold -10.3 ps fast (100 endpoints, `cl3_wr_data` to bank 3's slice registers, clocked 66 ps after the top's mean); shift mode passes (hold +4.7 ps fast) | close-12 (bf3e380, the databases of signoff-18, -22 and -28) |
+| Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -21.9 ps slow (36 endpoints, `u_arbiter.grant_slot` through bank 3 to `u_sram1_east` `wd_in`), hold -10.3 ps fast (100 endpoints, `cl3_wr_data` to bank 3's slice registers, clocked 66 ps after the top's mean), at the interfaces whose partition OCV the views of signoff-28 left out; shift mode passes (hold +4.7 ps fast, `scan_en` then held at 1) | close-12 (bf3e380, the databases of signoff-18, -22 and -28) |
 | Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-11, close-12, signoff-18, signoff-22, signoff-28 |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
@@ -169,7 +184,8 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 ## What is closed and what is open
 
-Closed:
+Closed (the sign-off runs named here were made on the constraints and views
+before close-13's mends; see Status and Open):
 - Specification (doc/plan.rst), interface specification (doc/interface.rst),
   integration notes and the review table (doc/design_review.rst).
 - The Murphi models of the credit protocol and the grant pipeline (`make model`).
@@ -260,10 +276,16 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   50% (close-10).
 - Flat timing of all levels in the functional mode (own script on the
   flow's extraction, close-12): setup -21.9 ps on the grant path through
-  bank 3 to an SRAM's write data, where the flow's extraction of the bank
-  reads 44 to 51 ps slower than sign-off's; hold -10.3 ps from bank 3's
-  cluster write inputs to registers that are clocked 66 ps after the top's
-  mean. The shift mode passes.
+  bank 3 to an SRAM's write data; hold -10.3 ps from bank 3's cluster
+  write inputs to registers that are clocked 66 ps after the top's mean.
+  The top's sign-off (signoff-28) read the same bank SPEF through views
+  without the partitions' OCV on their check arcs, which is why it passed
+  these interfaces. The views carry it now (99273e5); the levels, their
+  sign-off and the flat run have to be made again on them.
+- Every level's sign-off on the present constraints and views: the bank's
+  repair after routing stopped at its guard on a clock leaf net that lost
+  its wire in the slew repair (close-13); the hub's run and the top's wait
+  are in runs/close-13.
 - Clock budgets below the targets through the hierarchy: the partitions'
   insertion (bank 345.1 ps, hub 320.9 ps) and every level's skew (bank
   59.6 ps, hub 54.9 ps, the top's own 61.0 ps) are over their shares of
