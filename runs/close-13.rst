@@ -128,11 +128,15 @@ probes, on the bank's routed database, nothing written to the build):
   repair (``repair_design``), and stays gone;
 - at the end no cell on the net differs from the routed database in cell,
   origin or orientation;
-- keeping the clock tree's load cells untouched as well changes nothing.
+- keeping the clock tree's load cells untouched as well changes nothing;
+- the seven cells that the slew repair resized (six ``AO21``/``AO32`` and
+  one inverter, each one size up in place) have no pin on the clock net,
+  and no cell on the net has moved or changed after the slew repair.
 
 78 signal nets lost their wire in the same way and would be routed again;
-the guard stops the stage on clock nets alone. Why ``repair_design``
-deletes the wire of a net that it does not change was not found. The
+the guard stops the stage on clock nets alone. Why the slew repair deletes
+the wire of a net none of whose cells it changes was not found (the
+first pass's incremental global route starts only after the repairs). The
 bank's repair, final report, views and sign-off have not run.
 
 CI
