@@ -144,4 +144,5 @@ CI
 
 ci-38 at 2c94c33: ``bash .ci/run`` on a fresh clone with an empty HOME,
 beside both partitions' placement: 26 steps passed, 0 failed, 13 minutes
-(the view check and its fault case are new).
+(the view check and its fault case are new). ci-39 at 15e1a17, beside the
+hub's repair routing: 26 steps passed, 0 failed, 17 minutes.
