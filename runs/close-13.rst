@@ -105,11 +105,27 @@ route. The top's synthesis ran at 2c94c33 (1 minute) once both were placed.
      - +9.5 / +10.0 ps, 29,837 cells, 48.0%
      - +15.2 / +10.1 ps, 29,903 cells, 48.1%
      - 0 faults, 1 h 58 min 37 s, 14.4 GB, six threads
-     - HUB_REPAIR
+     - 0 faults at the third routing attempt; extracted setup +39.3 ps, hold +1.2 ps, no slew pin
 
 The detailed routes took 2.5 times as long as close-11's on the same
 scripts (47 and 48 minutes); the load stayed at 16 threads on 15 cores, as
 in close-11. The cause was not traced.
+
+The hub's repair
+================
+
+The repair step read the routed hub at setup +24.5 ps (slow) and hold
++4.7 ps (fast) with 420 slew pins, and added 137 cells and resized 2. Its
+routing stopped twice on a scan enable pin without access point (DRT-1231,
+``word_q[58]`` in ``g_chan[2]``'s inbound FIFO and ``piece_q[29]`` in
+``g_chan[1]``'s inbound lane 2; 15 and 76 minutes), each time adding the pin's net, and
+converged to 0 faults at the third attempt (86 minutes). The check of the
+spliced design left 1 fault between changed and unchanged nets and named
+363 elsewhere, as before. Extracted and timed: setup +39.3 ps (slow), hold
++1.2 ps (fast), no slew or capacitance pin, clock mean 286.4 ps. The final
+report and GDS were stopped by hand at 22:53 to end the session's runs, so
+the hub has no final database, views or sign-off run yet; its repair
+(``eco.done``) is kept in the build folder.
 
 The bank's repair stop
 ======================

@@ -145,10 +145,11 @@ tables over the clock-pin and input transitions (99273e5, checked against
 flat timing in CI). The SRAM's hold check is now derated by 10% as its
 setup check is (0902887), and the top's shift mode times `scan_en` to every
 scan flop, clock gate and partition (99273e5). In close-13 both partitions
-ran again from synthesis on a new machine: the hub's run is described in
-runs/close-13, and the bank's repair after routing stopped at its own guard
-on a clock leaf net whose wire the slew repair had deleted, with its cells
-unchanged. The top has not run on the new views.
+ran again from synthesis on a new machine: the hub is repaired after
+routing (0 faults, extracted setup +39.3 ps, hold +1.2 ps) and has no final
+database or views yet, and the bank's repair after routing stopped at its
+own guard on a clock leaf net whose wire the slew repair had deleted, with
+its cells unchanged (runs/close-13). The top has not run on the new views.
 
 Each figure below names its run and the commit that the run was made on;
 runs/ holds a record of each. Setup is at the slow corner and hold at the
@@ -284,8 +285,8 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   sign-off and the flat run have to be made again on them.
 - Every level's sign-off on the present constraints and views: the bank's
   repair after routing stopped at its guard on a clock leaf net that lost
-  its wire in the slew repair (close-13); the hub's run and the top's wait
-  are in runs/close-13.
+  its wire in the slew repair; the hub's final report, GDS and views have
+  not run after its repair; the top waits for both (close-13).
 - Clock budgets below the targets through the hierarchy: the partitions'
   insertion (bank 345.1 ps, hub 320.9 ps) and every level's skew (bank
   59.6 ps, hub 54.9 ps, the top's own 61.0 ps) are over their shares of
