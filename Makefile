@@ -35,6 +35,16 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OBJECTS_DIR=$(CURDIR)/$(BUILD)/$(1)/objects \
 	NUM_CORES=$(CORES) 'DONT_USE_CELLS=$(DONT_USE)'
 
+# Sign-off's extraction of a routed level: one SPEF a corner (SS, TT, FF) in
+# $(BUILD)/signoff/LEVEL_rc/parasitics, from the parasitics check alone, in a
+# folder of its own since a run empties its folder
+signoff_rc = $(SIGNOFF) run signoff/$(1).toml --only parasitics --out $(BUILD)/signoff/$(1)_rc && \
+	for corner in SS TT FF; do \
+		test -s $(BUILD)/signoff/$(1)_rc/parasitics/$$corner.spef || \
+			{ echo "$(1): sign-off's extraction wrote no $$corner.spef"; exit 1; }; \
+	done
+signoff_rc_dir = $(CURDIR)/$(BUILD)/signoff/$(1)_rc/parasitics
+
 # Write a content hash of the inputs, and touch it only when it changes
 stamp = mkdir -p $(dir $(1)) && \
 	{ sha256sum $(sort $(2)); echo '$(DONT_USE) $(CORES)'; } | sha256sum > $(1).new && \
@@ -258,16 +268,26 @@ $(BUILD)/$(1)/final.done: $(BUILD)/$(1)/eco.done $(BUILD)/$(1)/final.sha
 		$(OPENROAD) -gui -no_init -no_splash $(CURDIR)/flow/scripts/route_image.tcl
 	touch $$@
 
+# Sign-off's extraction of the routed partition, which its views read
+$(BUILD)/$(1)/rc.sha: FORCE
+	@$$(call stamp,$$@,signoff/$(1).toml signoff/$(1).limits.toml)
+
+$(BUILD)/$(1)/rc.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/rc.sha
+	@echo "$(1): sign-off's extraction"
+	$$(call signoff_rc,$(1))
+	touch $$@
+
 # Write the views for the top, one corner a session, from a copy of the
 # constraints without the driving cell, which write_timing_model would count
-# into every arc
-$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/views.sha
+# into every arc, on sign-off's extraction
+$(BUILD)/$(1)/views.done: $(BUILD)/$(1)/final.done $(BUILD)/$(1)/rc.done $(BUILD)/$(1)/views.sha
 	@echo "$(1): views"
 	mkdir -p $(BUILD)/$(1)/views
 	grep -v '^set_driving_cell' constraints/$(1).sdc > $(BUILD)/$(1)/views/$(1)_views.sdc
 	for corner in slow typ fast; do \
 		$$(call orfs_backend,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$$$corner SRF_CORNER=$$$$corner \
+			SRF_SPEF_DIR=$$(call signoff_rc_dir,$(1)) \
 			SRF_VIEWS=$(CURDIR)/$(BUILD)/$(1)/views || exit 1; \
 	done
 	touch $$@

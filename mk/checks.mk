@@ -67,11 +67,13 @@ checks-clock:
 	exit $$failed
 
 # Flat timing of the routed levels in each mode, setup and hold at both
-# corners. In the shift mode scan_en must start timed paths.
+# corners, on sign-off's extraction of each level (make's rc.done targets),
+# the parasitics that the views and the top's sign-off read. In the shift
+# mode scan_en must start timed paths.
 flat_levels = srf $(check_partitions)
 flat_modes = srf srf_shift
 flat_run = SRF_LEVELS="$(foreach level,$(flat_levels),$(level)=$(call check_odb,$(level),6_final))" \
-	SRF_SPEFS="$(foreach level,$(flat_levels),$(level)=$(call check_spef,$(level),6_final))" \
+	SRF_SPEFS="$(foreach level,$(flat_levels),$(level)=$(BUILD)/signoff/$(level)_rc/parasitics/@CORNER@.spef)" \
 	$(STA) -no_init -exit -threads $(CORES) scripts/flat_timing.tcl
 checks-flat:
 	@failed=0; \

@@ -270,9 +270,10 @@ hub-revb-eco:
 	@grep SUMMARY $(hub_revb)/logs/6_report.log
 	cat constraints/srf_hub.sdc constraints/srf_hub_revb.sdc | grep -v '^set_driving_cell' \
 		> $(hub_revb)/views/srf_hub_views.sdc
+	$(call signoff_rc,srf_hub_revb)
 	for corner in slow typ fast; do \
 		$(call orfs_hub_revb) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl \
-			RUN_LOG_NAME_STEM=views_$$corner SRF_CORNER=$$corner \
+			RUN_LOG_NAME_STEM=views_$$corner SRF_CORNER=$$corner SRF_SPEF_DIR=$(call signoff_rc_dir,srf_hub_revb) \
 			SRF_VIEWS=$(CURDIR)/$(hub_revb)/views || exit 1; \
 	done
 
@@ -343,10 +344,11 @@ $(BUILD)/srf_top_revb/final.done: $(BUILD)/srf_top_revb/eco.done $(BUILD)/srf_to
 	mkdir -p $(BUILD)/srf_top_revb/own_views
 	cat constraints/srf.sdc constraints/srf_revb.sdc | grep -v '^set_driving_cell' \
 		> $(BUILD)/srf_top_revb/own_views/srf_views.sdc
+	$(call signoff_rc,srf_revb)
 	for corner in slow typ fast; do \
 		$(call orfs_revb,$(revb_eco_to)) NUM_CORES=$(call route_cores,srf) \
 			run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl \
-			RUN_LOG_NAME_STEM=views_$$corner SRF_CORNER=$$corner \
+			RUN_LOG_NAME_STEM=views_$$corner SRF_CORNER=$$corner SRF_SPEF_DIR=$(call signoff_rc_dir,srf_revb) \
 			SRF_VIEW_DIR=$(revb_eco_to)/own_views || exit 1; \
 	done
 	touch $@

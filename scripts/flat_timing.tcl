@@ -26,15 +26,16 @@ foreach vt {LVT RVT SLVT} {
 lappend libraries $kit/fakeram_256x128.lib
 
 # Levels come as name=path pairs, the top first, and SRF_SPEFS may name an
-# extracted SPEF for each. A database is written out as a netlist in a
-# scratch session, which estimates its parasitics from the placement where
+# extracted SPEF for each, where @CORNER@ stands for the corner's tag (SS,
+# FF) as in sign-off's extraction. A database is written out as a netlist in
+# a scratch session, which estimates its parasitics from the placement where
 # no SPEF is named.
 set spefs {}
 if {[info exists ::env(SRF_SPEFS)]} {
   foreach pair $::env(SRF_SPEFS) {
     lassign [split $pair =] name path
     if {$path ne ""} {
-      dict set spefs $name $path
+      dict set spefs $name [string map [list @CORNER@ $tag] $path]
     }
   }
 }

@@ -5,8 +5,8 @@ design = "design.json"
 # ctl_clk is core_clk divided by two outside the block, with aligned rising edges.
 related_clocks = [["core_clk", "ctl_clk"]]
 
-# Partition views, abstracts of the routed partitions with their extracted
-# parasitics, one corner a session. The top's back end runs in build/srf_top.
+# Partition views, abstracts of the routed partitions on sign-off's extraction,
+# one corner a session. The top's back end runs in build/srf_top.
 [vars]
 views = "build/srf_top/views"
 

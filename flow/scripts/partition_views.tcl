@@ -24,9 +24,18 @@ foreach library $libraries {
   read_liberty $library
 }
 
-# Load the routed partition and its extracted parasitics
+# Load the routed level and sign-off's extraction of this corner, so that a
+# level above is timed on the parasitics that signed this one off
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+if {![info exists ::env(SRF_SPEF_DIR)]} {
+  error "Views: SRF_SPEF_DIR names no folder of sign-off's extraction"
+}
+set spef [file join $::env(SRF_SPEF_DIR) [dict get {slow SS typ TT fast FF} $corner].spef]
+if {![file exists $spef]} {
+  error "Views: no sign-off extraction at $spef"
+}
+read_spef $spef
+puts "Views: parasitics from $spef"
 
 # Read the constraints without the driving cell. scan_en stays free, so the
 # view keeps the shift arcs for the top's scan mode.

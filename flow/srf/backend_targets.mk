@@ -91,14 +91,24 @@ $(srf_backend)/final.done: $(srf_backend)/eco.done $(srf_backend)/final.sha $(sr
 		$(OPENROAD) -gui -no_init -no_splash $(CURDIR)/flow/scripts/route_image.tcl
 	touch $@
 
-# Write the top's own views for the chip, one corner a session
-$(srf_backend)/own_views.done: $(srf_backend)/final.done flow/scripts/partition_views.tcl flow/scripts/view_ocv.tcl constraints/srf.sdc
+# Sign-off's extraction of the routed top, which its own views read
+$(srf_backend)/rc.sha: FORCE
+	@$(call stamp,$@,signoff/srf.toml signoff/srf.limits.toml)
+
+$(srf_backend)/rc.done: $(srf_backend)/final.done $(srf_backend)/rc.sha
+	@echo "srf: sign-off's extraction"
+	$(call signoff_rc,srf)
+	touch $@
+
+# Write the top's own views for the chip, one corner a session, on sign-off's
+# extraction
+$(srf_backend)/own_views.done: $(srf_backend)/final.done $(srf_backend)/rc.done flow/scripts/partition_views.tcl flow/scripts/view_ocv.tcl constraints/srf.sdc
 	@echo "srf: views"
 	mkdir -p $(srf_backend)/own_views
 	grep -v '^set_driving_cell' constraints/srf.sdc > $(srf_backend)/own_views/srf_views.sdc
 	for corner in slow typ fast; do \
 		$(call orfs_top_backend) NUM_CORES=$(call route_cores,srf) run RUN_SCRIPT=$(CURDIR)/flow/scripts/partition_views.tcl \
-			RUN_LOG_NAME_STEM=views_$$corner SRF_CORNER=$$corner \
+			RUN_LOG_NAME_STEM=views_$$corner SRF_CORNER=$$corner SRF_SPEF_DIR=$(call signoff_rc_dir,srf) \
 			SRF_VIEW_DIR=$(CURDIR)/$(srf_backend)/own_views || exit 1; \
 	done
 	touch $@

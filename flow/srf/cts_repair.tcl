@@ -71,8 +71,8 @@ proc delay_root {net keep prefix location lag} {
   return $stage_delay
 }
 
-# Return the largest slow offset over the partitions, which the register
-# tree must make up
+# Return the largest slow offset over the partitions from their targets,
+# which the register tree must make up
 proc latest_partition {} {
   set latest ""
   foreach pin $::srf_partition_clocks {
@@ -141,12 +141,12 @@ estimate_parasitics -placement
 # Report the partitions against the top's registers before any delay
 foreach pin $::srf_partition_clocks {
   set offsets [partition_offset $pin]
-  puts [format "Partition %s before the root delay: %+.1f ps slow, %+.1f ps fast from the top's mean" \
+  puts [format "Partition %s before the root delay: %+.1f ps slow, %+.1f ps fast from its target" \
     [[$pin getInst] getName] [dict get $offsets slow] [dict get $offsets fast]]
 }
 
-# Delay the register tree's root until its mean meets the latest
-# partition's registers at the slow corner
+# Delay the register tree's root until the latest partition's registers
+# sit at their target from its mean at the slow corner
 set stage_delay [delay_root $core_net clkbuf_partitions clkbuf_core_delay $port_location latest_partition]
 detailed_placement
 estimate_parasitics -placement
@@ -182,7 +182,7 @@ foreach pin $::srf_partition_clocks {
   }
   $buffer swapMaster [[ord::get_db] findMaster $best]
   estimate_parasitics -placement
-  puts [format "Partition %s: %d pad stages and a %s, worst %+.1f ps from the top's mean" \
+  puts [format "Partition %s: %d pad stages and a %s, worst %+.1f ps from its target" \
     $inst $pads $best $best_offset]
 }
 global_connect

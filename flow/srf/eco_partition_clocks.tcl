@@ -11,7 +11,7 @@
 # at the slow corner, the spread over all levels was 135.0 ps against the
 # requirements' 100, and bank 3's early clock made cl3_wr_valid[1] miss
 # setup by 33.4 ps (close-9). Here each partition gains or loses pad stages
-# beside its pin buffer, to the count that brings it nearest the top's mean
+# beside its pin buffer, to the count that brings it nearest its target
 # over both corners on the extracted parasitics, before any timing repair.
 # The stage delay is measured on the routed pad stages themselves. The nets
 # that this changes join eco_clock_leaf_nets, which the repair's check that
@@ -67,7 +67,7 @@ foreach pin $pins {
     }
   }
   dict set changes $inst $best
-  puts [format "ECO partition clocks: %s %+.1f ps slow, %+.1f ps fast from the top's mean, %d pad stages, change %+d (expected worst %.1f ps)" \
+  puts [format "ECO partition clocks: %s %+.1f ps slow, %+.1f ps fast from its target, %d pad stages, change %+d (expected worst %.1f ps)" \
     $inst [dict get $offsets slow] [dict get $offsets fast] [llength $stages] $best $best_worst]
 }
 

@@ -11,17 +11,36 @@ source [file join [file dirname [info script]] clock_arrivals.tcl]
 set ::srf_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set ::srf_corners {slow fast}
 
-# Return {corner ps} of a partition's internal registers against the top's
-# mean, through its clock pin
+# Target of each partition's internal registers against the top's mean, in
+# ps at each corner. The top's clock paths to a partition's registers and to
+# its own share only the clock port, so the 5% OCV applies to both whole
+# paths on every path between them, and the port budgets of the partitions
+# hold no allowance for it. The banks' inputs need the most setup of any
+# interface (cl_wr_data into the SRAMs' write data, whose view asks 328 ps
+# at the slow corner), while the banks' outputs and the hold of their
+# inputs have margin, so the banks are clocked later than the top's
+# registers, by as much as the requirements' 100 ps of skew over all levels
+# leaves: the banks' latest registers sit 40 ps after their mean and the
+# top's earliest about 30 ps before its own. The fast target is the slow one
+# scaled by the ratio of the top's insertion delays (about 0.7), since the
+# same stages give both.
+set ::srf_partition_targets {
+  srf_bank {slow 25.0 fast 17.5}
+  srf_hub {slow 0.0 fast 0.0}
+}
+
+# Return {corner ps} of a partition's internal registers against its target
+# from the top's mean, through its clock pin
 proc partition_offset {pin} {
   set inst [$pin getInst]
   set partition [[$inst getMaster] getName]
   set arrivals [pin_arrival core_clk [$inst getName]/core_clk]
   set means [register_mean core_clk]
+  set targets [dict get $::srf_partition_targets $partition]
   set offsets {}
   foreach corner $::srf_corners {
     dict set offsets $corner [expr {[dict get $arrivals $corner] + [internal_delay $partition $corner] \
-      - [dict get $means $corner]}]
+      - [dict get $means $corner] - [dict get $targets $corner]}]
   }
   return $offsets
 }
