@@ -60,13 +60,30 @@ proc view_ocv_tables {} {
   }
   # Only the check arcs are measured: the inputs start at the clock edge,
   # and paths to the outputs end nowhere
+  # An input delay that counts from a reference pin can be replaced only
+  # under its own clock (the constraints' at_mean_arrival), so each input
+  # takes its first zero delay under the first clock that its constraints
+  # allow, and the other clocks' after it.
   set inputs [all_inputs -no_clocks]
   unset_input_delay $inputs
   unset_output_delay [all_outputs]
-  set option {}
-  foreach clock [lsort -unique $clocks] {
-    set_input_delay 0 -clock $clock {*}$option $inputs
-    set option -add_delay
+  set clocks [lsort -unique $clocks]
+  foreach input $inputs {
+    set first ""
+    foreach clock $clocks {
+      if {![catch {set_input_delay 0 -clock $clock $input}]} {
+        set first $clock
+        break
+      }
+    }
+    if {$first eq ""} {
+      error "view OCV: no clock takes an input delay at [get_full_name $input]"
+    }
+    foreach clock $clocks {
+      if {$clock ne $first} {
+        set_input_delay 0 -clock $clock -add_delay $input
+      }
+    }
   }
 
   set derated {}
