@@ -19,9 +19,9 @@ set ::srf_corners {slow fast}
 # interface (cl_wr_data into the SRAMs' write data, whose view asks 328 ps
 # at the slow corner), while the banks' outputs and the hold of their
 # inputs have margin, so the banks are clocked later than the top's
-# registers, by as much as the requirements' 100 ps of skew over all levels
-# leaves: the banks' latest registers sit 40 ps after their mean and the
-# top's earliest about 30 ps before its own. The fast target is the slow one
+# registers. The offset adds to the insertion delay and the skew through the
+# hierarchy, whose limits in the requirements (595 ps, 100 ps) bound it;
+# scripts/clock_tree.tcl measures both. The fast target is the slow one
 # scaled by the ratio of the top's insertion delays (about 0.7), since the
 # same stages give both.
 set ::srf_partition_targets {
