@@ -18,12 +18,11 @@ budgets are derived in the *Duqm-SRF Design Specification*.
 The partitions of revision A are signed off on the present constraints
 and views: ``signoff run --record`` gave ``SIGNOFF PASS`` for ``srf_bank``
 (signoff-32) and ``srf_hub`` (signoff-29), both with the SRAM's hold
-derate and in both modes. The top ``srf`` passed with both partitions
-(signoff-28) on views without the partitions' OCV on their check arcs and
-before ``scan_en`` was timed in its shift mode; it has not yet been routed
-and signed off on the present views, so the block-level figures below that
-name signoff-28 predate those mends. Some targets that the project's own
-checks cover are still missed (section Status of the views).
+derate and in both modes, and the top ``srf`` with both partitions
+(signoff-35), on their views with the partitions' OCV and with ``scan_en``
+timed in its shift mode. Two clock requirements through the hierarchy are
+missed at the slow corner, and some targets that the project's own checks
+cover (section Status of the views).
 Every measured figure below names the run that made it, as the project's
 table of runs lists it. Where no run has measured a figure on the final
 layout, it is marked as not yet measured, with the latest run's figure if
@@ -330,10 +329,21 @@ pin and 280 ps inside the partition, with at most 40 ps of skew inside each
 level. The totals are met on the signed-off layouts, and the shares inside
 the levels are missed.
 
+The top's clock paths to a partition's registers and to its own registers
+part at the clock pin, so the 5% OCV takes both whole paths on every path
+between the top and a partition. The banks' inputs from the cluster ports
+and the top's registers need the most setup of any interface, while their
+outputs and the hold of their inputs have margin, so the layout clocks the
+banks' registers later than the top's own: their mean sits 25 ps after the
+top's mean at the slow corner and 17.5 ps after it at the fast corner (the
+layout's targets), and the hub's at the top's mean. The banks' port
+registers therefore lie that much further from the top's mean, and the
+latest arrival and the skew over all levels grow with them (table below).
+
 The figures below are measured on the signed-off databases. The mean
-arrivals come from sign-off's own extraction (signoff-28). The other figures
+arrivals come from sign-off's own extraction (signoff-35). The other figures
 come from the project's clock check through the hierarchy on the flow's
-extraction (checks-close-12).
+extraction (checks-close-15).
 
 .. list-table::
    :header-rows: 1
@@ -346,68 +356,68 @@ extraction (checks-close-12).
      - Run
    * - ``core_clk`` mean arrival at the top's own registers
      -
-     - 483.4
-     - 323.5
-     - signoff-28
+     - 468.7
+     - 312.8
+     - signoff-35
    * - ``ctl_clk`` mean arrival at the top's own registers
      -
-     - 527.5
-     - 343.9
-     - signoff-28
+     - 506.7
+     - 330.4
+     - signoff-35
    * - ``core_clk`` latest arrival, all levels
      - 595
-     - 584.3
-     - 391.2
-     - checks-close-12
+     - 605.3 (over)
+     - 409.9
+     - checks-close-15
    * - ``ctl_clk`` latest arrival
      - 714
-     - 571.4
-     - 373.7
-     - checks-close-12
+     - 547.6
+     - 358.3
+     - checks-close-15
    * - ``core_clk`` skew over all levels
      - 100
-     - 85.2
-     - 62.1
-     - checks-close-12
+     - 113.6 (over)
+     - 82.1
+     - checks-close-15
    * - ``ctl_clk`` skew
      - 100
-     - 11.7
-     - 8.5
-     - checks-close-12
+     - 9.0
+     - 6.4
+     - checks-close-15
    * - Arrival at the partitions' clock pins
      - 280
-     - 224.9 to 257.5
-     - 153.1 to 169.2
-     - checks-close-12
+     - 234.7 to 247.7
+     - 157.7 to 169.9
+     - checks-close-15
    * - Latest arrival inside a partition, from its clock pin
      - 280
-     - bank 345.1, hub 320.9 (over)
-     - bank 225.4, hub 209.6
-     - checks-close-12
+     - bank 361.3, hub 320.9 (over)
+     - bank 240.0, hub 209.6
+     - checks-close-15
    * - ``core_clk`` skew inside each level
      - 40
-     - bank 59.6, hub 54.9, top 61.0 (over)
-     - bank 42.2, hub 50.1, top 47.4 (over)
-     - checks-close-12
+     - bank 70.4, hub 54.9, top 55.9 (over)
+     - bank 53.3, hub 50.2, top 40.3 (over)
+     - checks-close-15
    * - Top's own port registers, farthest from the mean
      - 30
-     - 32.7 (over)
-     - 20.3
-     - signoff-28
+     - 34.9 (over)
+     - 25.4
+     - close-15
    * - Port registers of all levels, farthest from the mean
      - 30
-     - 58.0 at ``cl3_rd_data``, 38 buses over
-     - 37.9 at ``cl3_rd_data``, 2 buses over
-     - checks-close-12
+     - 92.6, 40 buses over
+     - 66.4, 24 buses over
+     - checks-close-15
 
-The ``ctl_clk`` registers are reached 44.1 ps later than the ``core_clk``
-registers on average at the slow corner and 20.4 ps later at the fast
+The ``ctl_clk`` registers are reached 38.0 ps later than the ``core_clk``
+registers on average at the slow corner and 17.6 ps later at the fast
 corner, so the AXI budgets start that much later than the core budgets.
 
 The port registers farthest from the mean are the cluster port registers in
-the banks, which are clocked late, and the worst of them are in bank 3. The
-channel registers in the hub lie up to 36.3 ps from the mean at the slow
-corner (``net_in_valid``, checks-close-12). Sign-off holds port registers
+the banks, which are clocked 25 ps late on purpose (above). The check
+names, for each bus over the limit, its first register over it, not its
+worst, so the bus of the worst figure is not recorded (checks-close-15). Sign-off holds port registers
 to 53.3 ps (5% of the core period), so it passes them. Until they are
 brought within 30 ps, their ports can differ from the budgets by the
 amounts above, so time them with the Liberty views rather than the budgets
@@ -913,12 +923,11 @@ The partitions' figures in this section come from views whose setup and
 hold arcs carry the partition's OCV, with the SRAM's hold check derated by
 10% (close-13, close-14). Both partitions were built from synthesis by
 ``make`` (close-13); the bank's repair after routing ran at 41772a2 and its
-final stage with the SLVT swap at 2595f32 (close-14). The top's figures
-are those of signoff-28, read through views made before the views carried
-the partitions' OCV, which timed every partition input about 17 ps (slow)
-and 11 ps (fast) too kindly; the top has not yet been routed on the
-present views. The routers left no fault at any level, and ``signoff run
---record`` passed every level in the runs below.
+final stage with the SLVT swap at 2595f32 (close-14). The top was routed
+at 834e2db on the partitions' views written from sign-off's extraction,
+with the banks clocked 25 ps after its own registers (close-15). The
+routers left no fault at any level, and ``signoff run --record`` passed
+every level in the runs below.
 
 .. list-table::
    :header-rows: 1
@@ -946,12 +955,12 @@ present views. The routers left no fault at any level, and ``signoff run
      - 47.1 ps
      - 0.18%
    * - ``srf``
-     - signoff-28
+     - signoff-35
      - ``SIGNOFF PASS``, 29 checks
-     - +14.3 ps
-     - +5.6 ps
-     - 46.5 ps
-     - 0.83% (estimate)
+     - +25.5 ps
+     - +4.8 ps
+     - 25.1 ps
+     - 0.84% (estimate)
 
 Slack into and out of the SRAMs rests on the SRAM's typical-only Liberty
 view at every corner and is an estimate. The bank's worst setup path
@@ -959,39 +968,34 @@ view at every corner and is an estimate. The bank's worst setup path
 not touch an SRAM. ASAP7 has no LVS deck and no antenna
 rules, so sign-off's LVS traces the metal and vias of the GDS to the cells'
 pins without extracting devices, and no antenna check runs. Its DRC deck
-runs on a sample of windows at every level (333 of 1,665 on the top), and
+runs on a sample of windows at every level, and
 the SRAMs enter DRC and LVS as their LEF pins only.
 
-The delivered SPEF is the flow's own extraction, and it reads the bank
-slower than sign-off's extraction does. On it the bank alone misses setup by
-48.3 ps (close-14), where sign-off reads +18.3 ps (signoff-32); the two
-part by 35 to 67 ps on the bank's worst paths (close-11, close-14).
+The Liberty views and the project's flat run rest on sign-off's own
+extraction of each level (one SPEF for every corner). The delivered SPEF is
+still the flow's own extraction, which reads the bank slower: on it the
+bank alone misses setup by 48.3 ps (close-14), where sign-off reads
++18.3 ps (signoff-32); the two part by 35 to 67 ps on the bank's worst
+paths (close-11, close-14).
 
 These items are still open:
 
-* Flat timing of all three levels in the functional mode, on the final
-  netlists with the flow's SPEF, misses setup by 21.9 ps at the slow corner
-  on 36 endpoints. All of them lie on the path from the arbiter's
-  ``grant_slot`` through bank 3 to the write data (``wd_in``) of an SRAM,
-  inside the block. This setup figure ends at an SRAM pin and is an
-  estimate. It misses hold by 10.3 ps at the fast corner on 100
-  endpoints, from the ``cl3_wr_data`` inputs to bank 3's slice registers,
-  whose clock arrives 66 ps after the top's mean. Both lie at the
-  interfaces that the views of signoff-28 timed without the partitions'
-  OCV. These figures come from the databases of signoff-18, signoff-22 and
-  signoff-28; the flat run has not been made again on the present
-  partitions, since the top has not been routed on them. The shift mode passes (hold +4.7 ps at the fast corner,
-  with ``scan_en`` then held at 1). The check also reports 1,959 drivers
-  without parasitics, which no run has explained yet (checks-close-12).
+* The specification's insertion delay and skew through the hierarchy are
+  missed at the slow corner: 605.3 ps against 595 and 113.6 ps against
+  100 (section Clocks, checks-close-15), with the banks clocked 25 ps after
+  the top's registers to meet their inputs' setup.
 * The specification's clock shares inside the levels are missed: the
   insertion inside each partition, the skew inside each level and the port
-  registers' distance from the top's mean (section Clocks, checks-close-12).
+  registers' distance from the top's mean (section Clocks, checks-close-15).
+* Flat timing of all three levels on sign-off's extraction passes in both
+  modes (setup +7.6 ps slow, hold +2.8 ps fast in the functional mode;
+  checks-close-15). It reports 1,953 drivers without parasitics, which no
+  run has explained in full; at close-12 all such drivers drove no load.
 * The hub's utilization is 48.3%, under the specification's band of 49 to
   50% (close-11).
 * The partitions' revision B sign-off runs end ``SIGNOFF OPEN``, open only
   on the frozen check and the goals that take their figures from it. The
   check refuses to compare a layout with itself, and revision B of both
-  partitions is revision A's layout unchanged (signoff-25, signoff-26; for
-  the present hub, signoff-30).
+  partitions is revision A's layout unchanged (signoff-33, signoff-34).
   ``make revb-same`` finds every file of their revision B folders equal to
   revision A's (close-11).

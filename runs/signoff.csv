@@ -12,18 +12,18 @@ srf,bench_store_credit_loop_cycles,8
 srf,bench_store_credits_best_rate,10
 srf,bench_store_credits_full_rate,10
 srf,bench_stream_bits_per_cycle,768
-srf,cell_area_um2,1750.9
+srf,cell_area_um2,1738.37
 srf,core_area_um2,162557
 srf,die_area_um2,164280
 srf,excepted_endpoints,0
-srf,exceptions,2
-srf,hold_slack_ns,0.005599
+srf,exceptions,1
+srf,hold_slack_ns,0.004797
 srf,period_ns,1.06667
-srf,power_mw,143.082
-srf,setup_slack_ns,0.014319
+srf,power_mw,143.01
+srf,setup_slack_ns,0.025523
 srf,synth_cells,5570
-srf,timed_endpoints,17410
-srf,wire_length_um,513576
+srf,timed_endpoints,19566
+srf,wire_length_um,517053
 srf_bank,bench_bank_busy_pct,75.16
 srf_bank,bench_cluster_stall_cycles,0
 srf_bank,bench_cycles,2135
@@ -62,18 +62,18 @@ srf_bank_revb,bench_store_credit_loop_cycles,8
 srf_bank_revb,bench_store_credits_best_rate,10
 srf_bank_revb,bench_store_credits_full_rate,10
 srf_bank_revb,bench_stream_bits_per_cycle,768
-srf_bank_revb,cell_area_um2,3678.91
+srf_bank_revb,cell_area_um2,3723.72
 srf_bank_revb,core_area_um2,17995.8
 srf_bank_revb,die_area_um2,18685
 srf_bank_revb,excepted_endpoints,0
 srf_bank_revb,exceptions,1
-srf_bank_revb,hold_slack_ns,0.008451
+srf_bank_revb,hold_slack_ns,0.010018
 srf_bank_revb,period_ns,1.06667
-srf_bank_revb,power_mw,33.2443
-srf_bank_revb,setup_slack_ns,0.002121
+srf_bank_revb,power_mw,33.3608
+srf_bank_revb,setup_slack_ns,0.01826
 srf_bank_revb,synth_cells,21307
 srf_bank_revb,timed_endpoints,23743
-srf_bank_revb,wire_length_um,398964
+srf_bank_revb,wire_length_um,400186
 srf_hub,bench_bank_busy_pct,75.16
 srf_hub,bench_cluster_stall_cycles,0
 srf_hub,bench_cycles,2135

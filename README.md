@@ -16,7 +16,7 @@ descriptors, AXI4-Lite registers and the hub-to-bank pipeline registers).
 The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
 are the port zones. The routed levels are drawn in doc/figures/srf_route.png
-(run close-12, with the partitions merged), doc/figures/srf_bank_route.png
+(run close-15, with the partitions merged), doc/figures/srf_bank_route.png
 (close-14) and doc/figures/srf_hub_route.png (close-14), each after the
 repair: macros, pins and wiring on M4 and above.
 
@@ -157,9 +157,31 @@ sign-off by 11.3 ps on seven clock gate enables from `cl_wr_valid[2]`
 SLVT cells of the same size, with no wire changed (2595f32, 156 cells).
 **`SIGNOFF PASS srf_bank` (signoff-32), setup +18.3 ps, hold +10.0 ps;
 `SIGNOFF PASS srf_hub` (signoff-29), setup +42.9 ps, hold +7.3 ps, both
-with the SRAM's hold derate and in both modes.** The top has reached its
-global route on the new views (close-14) and has not been routed, signed
-off or flat-timed on them.
+with the SRAM's hold derate and in both modes.** At its global route on
+their views the top missed setup by 43.1 ps on every bank's `cl_wr_data`
+inputs, which run inside the bank to an SRAM's write data (top-grt-4).
+Two causes were found (close-15). The views came from the flow's
+extraction, which reads the bank slower than sign-off's; they now come
+from sign-off's own extraction (`signoff run --only parasitics`), as does
+the flat run (834e2db), which gave the banks' inputs 9.7 ps. And the top's
+clock paths to a partition and to its own registers part at the clock
+pin, so the 5% OCV takes both whole paths on every interface, while the
+partitions' port budgets hold no allowance for it; the banks are now
+clocked 25 ps (slow) after the top's registers, whose margin their outputs
+and input hold have (834e2db). **The top was then routed, repaired and
+finished by `make` at 834e2db and signed off: `SIGNOFF PASS srf`
+(signoff-35, 29 checks), setup +25.5 ps, hold +4.8 ps, both modes.**
+The flat run of all three levels on sign-off's extraction passes in both
+modes (checks-close-15). The banks' later clock costs the clock targets
+through the hierarchy, which the project's own check now reads missed at
+the slow corner: insertion 605.3 ps against 595 and skew 113.6 ps against
+100 (checks-close-15); the bank's own tree had also grown in its rebuild
+(361.3 ps and 70.4 ps of skew, against 345.1 ps and 59.6 ps in close-12).
+So revision A's timing is signed off at every level, and two clock
+requirements are missed. The top's layout was built with 834e2db's
+scripts and its own views with 2acb187's; the commit after them changes
+only a comment in flow/srf/partition_feeds.tcl, whose content stamp makes
+`make` build the top again from its clock tree.
 
 Each figure below names its run and the commit that the run was made on;
 runs/ holds a record of each. Setup is at the slow corner and hold at the
@@ -167,36 +189,35 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -48.3 ps and +9.6 ps (the flow's extraction; sign-off reads the bank at +18.3 ps); top +5.0 ps and +2.4 ps (before close-13's mends) | close-14 (hub, repair at 0902887 kept at 41772a2; bank, 2595f32), close-12 (top, 3ef22d1) |
-| Sign-off slack | none negative | hub setup +42.9 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +18.3 ps (`grant_slot[2]` to `u_sram1_east`), hold +10.0 ps (`SIGNOFF PASS`); top setup +14.3 ps, hold +5.6 ps (`SIGNOFF PASS`, on views without the partitions' OCV and before the SRAM hold derate and the `scan_en` mend) | signoff-29 (hub, 41772a2), signoff-32 (bank, 2595f32's scripts), both built from synthesis in close-13 and finished in close-14; signoff-28 (top, bf3e380, built in close-11 and close-12 on the partitions of signoff-18 and signoff-22) |
-| Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +43.0 ps, hold +7.3 ps; bank +2.1 ps and +8.5 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows, again with signoff 1.6d); top not signed off: its routed ECO meets the memory ports (+75.6 ps in, +121.3 ps out) and misses the network ports (-29.5 ps in, -63.2 ps out) in the ECO's own routed check | signoff-25 (bank), signoff-26 (hub), both 3ef22d1; close-12 (top, 84ff360) |
+| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -48.3 ps and +9.6 ps (the flow's extraction; sign-off reads the bank at +18.3 ps); top -1.0 ps on one endpoint (`cl2_wr_data[88]` into bank 2; sign-off reads +25.5 ps) and +10.1 ps | close-14 (hub, repair at 0902887 kept at 41772a2; bank, 2595f32), close-15 (top, 834e2db) |
+| Sign-off slack | none negative | hub setup +42.9 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +18.3 ps (`grant_slot[2]` to `u_sram1_east`), hold +10.0 ps (`SIGNOFF PASS`); top setup +25.5 ps, hold +4.8 ps (`SIGNOFF PASS`, both modes, on the partitions' views with their OCV, from sign-off's extraction) | signoff-29 (hub, 41772a2), signoff-32 (bank, 2595f32's scripts), both built from synthesis in close-13 and finished in close-14; signoff-35 (top, 834e2db's scripts, built in close-15) |
+| Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +42.9 ps, hold +7.3 ps; bank +18.3 ps and +10.0 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows, again with signoff 1.6d); top not signed off: its routed ECO meets the memory ports (+75.6 ps in, +121.3 ps out) and misses the network ports (-29.5 ps in, -63.2 ps out) in the ECO's own routed check | signoff-33 (bank), signoff-34 (hub), both 834e2db; close-12 (top, 84ff360, on the top of signoff-28) |
 | Clock arrival, revision B against A | within 5 ps at every register | 0.0 ps on all 11,690 partition registers at the slow and fast corners (own script); the top's registers up to 5.9 ps (22 over 5 ps) in the ECO's routed check, from the bus's coupling to clock wires along the arm's north edge | clock-revb-2 (6c91163), close-12 (84ff360) |
-| Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 49.3 ps, top 46.5 ps (all pass) | signoff-22, signoff-18, signoff-28 |
-| Flat timing, all levels' final netlists and SPEF | none negative | functional mode: setup -21.9 ps slow (36 endpoints, `u_arbiter.grant_slot` through bank 3 to `u_sram1_east` `wd_in`), hold -10.3 ps fast (100 endpoints, `cl3_wr_data` to bank 3's slice registers, clocked 66 ps after the top's mean), at the interfaces whose partition OCV the views of signoff-28 left out; shift mode passes (hold +4.7 ps fast, `scan_en` then held at 1) | close-12 (bf3e380, the databases of signoff-18, -22 and -28) |
-| Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-11, close-12, signoff-18, signoff-22, signoff-28 |
+| Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 44.3 ps, top 25.1 ps (all pass) | signoff-29, signoff-32, signoff-35 |
+| Flat timing, all levels' final netlists on sign-off's extraction | none negative | functional mode: setup +7.6 ps slow (`cl2_wr_data[88]` into bank 2), hold +2.8 ps fast (the hub's lane registers into the top's lane pipe); shift mode passes (setup +5,394.6 ps slow, hold +2.8 ps fast), `scan_en` starting timed setup and hold paths | checks-close-15 (834e2db, the databases of signoff-29, -32 and -35) |
+| Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-13, close-14, close-15, signoff-29, signoff-32, signoff-35 |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
 | Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired, final report: hub 48.3% (under its band), bank 52.0% | close-11 |
-| SLVT share | at most 25% of cells | routed: bank 10.0%, hub 19.6%, top 10.7%, whole 12.5% (own script) | signoff-2 (5fa07c1) |
-| Insertion delay inside a partition | at most 280 ps | own script, latest arrival at the slow corner: bank 345.1 ps, hub 320.9 ps (both over) | close-12 (bf3e380) |
-| Skew inside a level | at most 40 ps | own script at the slow corner: bank 59.6 ps, hub 54.9 ps, the top's own 61.0 ps (over; 47.4 ps fast) | close-12 (bf3e380) |
-| Port registers from the top's mean | within 30 ps | top's own registers, sign-off: 32.7 ps (signoff-28, within sign-off's limit); final report: +33.7 ps slow, +23.5 ps fast; own script through the routed hierarchy: worst 58.0 ps slow and 37.9 ps fast over 227 port registers, with their registers inside the partitions (over) | signoff-28, close-12 (bf3e380) |
-| Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | own script through the routed hierarchy, slow / fast: core_clk latest 584.3 / 391.2 ps, ctl_clk 571.4 / 373.7 ps, skew 85.2 / 62.1 ps (all met); partition pins 224.9 to 257.5 ps slow (share 280) | close-12 (bf3e380) |
+| SLVT share | at most 25% of cells | routed: bank 10.26%, hub 18.55%, top 9.02%, whole 11.86% (own script) | checks-close-15 (834e2db) |
+| Insertion delay inside a partition | at most 280 ps | own script, latest arrival at the slow corner: bank 361.3 ps, hub 320.9 ps (both over) | checks-close-15 (834e2db) |
+| Skew inside a level | at most 40 ps | own script at the slow corner: bank 70.4 ps, hub 54.9 ps, the top's own 55.9 ps (over; bank 53.3 ps and hub 50.2 ps fast) | checks-close-15 (834e2db) |
+| Port registers from the top's mean | within 30 ps | top's own registers, final report: +34.9 ps slow, +25.4 ps fast; own script through the routed hierarchy: worst 92.6 ps slow and 66.4 ps fast over 227 port registers, with the banks clocked 25 ps after the top's mean (over) | close-15, checks-close-15 (834e2db) |
+| Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | own script through the routed hierarchy, slow / fast: core_clk latest 605.3 / 409.9 ps (over at the slow corner), ctl_clk 547.6 / 358.3 ps, skew 113.6 / 82.1 ps (over at the slow corner); partition pins 234.7 to 247.7 ps slow (share 280) | checks-close-15 (834e2db) |
 | Revision B network bus on the signed-off revision A | routable on the spine, at most 3 repeaters a net | no overflow, 3 BUFx12f a net, routed to 0 faults in 40.9 minutes; 388 nets on M6 and 128 on M4, kept off the clock wires (72.3% of the wire on M6); 1,560 of 12,886 top cells changed against 3,221; 24 slew pins on the two 235 um segments of each output | close-12 (revb-eco-2, 84ff360) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | srf 27 / 18, srf_hub 28 / 16, srf_bank 30 / 20 | mutants-2 (4314a73) |
 | Cluster stall cycles after the first row | 0 | 0 | bench-3 (4314a73) |
 | Memory stall cycles | 0 | 0 | bench-3 (4314a73) |
 | Stream bandwidth, 4 cluster streams and one memory stream | 768 bits per cycle | 768 | bench-3 (4314a73) |
 | Bank busy share at that load | 75% | 75.16% | bench-3 (4314a73) |
-| Scan shift through every chain | every flop on a chain | routed levels: bank 4,329 and hub 9,415 scan flops on 8 chains each; top with both partitions 28,843 on 9 chains in 3,861 shift cycles | signoff-2 (5fa07c1) |
+| Scan shift through every chain | every flop on a chain | routed levels: bank 4,329 and hub 7,357 scan flops on 8 chains each; top with both partitions 26,785 on 9 chains in 3,616 shift cycles | checks-close-15 (834e2db) |
 | Static IR drop | 2% per rail, 1.0% a partition | bank 0.42%, hub 0.18%, each from its M6 pins; top 0.83% from its M7 pins; through the hierarchy 1.240% on VDD and 1.096% on VSS (own IR split) | signoff-18, signoff-22, signoff-28; close-12 (bf3e380) |
 | Routing layers | partitions M1 to M6, top M1 to M7 | set in the flows, held by the routed partitions | route-2 (6e328e3) |
 
 ## What is closed and what is open
 
-Closed (the top's sign-off run named here was made on the constraints and
-views before close-13's mends; see Status and Open):
+Closed:
 - Specification (doc/plan.rst), interface specification (doc/interface.rst),
   integration notes and the review table (doc/design_review.rst).
 - The Murphi models of the credit protocol and the grant pipeline (`make model`).
@@ -255,13 +276,15 @@ views before close-13's mends; see Status and Open):
   same bank at -48.3 ps. The clock slew at its registers passes after the
   leaf split and the repair's clock leaf twins (signoff-18).
 - The top `srf` is signed off: `SIGNOFF PASS srf` with `--record`
-  (signoff-28, close-12), on the partitions of signoff-18 and signoff-22,
-  each named as its level's run in the top's configuration. Its hold at
-  the command port and the slew at its scan outputs, open since
-  signoff-13, pass.
-- The clock targets through the hierarchy (595 ps, 714 ps, 100 ps skew)
-  and the IR split within 2% per rail are met on the signed-off databases
-  (own scripts, close-12).
+  (signoff-35, close-15: routed, repaired and finished by `make` at
+  834e2db), on the partitions of signoff-29 and signoff-32, each named as
+  its level's run in the top's configuration, in both modes, with the
+  partitions' OCV on their views' check arcs and `scan_en` timed in the
+  shift mode.
+- Flat timing of all three levels on sign-off's extraction passes in both
+  modes (checks-close-15), and `make faults-flat-scan-en` fails as it must
+  when `scan_en` is held at 1.
+- The IR split within 2% per rail (own script; figures in the table).
 
 Open, each with its figure in runs/, and the sign-off misses also in signoff/pending:
 - The repair after routing: its routing step ends at 0 faults at every
@@ -283,32 +306,23 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   each partition, which sign-off's checker does not find.
 - The hub's routed utilization is 48.3%, under its band of a point under
   50% (close-10).
-- Flat timing of all levels in the functional mode (own script on the
-  flow's extraction, close-12): setup -21.9 ps on the grant path through
-  bank 3 to an SRAM's write data; hold -10.3 ps from bank 3's cluster
-  write inputs to registers that are clocked 66 ps after the top's mean.
-  The top's sign-off (signoff-28) read the same bank SPEF through views
-  without the partitions' OCV on their check arcs, which is why it passed
-  these interfaces. The views carry it now (99273e5); the top and the flat
-  run have to be made again on them.
-- The top's sign-off on the present constraints and views: both
-  partitions are signed off on them (signoff-29, signoff-32); the top has
-  run to its global route on their views (top-grt-4, close-14), and its
-  detailed route, repair, final, views, `signoff run --record` in both
-  modes and the flat run (`make checks-flat`, `make faults-flat-scan-en`)
-  have not. At its global route the top reads setup -43.1 ps (TNS
-  -177.8 ps) at the slow corner into bank 3 from its `cl3_wr_data` and
-  `cl3_wr_valid` ports, whose budgets are the specification's, and hold
-  +3.6 ps at the fast corner. The bank's views come from the flow's
-  extraction, which reads the bank's worst setup 66.6 ps lower than
-  sign-off does; on one such input that difference is about 17 ps, and the
-  rest lies in the top's clock to bank 3 and its own derates, not yet
-  separated (close-14).
-- Clock budgets below the targets through the hierarchy: the partitions'
-  insertion (bank 345.1 ps, hub 320.9 ps) and every level's skew (bank
-  59.6 ps, hub 54.9 ps, the top's own 61.0 ps) are over their shares of
-  280 ps and 40 ps, and port registers lie up to 58.0 ps from the top's
-  mean against 30 (close-12). A third
+- The clock targets through the hierarchy, a requirement, are missed at
+  the slow corner: core_clk insertion 605.3 ps against 595 and skew
+  113.6 ps against 100 (own script, checks-close-15; met at the fast
+  corner, 409.9 ps and 82.1 ps). The banks are clocked 25 ps after the
+  top's registers (834e2db) to close their inputs' setup with the OCV of
+  the top's clock paths, and the bank's own tree grew in its rebuild
+  (361.3 ps, skew 70.4 ps). Meeting both needs a smaller offset with the
+  banks' inputs closed another way (their port budgets with an allowance
+  for the top's clock OCV, or a shared trunk for the top's and the
+  partitions' clocks); neither has been tried.
+- Clock budgets below those targets: the partitions' insertion (bank
+  361.3 ps, hub 320.9 ps) and every level's skew (bank 70.4 ps, hub
+  54.9 ps, the top's own 55.9 ps) are over their shares of 280 ps and
+  40 ps, and port registers lie up to 92.6 ps from the top's mean against
+  30 (checks-close-15).
+- The hand-off's SPEF is still the flow's own extraction, while the views
+  and the sign-off runs read sign-off's extraction. A third
   structure (gate clones, free-register groups, a port trunk; clock-3) meets
   both shares in the hub and the skew in the bank, whose insertion stays
   21.9 ps over; it is not in the flow.
