@@ -212,7 +212,7 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | Stream bandwidth, 4 cluster streams and one memory stream | 768 bits per cycle | 768 | bench-3 (4314a73) |
 | Bank busy share at that load | 75% | 75.16% | bench-3 (4314a73) |
 | Scan shift through every chain | every flop on a chain | routed levels: bank 4,329 and hub 7,357 scan flops on 8 chains each; top with both partitions 26,785 on 9 chains in 3,616 shift cycles | checks-close-15 (834e2db) |
-| Static IR drop | 2% per rail, 1.0% a partition | bank 0.42%, hub 0.18%, each from its M6 pins; top 0.83% from its M7 pins; through the hierarchy 1.240% on VDD and 1.096% on VSS (own IR split) | signoff-18, signoff-22, signoff-28; close-12 (bf3e380) |
+| Static IR drop | 2% per rail, 1.0% a partition | bank 0.42%, hub 0.18%, each from its M6 pins; top 0.84% from its M7 pins; through the hierarchy 1.244% on VDD and 1.099% on VSS (own IR split) | signoff-32, signoff-29, signoff-35; checks-close-15 (834e2db) |
 | Routing layers | partitions M1 to M6, top M1 to M7 | set in the flows, held by the routed partitions | route-2 (6e328e3) |
 
 ## What is closed and what is open
