@@ -73,7 +73,7 @@ checks-clock:
 flat_levels = srf $(check_partitions)
 flat_modes = srf srf_shift
 flat_run = SRF_LEVELS="$(foreach level,$(flat_levels),$(level)=$(call check_odb,$(level),6_final))" \
-	SRF_SPEFS="$(foreach level,$(flat_levels),$(level)=$(BUILD)/signoff/$(level)_rc/parasitics/@CORNER@.spef)" \
+	SRF_SPEFS="$(foreach level,$(flat_levels),$(level)=$(call signoff_rc_dir,$(level))/@CORNER@.spef)" \
 	$(STA) -no_init -exit -threads $(CORES) scripts/flat_timing.tcl
 checks-flat:
 	@failed=0; \
