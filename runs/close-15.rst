@@ -96,6 +96,18 @@ margins that the OCV tables add at ideal transitions, setup / hold, rise:
   (on the flow's extraction in close-14: slow 53.0 / 32.2 ps);
 - hub: slow 28.4 / 24.1 ps, typical 21.1 / 18.0 ps, fast 22.7 / 15.1 ps.
 
+Runs stopped by hand
+====================
+
+- The first views run at 834e2db's scripts was stopped during sign-off's
+  extraction, two minutes in, after a comment in partition_views.tcl
+  changed (the run's stamp had been taken before the edit), and run again
+  whole.
+- The first ``make top-grt`` after the views was stopped after four
+  minutes, in the top's placement, so that the clock targets would go
+  into the run; it had written the top's floorplan again, which the views'
+  abstracts change. Nothing of it was kept.
+
 The top to its global route
 ===========================
 
