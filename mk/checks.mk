@@ -47,22 +47,26 @@ checks-slvt:
 
 # Insertion delay and skew, the partitions first, since the top adds their
 # figures to its own. A partition over its share still writes its figures,
-# so the top is judged as well.
+# so the top is judged as well. Routed levels are read on sign-off's
+# extraction (make's rc.done targets), as the views and the flat run are.
 clock_corners = slow fast
+clock_spef = $(if $(filter 6_final,$(CLOCK_STAGE)),$(call signoff_rc_dir,$(1))/@CORNER@.spef)
+# One level's reading. Arguments: the partition (a shell variable in a
+# loop), the corner and the figures' folder; the top's takes the last two.
+clock_partition_run = SRF_ODB=$(BUILD)/$(1)/results/$(CLOCK_STAGE).odb SRF_SPEF="$(call clock_spef,$(1))" \
+	SRF_RC=flow/scripts/partition_rc.tcl SRF_SDC=constraints/$(1).sdc SRF_CORNER=$(2) SRF_CLOCK_DIR=$(3) \
+	$(check_openroad) scripts/clock_tree.tcl
+clock_top_run = SRF_ODB=$(call check_odb,srf,$(CLOCK_STAGE)) SRF_SPEF="$(call clock_spef,srf)" \
+	SRF_LIBS="$(foreach level,$(check_partitions),$(BUILD)/$(level)/views/$(level)_$(1).lib)" \
+	SRF_SDC=constraints/srf.sdc SRF_CORNER=$(1) SRF_CLOCK_DIR=$(2) \
+	$(check_openroad) scripts/clock_tree.tcl
 checks-clock:
 	@failed=0; \
 	for corner in $(clock_corners); do \
 		for level in $(check_partitions); do \
-			SRF_ODB=$(BUILD)/$$level/results/$(CLOCK_STAGE).odb \
-			SRF_SPEF="$(call check_spef,$$level,$(CLOCK_STAGE))" \
-			SRF_RC=flow/scripts/partition_rc.tcl SRF_SDC=constraints/$$level.sdc \
-			SRF_CORNER=$$corner SRF_CLOCK_DIR=$(CHECKS)/clock \
-				$(check_openroad) scripts/clock_tree.tcl || failed=1; \
+			$(call clock_partition_run,$${level},$$corner,$(CHECKS)/clock) || failed=1; \
 		done; \
-		SRF_ODB=$(call check_odb,srf,$(CLOCK_STAGE)) SRF_SPEF="$(call check_spef,srf,$(CLOCK_STAGE))" \
-		SRF_LIBS="$(foreach level,$(check_partitions),$(BUILD)/$(level)/views/$(level)_$$corner.lib)" \
-		SRF_SDC=constraints/srf.sdc SRF_CORNER=$$corner SRF_CLOCK_DIR=$(CHECKS)/clock \
-			$(check_openroad) scripts/clock_tree.tcl || failed=1; \
+		$(call clock_top_run,$$corner,$(CHECKS)/clock) || failed=1; \
 	done; \
 	exit $$failed
 
@@ -108,7 +112,7 @@ expect_exit = status=$$?; \
 	if [ $$status -eq $(1) ]; then echo "faults: $(2) gave exit status $(1), as it must"; \
 	else echo "faults: $(2) MISSED, exit status $$status where $(1) was due"; exit 1; fi
 
-fault_cases = xprop scan slvt clock ir
+fault_cases = xprop scan slvt clock clock-pin-slew ir
 .PHONY: checks-faults $(addprefix faults-,$(fault_cases))
 checks-faults:
 	@missed=""; \
@@ -140,7 +144,7 @@ faults-slvt:
 # The clock fault is judged against the same database without it, which
 # must pass at that corner for the case to show anything
 CLOCK_FAULT_CORNER ?= slow
-clock_fault_run = SRF_ODB=$(1) SRF_SPEF="$(call check_spef,srf_bank,$(CLOCK_STAGE))" SRF_RC=flow/scripts/partition_rc.tcl \
+clock_fault_run = SRF_ODB=$(1) SRF_SPEF="$(call clock_spef,srf_bank)" SRF_RC=flow/scripts/partition_rc.tcl \
 	SRF_SDC=constraints/srf_bank.sdc SRF_CORNER=$(CLOCK_FAULT_CORNER) SRF_CLOCK_DIR=$(CHECKS)/faults/clock \
 	$(check_openroad) scripts/clock_tree.tcl
 faults-clock:
@@ -151,6 +155,24 @@ faults-clock:
 		$(check_openroad) tests/cases/clock_skew.tcl
 	$(call clock_fault_run,$(CHECKS)/faults/srf_bank_clock.odb); \
 		$(call expect_exit,1,the clock tree with a late branch)
+
+# The partitions' figures written for a transition at their clock pins
+# below what the top's feeds give: the top's reading must stop on it. Needs
+# the routed levels. A partition's own reading fails on the plan's shares,
+# so only its written figures are asked for.
+CLOCK_PIN_FAULT = $(CHECKS)/faults/clock_pin
+faults-clock-pin-slew:
+	mkdir -p $(CLOCK_PIN_FAULT)
+	@for level in $(check_partitions); do \
+		SRF_CLOCK_PIN_SLEW=10 $(call clock_partition_run,$${level},slow,$(CLOCK_PIN_FAULT)) \
+			> $(CLOCK_PIN_FAULT)/$${level}.log 2>&1; \
+		grep 'port registers on' $(CLOCK_PIN_FAULT)/$${level}.log || \
+			{ echo "faults: $$level wrote no clock figures"; exit 1; }; \
+	done
+	$(call clock_top_run,slow,$(CLOCK_PIN_FAULT)) > $(CLOCK_PIN_FAULT)/srf.log 2>&1; \
+		$(call expect_exit,1,the top's clock reading on figures for a 10 ps pin transition)
+	grep 'slower than the' $(CLOCK_PIN_FAULT)/srf.log || \
+		{ echo "faults: the top's clock reading MISSED: no pin transition error"; exit 1; }
 
 faults-ir:
 	tclsh scripts/ir_split.tcl tests/cases/ir_split/over; $(call expect_exit,1,the IR split over 2%)

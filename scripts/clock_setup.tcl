@@ -1,7 +1,8 @@
 # Clock tree reading of one level at one corner
 
 # The caller sets corner and level_odb and defines cannot_run. This leaves
-# block, level and clocks set for the measurement.
+# block, level, clocks, top_level and clock_pin_slew (a partition's) set for
+# the measurement.
 
 # Read the libraries of the corner, the same files as the flow's, then the
 # level
@@ -32,7 +33,67 @@ if {![file exists $level_odb]} {
 read_db $level_odb
 set block [ord::get_db_block]
 set level [$block getName]
+
+# A level that holds partitions is the top
+set top_level 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
+    set top_level 1
+    break
+  }
+}
+
+# A partition's clock pins are driven by the top's feed buffers, whose delay
+# the top's reading counts up to each pin. The partition's constraints give
+# every input a driving cell, which on a clock port would count a second,
+# virtual driver into the partition's figures (22 ps late at the slow corner
+# on the bank). A partition is therefore read with no driving cell on its
+# clock ports, and with a transition there that bounds what the top's feeds
+# give at the partitions' pins (17.1 to 23.4 ps slow, 10.4 to 13.9 ps fast,
+# on the routed top of close-15). The top's reading fails where a pin sees a
+# slower transition than the partition's figures assume. SRF_CLOCK_PIN_SLEW
+# replaces the bound, for the check's bad input.
+set clock_pin_slew ""
+if {!$top_level} {
+  set clock_pin_slew [dict get {slow 25.0 fast 15.0 typ 20.0} $corner]
+  if {[info exists ::env(SRF_CLOCK_PIN_SLEW)] && $::env(SRF_CLOCK_PIN_SLEW) ne ""} {
+    set clock_pin_slew $::env(SRF_CLOCK_PIN_SLEW)
+  }
+  set ::srf_driven_ports {}
+  rename set_driving_cell srf_sdc_set_driving_cell
+  proc set_driving_cell {args} {
+    set ports [lindex $args end]
+    set free [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+    set kept {}
+    foreach port $ports {
+      if {[get_full_name $port] in $free} {
+        lappend kept $port
+        lappend ::srf_driven_ports [get_full_name $port]
+      }
+    }
+    if {[llength $kept]} {
+      srf_sdc_set_driving_cell {*}[lrange $args 0 end-1] $kept
+    }
+  }
+}
 read_sdc $::env(SRF_SDC)
+if {!$top_level} {
+  rename set_driving_cell {}
+  rename srf_sdc_set_driving_cell set_driving_cell
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set name [get_full_name $source]
+      if {![llength [get_ports -quiet $name]]} {
+        continue
+      }
+      if {$name in $::srf_driven_ports} {
+        cannot_run "clock port $name was given a driving cell before its clock was created"
+      }
+      set_input_transition $clock_pin_slew [get_ports $name]
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 
 # Stop where a clock port still drives registers, gates or macros directly
@@ -56,13 +117,15 @@ foreach clock [all_clocks] {
   }
 }
 
-# Read the extracted parasitics, or estimate them from the placement
+# Read the extracted parasitics, or estimate them from the placement. An
+# @CORNER@ in the path stands for the corner's tag in sign-off's extraction.
 if {[info exists ::env(SRF_SPEF)] && $::env(SRF_SPEF) ne ""} {
-  if {![file exists $::env(SRF_SPEF)]} {
-    cannot_run "no parasitics $::env(SRF_SPEF)"
+  set spef [string map [list @CORNER@ $tag] $::env(SRF_SPEF)]
+  if {![file exists $spef]} {
+    cannot_run "no parasitics $spef"
   }
-  read_spef $::env(SRF_SPEF)
-  puts "clock: $level at the $corner corner, parasitics from $::env(SRF_SPEF)"
+  read_spef $spef
+  puts "clock: $level at the $corner corner, parasitics from $spef"
 } else {
   # Estimate with the level's own wire settings where SRF_RC names them,
   # as the flow does

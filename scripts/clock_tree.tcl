@@ -141,9 +141,9 @@ proc port_registers {bus direction} {
 }
 
 # Write a partition's figures for the top, with the earliest and latest
-# nominal arrival at the registers of each port bus. The top counts them
-# from its own arrival at the partition's clock pin, so the slew at that
-# pin is taken as the partition's constraints give it.
+# nominal arrival at the registers of each port bus, and the transition at
+# its clock pins that they assume (clock_setup.tcl). The top counts them
+# from its own arrival at the partition's clock pin.
 if {![dict size $partitions]} {
   set ports {}
   dict for {bus direction} [port_buses] {
@@ -162,7 +162,8 @@ if {![dict size $partitions]} {
   set path [file join $folder ${level}_$corner.tcl]
   set channel [open $path w]
   puts $channel "# Clock figures of $level at the $corner corner, written by scripts/clock_tree.tcl"
-  puts $channel [list set level_figures [dict create level $level corner $corner clocks $figures ports $ports]]
+  puts $channel [list set level_figures [dict create level $level corner $corner clocks $figures ports $ports \
+    clock_pin_slew $clock_pin_slew]]
   close $channel
   puts "clock: $level port registers on [dict size $ports] buses written to $path"
   finish "$level at the $corner corner"
@@ -177,6 +178,9 @@ dict for {inst master} $partitions {
     cannot_run "no figures of $master at the $corner corner in $file"
   }
   source $file
+  if {![dict exists $level_figures clock_pin_slew]} {
+    cannot_run "the figures of $master in $file give no transition at its clock pins"
+  }
   set pin_middles {}
   dict for {name own} [dict get $level_figures clocks] {
     set clock_pin [get_pins -quiet $inst/$name]
@@ -185,9 +189,14 @@ dict for {inst master} $partitions {
     }
     lassign [arrival $clock_pin] pin_middle pin_late
     dict set pin_middles $name $pin_middle
-    puts [format "clock: %-8s %-8s top %.1f ps to the pin (at most %.0f), own insertion %.1f ps late, skew %.1f ps" \
+    set pin_slew [get_property $clock_pin slew_max_rise]
+    puts [format "clock: %-8s %-8s top %.1f ps to the pin (at most %.0f), own insertion %.1f ps late, skew %.1f ps, pin transition %.1f ps" \
       $inst $name $pin_late $level_insertion_limit [dict get $own late_max] \
-      [expr {[dict get $own middle_max] - [dict get $own middle_min]}]]
+      [expr {[dict get $own middle_max] - [dict get $own middle_min]}] $pin_slew]
+    if {$pin_slew > [dict get $level_figures clock_pin_slew]} {
+      fail [format "%s %s: transition %.1f ps at the pin, slower than the %.1f ps that the partition's figures assume" \
+        $inst $name $pin_slew [dict get $level_figures clock_pin_slew]]
+    }
     if {$pin_late > $level_insertion_limit} {
       fail [format "%s %s: %.1f ps from the top's clock port to the partition's pin" $inst $name $pin_late]
     }
@@ -269,11 +278,14 @@ dict for {bus direction} [port_buses] {
       set worst $offset
     }
   }
+  set bus_worst 0.0
   foreach offset $offsets {
-    if {abs($offset) > $port_limit} {
-      fail [format "%s: a port register lies %.1f ps from the top's mean arrival" $bus $offset]
-      break
+    if {abs($offset) > abs($bus_worst)} {
+      set bus_worst $offset
     }
+  }
+  if {abs($bus_worst) > $port_limit} {
+    fail [format "%s: a port register lies %.1f ps from the top's mean arrival, the bus's farthest" $bus $bus_worst]
   }
 }
 puts [format "clock: port registers, worst %.1f ps from the top's mean arrival (at most %.0f), %d checked" \

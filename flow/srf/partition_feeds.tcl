@@ -16,14 +16,14 @@ set ::srf_corners {slow fast}
 # its own share only the clock port, so the 5% OCV applies to both whole
 # paths on every path between them, and the port budgets of the partitions
 # hold no allowance for it. The banks' inputs need the most setup of any
-# interface (cl_wr_data into the SRAMs' write data, whose view asks 328 ps
-# at the slow corner), while the banks' outputs and the hold of their
-# inputs have margin, so the banks are clocked later than the top's
-# registers. The offset adds to the insertion delay and the skew through the
-# hierarchy, whose limits in the requirements (595 ps, 100 ps) bound it;
-# scripts/clock_tree.tcl measures both. The fast target is the slow one
-# scaled by the ratio of the top's insertion delays (about 0.7), since the
-# same stages give both.
+# interface (cl_wr_data through the bank's hold buffers into its slice
+# entries, whose view asks 328 ps at the slow corner), while the banks'
+# outputs and the hold of their inputs have margin, so the banks are clocked
+# later than the top's registers. The offset adds to the insertion delay
+# and the skew through the hierarchy, whose limits in the requirements
+# (595 ps, 100 ps) bound it; scripts/clock_tree.tcl measures both. The fast
+# target is the slow one scaled by the ratio of the top's insertion delays
+# (about 0.7), since the same stages give both.
 set ::srf_partition_targets {
   srf_bank {slow 25.0 fast 17.5}
   srf_hub {slow 0.0 fast 0.0}
