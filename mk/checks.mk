@@ -52,8 +52,9 @@ checks-slvt:
 clock_corners = slow fast
 clock_spef = $(if $(filter 6_final,$(CLOCK_STAGE)),$(call signoff_rc_dir,$(1))/@CORNER@.spef)
 # One level's reading. Arguments: the partition (a shell variable in a
-# loop), the corner and the figures' folder; the top's takes the last two.
-clock_partition_run = SRF_ODB=$(BUILD)/$(1)/results/$(CLOCK_STAGE).odb SRF_SPEF="$(call clock_spef,$(1))" \
+# loop), the corner, the figures' folder and a database in place of the
+# partition's own; the top's takes the corner and the folder.
+clock_partition_run = SRF_ODB=$(or $(4),$(BUILD)/$(1)/results/$(CLOCK_STAGE).odb) SRF_SPEF="$(call clock_spef,$(1))" \
 	SRF_RC=flow/scripts/partition_rc.tcl SRF_SDC=constraints/$(1).sdc SRF_CORNER=$(2) SRF_CLOCK_DIR=$(3) \
 	$(check_openroad) scripts/clock_tree.tcl
 clock_top_run = SRF_ODB=$(call check_odb,srf,$(CLOCK_STAGE)) SRF_SPEF="$(call clock_spef,srf)" \
@@ -112,7 +113,7 @@ expect_exit = status=$$?; \
 	if [ $$status -eq $(1) ]; then echo "faults: $(2) gave exit status $(1), as it must"; \
 	else echo "faults: $(2) MISSED, exit status $$status where $(1) was due"; exit 1; fi
 
-fault_cases = xprop scan slvt clock clock-pin-slew ir
+fault_cases = xprop scan slvt clock clock-pin-slew clock-hierarchy ir
 .PHONY: checks-faults $(addprefix faults-,$(fault_cases))
 checks-faults:
 	@missed=""; \
@@ -173,6 +174,38 @@ faults-clock-pin-slew:
 		$(call expect_exit,1,the top's clock reading on figures for a 10 ps pin transition)
 	grep 'slower than the' $(CLOCK_PIN_FAULT)/srf.log || \
 		{ echo "faults: the top's clock reading MISSED: no pin transition error"; exit 1; }
+
+# The bank with a late branch (the clock fault's database), read through
+# the hierarchy: the top's reading must name the insertion delay or the
+# skew over all levels, which it does not name without the fault. Needs the
+# routed levels. Each reading fails on the plan's shares as well, so only
+# the lines of the targets through the hierarchy are judged.
+CLOCK_HIER_FAULT = $(CHECKS)/faults/clock_hierarchy
+clock_hier_errors = CLOCK ERROR core_clk: (insertion delay .* through the hierarchy|skew .* over all levels)
+faults-clock-hierarchy:
+	rm -rf $(CLOCK_HIER_FAULT); mkdir -p $(CLOCK_HIER_FAULT)/good $(CLOCK_HIER_FAULT)/bad
+	SRF_ODB=$(call check_odb,srf_bank,$(CLOCK_STAGE)) SRF_BAD_ODB=$(CLOCK_HIER_FAULT)/srf_bank_clock.odb \
+		$(check_openroad) tests/cases/clock_skew.tcl
+	@for level in $(check_partitions); do \
+		$(call clock_partition_run,$${level},slow,$(CLOCK_HIER_FAULT)/good) > $(CLOCK_HIER_FAULT)/good/$${level}.log 2>&1; \
+		grep 'port registers on' $(CLOCK_HIER_FAULT)/good/$${level}.log || \
+			{ echo "faults: $$level wrote no clock figures"; exit 1; }; \
+	done
+	@$(call clock_partition_run,srf_bank,slow,$(CLOCK_HIER_FAULT)/bad,$(CLOCK_HIER_FAULT)/srf_bank_clock.odb) \
+		> $(CLOCK_HIER_FAULT)/bad/srf_bank.log 2>&1; \
+	grep 'port registers on' $(CLOCK_HIER_FAULT)/bad/srf_bank.log || \
+		{ echo "faults: the bank with a late branch wrote no clock figures"; exit 1; }
+	cp $(CLOCK_HIER_FAULT)/good/srf_hub_slow.tcl $(CLOCK_HIER_FAULT)/bad/
+	@$(call clock_top_run,slow,$(CLOCK_HIER_FAULT)/good) > $(CLOCK_HIER_FAULT)/good/srf.log 2>&1; \
+	grep '^clock: whole' $(CLOCK_HIER_FAULT)/good/srf.log || \
+		{ echo "faults: the top's clock reading without the fault did not run"; exit 1; }; \
+	if grep -E '$(clock_hier_errors)' $(CLOCK_HIER_FAULT)/good/srf.log; then \
+		echo "faults: the top's clock reading without the fault already misses the targets"; exit 1; fi
+	@$(call clock_top_run,slow,$(CLOCK_HIER_FAULT)/bad) > $(CLOCK_HIER_FAULT)/bad/srf.log 2>&1; \
+		$(call expect_exit,1,the top's clock reading with the bank's late branch)
+	@grep '^clock: whole' $(CLOCK_HIER_FAULT)/bad/srf.log
+	@grep -E '$(clock_hier_errors)' $(CLOCK_HIER_FAULT)/bad/srf.log || \
+		{ echo "faults: the top's clock reading with the bank's late branch MISSED: no error through the hierarchy"; exit 1; }
 
 faults-ir:
 	tclsh scripts/ir_split.tcl tests/cases/ir_split/over; $(call expect_exit,1,the IR split over 2%)
