@@ -20,9 +20,9 @@ and views: ``signoff run --record`` gave ``SIGNOFF PASS`` for ``srf_bank``
 (signoff-32) and ``srf_hub`` (signoff-29), both with the SRAM's hold
 derate and in both modes, and the top ``srf`` with both partitions
 (signoff-35), on their views with the partitions' OCV and with ``scan_en``
-timed in its shift mode. Two clock requirements through the hierarchy are
-missed at the slow corner, and some targets that the project's own checks
-cover (section Status of the views).
+timed in its shift mode. The clock requirements through the hierarchy are
+met (section Clocks); some targets that the project's own checks cover are
+missed (section Status of the views).
 Every measured figure below names the run that made it, as the project's
 table of runs lists it. Where no run has measured a figure on the final
 layout, it is marked as not yet measured, with the latest run's figure if
@@ -327,7 +327,9 @@ Inside the block the *Duqm-SRF Design Specification* (section Clock tree)
 shares the insertion out as 280 ps from the pin to each partition's clock
 pin and 280 ps inside the partition, with at most 40 ps of skew inside each
 level. The totals are met on the signed-off layouts, and the shares inside
-the levels are missed.
+the levels are missed. A partition's figures are measured from its clock
+pin, with a transition there of at most 25 ps (slow) and 15 ps (fast),
+which the top's feeds meet (17.1 to 23.4 ps and 10.4 to 13.9 ps).
 
 The top's clock paths to a partition's registers and to its own registers
 part at the clock pin, so the 5% OCV takes both whole paths on every path
@@ -338,12 +340,16 @@ banks' registers later than the top's own: their mean sits 25 ps after the
 top's mean at the slow corner and 17.5 ps after it at the fast corner (the
 layout's targets), and the hub's at the top's mean. The banks' port
 registers therefore lie that much further from the top's mean, and the
-latest arrival and the skew over all levels grow with them (table below).
+latest arrival and the skew over all levels grow with them, within their
+limits (table below).
 
-The figures below are measured on the signed-off databases. The mean
-arrivals come from sign-off's own extraction (signoff-35). The other figures
-come from the project's clock check through the hierarchy on the flow's
-extraction (checks-close-15).
+The figures below are measured on the signed-off databases, all on
+sign-off's own extraction. The mean arrivals come from sign-off
+(signoff-35), the top's own port registers from the flow's final report
+(close-15), and the other figures from the project's clock check through
+the hierarchy (checks-close-16). Flat timing of all levels in one session
+reads the ``core_clk`` latest arrival and skew over all levels within 2 ps
+of the check's (checks-close-16).
 
 .. list-table::
    :header-rows: 1
@@ -366,39 +372,39 @@ extraction (checks-close-15).
      - signoff-35
    * - ``core_clk`` latest arrival, all levels
      - 595
-     - 605.3 (over)
-     - 409.9
-     - checks-close-15
+     - 576.0
+     - 390.6
+     - checks-close-16
    * - ``ctl_clk`` latest arrival
      - 714
-     - 547.6
-     - 358.3
-     - checks-close-15
+     - 542.5
+     - 352.5
+     - checks-close-16
    * - ``core_clk`` skew over all levels
      - 100
-     - 113.6 (over)
-     - 82.1
-     - checks-close-15
+     - 92.3
+     - 79.6
+     - checks-close-16
    * - ``ctl_clk`` skew
      - 100
-     - 9.0
-     - 6.4
-     - checks-close-15
+     - 8.6
+     - 6.6
+     - checks-close-16
    * - Arrival at the partitions' clock pins
      - 280
-     - 234.7 to 247.7
-     - 157.7 to 169.9
-     - checks-close-15
+     - 231.3 to 243.7
+     - 155.0 to 166.2
+     - checks-close-16
    * - Latest arrival inside a partition, from its clock pin
      - 280
-     - bank 361.3, hub 320.9 (over)
-     - bank 240.0, hub 209.6
-     - checks-close-15
+     - bank 334.9, hub 287.4 (over)
+     - bank 224.4, hub 195.1
+     - checks-close-16
    * - ``core_clk`` skew inside each level
      - 40
-     - bank 70.4, hub 54.9, top 55.9 (over)
-     - bank 53.3, hub 50.2, top 40.3 (over)
-     - checks-close-15
+     - bank 67.2, hub 53.2, top 54.6 (over)
+     - bank 49.8, hub 48.1 (over), top 35.6
+     - checks-close-16
    * - Top's own port registers, farthest from the mean
      - 30
      - 34.9 (over)
@@ -406,9 +412,9 @@ extraction (checks-close-15).
      - close-15
    * - Port registers of all levels, farthest from the mean
      - 30
-     - 92.6, 40 buses over
-     - 66.4, 24 buses over
-     - checks-close-15
+     - 71.4, 25 buses over
+     - 54.3, 12 buses over
+     - checks-close-16
 
 The ``ctl_clk`` registers are reached 38.0 ps later than the ``core_clk``
 registers on average at the slow corner and 17.6 ps later at the fast
@@ -417,7 +423,7 @@ corner, so the AXI budgets start that much later than the core budgets.
 The port registers farthest from the mean are the cluster port registers in
 the banks, which are clocked 25 ps late on purpose (above). The check
 names, for each bus over the limit, its first register over it, not its
-worst, so the bus of the worst figure is not recorded (checks-close-15). Sign-off holds port registers
+worst, so the bus of the worst figure is not recorded (checks-close-16). Sign-off holds port registers
 to 53.3 ps (5% of the core period), so it passes them. Until they are
 brought within 30 ps, their ports can differ from the budgets by the
 amounts above, so time them with the Liberty views rather than the budgets
@@ -980,22 +986,19 @@ paths (close-11, close-14).
 
 These items are still open:
 
-* The specification's insertion delay and skew through the hierarchy are
-  missed at the slow corner: 605.3 ps against 595 and 113.6 ps against
-  100 (section Clocks, checks-close-15), with the banks clocked 25 ps after
-  the top's registers to meet their inputs' setup.
 * The specification's clock shares inside the levels are missed: the
   insertion inside each partition, the skew inside each level and the port
-  registers' distance from the top's mean (section Clocks, checks-close-15).
+  registers' distance from the top's mean (section Clocks, checks-close-16).
 * Flat timing of all three levels on sign-off's extraction passes in both
   modes (setup +7.6 ps slow, hold +2.8 ps fast in the functional mode;
-  checks-close-15). It reports 1,953 drivers without parasitics, which no
+  checks-close-16). It reports 1,953 drivers without parasitics, which no
   run has explained in full; at close-12 all such drivers drove no load.
 * The hub's utilization is 48.3%, under the specification's band of 49 to
   50% (close-11).
 * The partitions' revision B sign-off runs end ``SIGNOFF OPEN``, open only
   on the frozen check and the goals that take their figures from it. The
   check refuses to compare a layout with itself, and revision B of both
-  partitions is revision A's layout unchanged (signoff-33, signoff-34).
+  partitions is revision A's layout unchanged (signoff-33, signoff-34,
+  and again signoff-36, signoff-37).
   ``make revb-same`` finds every file of their revision B folders equal to
   revision A's (close-11).

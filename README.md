@@ -159,29 +159,37 @@ SLVT cells of the same size, with no wire changed (2595f32, 156 cells).
 `SIGNOFF PASS srf_hub` (signoff-29), setup +42.9 ps, hold +7.3 ps, both
 with the SRAM's hold derate and in both modes.** At its global route on
 their views the top missed setup by 43.1 ps on every bank's `cl_wr_data`
-inputs, which run inside the bank to an SRAM's write data (top-grt-4).
-Two causes were found (close-15). The views came from the flow's
-extraction, which reads the bank slower than sign-off's; they now come
-from sign-off's own extraction (`signoff run --only parasitics`), as does
-the flat run (834e2db), which gave the banks' inputs 9.7 ps. And the top's
-clock paths to a partition and to its own registers part at the clock
-pin, so the 5% OCV takes both whole paths on every interface, while the
-partitions' port budgets hold no allowance for it; the banks are now
-clocked 25 ps (slow) after the top's registers, whose margin their outputs
-and input hold have (834e2db). **The top was then routed, repaired and
-finished by `make` at 834e2db and signed off: `SIGNOFF PASS srf`
-(signoff-35, 29 checks), setup +25.5 ps, hold +4.8 ps, both modes.**
-The flat run of all three levels on sign-off's extraction passes in both
-modes (checks-close-15). The banks' later clock costs the clock targets
-through the hierarchy, which the project's own check now reads missed at
-the slow corner: insertion 605.3 ps against 595 and skew 113.6 ps against
-100 (checks-close-15); the bank's own tree had also grown in its rebuild
-(361.3 ps and 70.4 ps of skew, against 345.1 ps and 59.6 ps in close-12).
-So revision A's timing is signed off at every level, and two clock
-requirements are missed. The top's layout was built with 834e2db's
-scripts and its own views with 2acb187's; the commit after them changes
-only a comment in flow/srf/partition_feeds.tcl, whose content stamp makes
-`make` build the top again from its clock tree.
+inputs, which run inside the bank through its hold buffers into its slice
+entries (top-grt-4, close-16). Two causes were found (close-15). The views
+came from the flow's extraction, which reads the bank slower than
+sign-off's; they now come from sign-off's own extraction (`signoff run
+--only parasitics`), as does the flat run (834e2db), which gave the banks'
+inputs 9.7 ps. And the top's clock paths to a partition and to its own
+registers part at the clock pin, so the 5% OCV takes both whole paths on
+every interface, while the partitions' port budgets hold no allowance for
+it; the banks are now clocked 25 ps (slow) after the top's registers, whose
+margin their outputs and input hold have (834e2db). **The top was then
+routed, repaired and finished by `make` at 834e2db and signed off:
+`SIGNOFF PASS srf` (signoff-35, 29 checks), setup +25.5 ps, hold +4.8 ps,
+both modes.** The flat run of all three levels on sign-off's extraction
+passes in both modes (checks-close-15, checks-close-16). The project's
+clock check through the hierarchy first read the slow corner over its
+limits (insertion 605.3 ps, skew 113.6 ps, checks-close-15). It counted a
+virtual driver twice: each partition was measured with its constraints'
+driving cell on its clock port, on top of the top's real feed buffer up to
+the pin (22 ps late on the bank), and on the flow's extraction. It now
+measures a partition from its clock pin with a bounded pin transition,
+which the top's reading checks, on sign-off's extraction (close-16). **The
+clock targets through the hierarchy are met: core_clk insertion 576.0 ps
+(limit 595) and skew 92.3 ps (limit 100) at the slow corner, 390.6 ps and
+79.6 ps at the fast corner; ctl_clk 542.5 ps** (checks-close-16). The flat
+run, which times all levels in one session, reads the same figures within
+2 ps (checks-close-16). So revision A's timing and its clock targets
+through the hierarchy are met at every level; the plan's shares inside the
+levels are not. The top's layout was built with 834e2db's scripts and its
+own views with 2acb187's; the commits after them change comments in
+flow/srf/partition_feeds.tcl, whose content stamp makes `make` build the
+top again from its clock tree, and the project's own checks.
 
 Each figure below names its run and the commit that the run was made on;
 runs/ holds a record of each. Setup is at the slow corner and hold at the
@@ -191,20 +199,20 @@ fast corner, with 5% OCV and the specification's uncertainty.
 |---|---|---|---|
 | Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -48.3 ps and +9.6 ps (the flow's extraction; sign-off reads the bank at +18.3 ps); top -1.0 ps on one endpoint (`cl2_wr_data[88]` into bank 2; sign-off reads +25.5 ps) and +10.1 ps | close-14 (hub, repair at 0902887 kept at 41772a2; bank, 2595f32), close-15 (top, 834e2db) |
 | Sign-off slack | none negative | hub setup +42.9 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +18.3 ps (`grant_slot[2]` to `u_sram1_east`), hold +10.0 ps (`SIGNOFF PASS`); top setup +25.5 ps, hold +4.8 ps (`SIGNOFF PASS`, both modes, on the partitions' views with their OCV, from sign-off's extraction) | signoff-29 (hub, 41772a2), signoff-32 (bank, 2595f32's scripts), both built from synthesis in close-13 and finished in close-14; signoff-35 (top, 834e2db's scripts, built in close-15) |
-| Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +42.9 ps, hold +7.3 ps; bank +18.3 ps and +10.0 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows, again with signoff 1.6d); top not signed off: its routed ECO meets the memory ports (+75.6 ps in, +121.3 ps out) and misses the network ports (-29.5 ps in, -63.2 ps out) in the ECO's own routed check | signoff-33 (bank), signoff-34 (hub), both 834e2db; close-12 (top, 84ff360, on the top of signoff-28) |
+| Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +42.9 ps, hold +7.3 ps; bank +18.3 ps and +10.0 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows, the same again with signoff 1.6d in signoff-36 and signoff-37); top not signed off: its routed ECO meets the memory ports (+75.6 ps in, +121.3 ps out) and misses the network ports (-29.5 ps in, -63.2 ps out) in the ECO's own routed check | signoff-33 (bank), signoff-34 (hub), both 834e2db; signoff-36, signoff-37 (45f5491); close-12 (top, 84ff360, on the top of signoff-28) |
 | Clock arrival, revision B against A | within 5 ps at every register | 0.0 ps on all 11,690 partition registers at the slow and fast corners (own script); the top's registers up to 5.9 ps (22 over 5 ps) in the ECO's routed check, from the bus's coupling to clock wires along the arm's north edge | clock-revb-2 (6c91163), close-12 (84ff360) |
 | Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 44.3 ps, top 25.1 ps (all pass) | signoff-29, signoff-32, signoff-35 |
-| Flat timing, all levels' final netlists on sign-off's extraction | none negative | functional mode: setup +7.6 ps slow (`cl2_wr_data[88]` into bank 2), hold +2.8 ps fast (the hub's lane registers into the top's lane pipe); shift mode passes (setup +5,394.6 ps slow, hold +2.8 ps fast), `scan_en` starting timed setup and hold paths | checks-close-15 (834e2db, the databases of signoff-29, -32 and -35) |
+| Flat timing, all levels' final netlists on sign-off's extraction | none negative | functional mode: setup +7.6 ps slow (`cl2_wr_data[88]` into bank 2), hold +2.8 ps fast (the hub's lane registers into the top's lane pipe); shift mode passes (setup +5,394.6 ps slow, hold +2.8 ps fast), `scan_en` starting timed setup and hold paths; the same figures in both runs | checks-close-15 (834e2db), checks-close-16 (604514c), both on the databases of signoff-29, -32 and -35 |
 | Routing faults | none | routes and the repair's routing converged to 0 at every level; by sign-off's checker 0 at every level, and routing, drc and lvs pass at every level | close-13, close-14, close-15, signoff-29, signoff-32, signoff-35 |
 | Cells as placed (estimate) | bank 20,000, hub 19,000, top 12,000 own | bank 22,355, hub 27,267 without the `mem0` FIFO (43% over, see the plan's Sizing section), standard cells other than taps and fill; top 11,024 | close-1 (bdeb4a5), place-2 (69fede5) |
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
 | Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired, final report: hub 48.3% (under its band), bank 52.0% | close-11 |
 | SLVT share | at most 25% of cells | routed: bank 10.26%, hub 18.55%, top 9.02%, whole 11.86% (own script) | checks-close-15 (834e2db) |
-| Insertion delay inside a partition | at most 280 ps | own script, latest arrival at the slow corner: bank 361.3 ps, hub 320.9 ps (both over) | checks-close-15 (834e2db) |
-| Skew inside a level | at most 40 ps | own script at the slow corner: bank 70.4 ps, hub 54.9 ps, the top's own 55.9 ps (over; bank 53.3 ps and hub 50.2 ps fast) | checks-close-15 (834e2db) |
-| Port registers from the top's mean | within 30 ps | top's own registers, final report: +34.9 ps slow, +25.4 ps fast; own script through the routed hierarchy: worst 92.6 ps slow and 66.4 ps fast over 227 port registers, with the banks clocked 25 ps after the top's mean (over) | close-15, checks-close-15 (834e2db) |
-| Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | own script through the routed hierarchy, slow / fast: core_clk latest 605.3 / 409.9 ps (over at the slow corner), ctl_clk 547.6 / 358.3 ps, skew 113.6 / 82.1 ps (over at the slow corner); partition pins 234.7 to 247.7 ps slow (share 280) | checks-close-15 (834e2db) |
+| Insertion delay inside a partition | at most 280 ps | own script, latest arrival from the clock pin at the slow corner: bank 334.9 ps, hub 287.4 ps (both over; fast 224.4 ps and 195.1 ps) | checks-close-16 (the databases of signoff-29, -32 and -35) |
+| Skew inside a level | at most 40 ps | own script at the slow corner: bank 67.2 ps, hub 53.2 ps, the top's own 54.6 ps (over; bank 49.8 ps and hub 48.1 ps fast, the top's 35.6 ps) | checks-close-16 |
+| Port registers from the top's mean | within 30 ps | top's own registers, final report: +34.9 ps slow, +25.4 ps fast; own script through the routed hierarchy: worst 71.4 ps slow and 54.3 ps fast over 227 port registers, with the banks clocked 25 ps after the top's mean (over) | close-15, checks-close-16 |
+| Insertion delay, skew over all levels | 595 ps core, 714 ps control, 100 ps | own script through the routed hierarchy, slow / fast: core_clk latest 576.0 / 390.6 ps, ctl_clk 542.5 / 352.5 ps, skew 92.3 / 79.6 ps (met); partition pins 231.3 to 243.7 ps slow (share 280); the flat run reads core_clk within 2 ps of these | checks-close-16 |
 | Revision B network bus on the signed-off revision A | routable on the spine, at most 3 repeaters a net | no overflow, 3 BUFx12f a net, routed to 0 faults in 40.9 minutes; 388 nets on M6 and 128 on M4, kept off the clock wires (72.3% of the wire on M6); 1,560 of 12,886 top cells changed against 3,221; 24 slew pins on the two 235 um segments of each output | close-12 (revb-eco-2, 84ff360) |
 | Mutants caught (all / control) | 26 of 30 / 14 of 20 | srf 27 / 18, srf_hub 28 / 16, srf_bank 30 / 20 | mutants-2 (4314a73) |
 | Cluster stall cycles after the first row | 0 | 0 | bench-3 (4314a73) |
@@ -285,6 +293,11 @@ Closed:
   modes (checks-close-15), and `make faults-flat-scan-en` fails as it must
   when `scan_en` is held at 1.
 - The IR split within 2% per rail (own script; figures in the table).
+- The clock targets through the hierarchy, insertion at most 595 ps on
+  core_clk and 714 ps on ctl_clk and skew at most 100 ps, on the signed-off
+  databases (checks-close-16: 576.0 ps, 542.5 ps and 92.3 ps at the slow
+  corner), with the partitions measured from their clock pins; the flat
+  run reads core_clk within 2 ps of the same figures.
 
 Open, each with its figure in runs/, and the sign-off misses also in signoff/pending:
 - The repair after routing: its routing step ends at 0 faults at every
@@ -306,26 +319,22 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   each partition, which sign-off's checker does not find.
 - The hub's routed utilization is 48.3%, under its band of a point under
   50% (close-10).
-- The clock targets through the hierarchy, a requirement, are missed at
-  the slow corner: core_clk insertion 605.3 ps against 595 and skew
-  113.6 ps against 100 (own script, checks-close-15; met at the fast
-  corner, 409.9 ps and 82.1 ps). The banks are clocked 25 ps after the
-  top's registers (834e2db) to close their inputs' setup with the OCV of
-  the top's clock paths, and the bank's own tree grew in its rebuild
-  (361.3 ps, skew 70.4 ps). Meeting both needs a smaller offset with the
-  banks' inputs closed another way (their port budgets with an allowance
-  for the top's clock OCV, or a shared trunk for the top's and the
-  partitions' clocks); neither has been tried.
-- Clock budgets below those targets: the partitions' insertion (bank
-  361.3 ps, hub 320.9 ps) and every level's skew (bank 70.4 ps, hub
-  54.9 ps, the top's own 55.9 ps) are over their shares of 280 ps and
-  40 ps, and port registers lie up to 92.6 ps from the top's mean against
-  30 (checks-close-15).
+- Clock budgets below the targets through the hierarchy: the partitions'
+  insertion from their clock pins (bank 334.9 ps, hub 287.4 ps) and every
+  level's skew (bank 67.2 ps, hub 53.2 ps, the top's own 54.6 ps) are over
+  their shares of 280 ps and 40 ps, and port registers lie up to 71.4 ps
+  from the top's mean against 30 (checks-close-16). A third structure
+  (gate clones, free-register groups, a port trunk; clock-3) met both
+  shares in the hub and the skew in the bank, whose insertion stayed
+  21.9 ps over as the check then read it; it is not in the flow.
 - The hand-off's SPEF is still the flow's own extraction, while the views
-  and the sign-off runs read sign-off's extraction. A third
-  structure (gate clones, free-register groups, a port trunk; clock-3) meets
-  both shares in the hub and the skew in the bank, whose insertion stays
-  21.9 ps over; it is not in the flow.
+  and the sign-off runs read sign-off's extraction.
+- `make faults-clock` misses: it first reads the bank without its fault,
+  which must pass, and the bank fails its own clock shares, so the case
+  cannot show the fault (checks-close-16). `make faults-clock-hierarchy`
+  shows the same fault failing the targets through the hierarchy (717.2 ps,
+  224.4 ps), and `make faults-clock-pin-slew` a pin transition slower than
+  the partitions' figures assume.
 - Revision B: its sign-off configurations, the clock comparison against
   revision A (`make clock-revb`), the top's ECO stage and final stage, the
   revision folders (`make revb`) and the hand-off of both revisions with
