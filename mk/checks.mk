@@ -15,7 +15,16 @@ check_odb = $(call check_dir,$(1),$(2))/results/$(2).odb
 check_spef = $(if $(filter 6_final,$(2)),$(call check_dir,$(1),$(2))/results/6_final.spef)
 
 .PHONY: checks checks-xprop checks-xprop-netlist checks-scan checks-slvt checks-clock checks-flat checks-ir
-checks: checks-xprop checks-xprop-netlist checks-scan checks-slvt checks-clock checks-flat checks-ir
+# Every check runs, whichever fails, and the target fails if any did
+check_cases = xprop xprop-netlist scan slvt clock flat ir
+checks:
+	@failed=""; \
+	for case in $(check_cases); do \
+		echo "checks: $$case"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-$$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
+	echo "CHECKS PASS every check"
 
 # Four-state reset run on the RTL, and on netlists with the top's RTL
 # around the partitions until the top has its own
