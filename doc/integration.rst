@@ -977,6 +977,13 @@ pins without extracting devices, and no antenna check runs. Its DRC deck
 runs on a sample of windows at every level, and
 the SRAMs enter DRC and LVS as their LEF pins only.
 
+Flat timing of all three levels on sign-off's extraction passes in both
+modes (setup +7.6 ps slow, hold +2.8 ps fast in the functional mode;
+checks-close-16). Its 1,953 drivers without parasitics all drive no load:
+the clock trees' dummy loads, 36 buffers of the top and one clock buffer
+in each bank left without loads by the repairs, and the four AXI address
+inputs that are not decoded (close-16).
+
 The Liberty views and the project's flat run rest on sign-off's own
 extraction of each level (one SPEF for every corner). The delivered SPEF is
 still the flow's own extraction, which reads the bank slower: on it the
@@ -989,10 +996,6 @@ These items are still open:
 * The specification's clock shares inside the levels are missed: the
   insertion inside each partition, the skew inside each level and the port
   registers' distance from the top's mean (section Clocks, checks-close-16).
-* Flat timing of all three levels on sign-off's extraction passes in both
-  modes (setup +7.6 ps slow, hold +2.8 ps fast in the functional mode;
-  checks-close-16). It reports 1,953 drivers without parasitics, which no
-  run has explained in full; at close-12 all such drivers drove no load.
 * The hub's utilization is 48.3%, under the specification's band of 49 to
   50% (close-11).
 * The partitions' revision B sign-off runs end ``SIGNOFF OPEN``, open only

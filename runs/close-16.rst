@@ -225,6 +225,16 @@ databases and scripts are those of checks-close-15.
      - 71.4 (``cl1_wr_data``), 25 buses over
      - 54.3, 12 buses over
 
+Then ``make checks CHECK_STAGE=6_final SCAN_LEVELS="srf_bank srf_hub srf"``
+at 4ed16d7, which now runs every check and fails at the end if any
+failed, ran all seven on the same databases in 32 minutes and ended
+``CHECKS FAIL: clock``: the four-state reset runs (RTL, and the top's RTL
+with both partitions' netlists), the scan shift (bank 4,329 and hub 7,357
+flops on 8 chains each, the top with both partitions 26,785 on 9 chains in
+3,616 shift cycles), the SLVT share (whole 11.86%), the flat run and the
+IR split (1.244% on VDD, 1.099% on VSS) pass with the figures of
+checks-close-15; the clock check gave the figures above.
+
 The check and the flat reading agree within 1.8 ps. The script still
 fails, on the plan's shares inside the levels, which are not requirements
 (signoff/pending, ``clock_tree``).
@@ -282,6 +292,40 @@ at the slow corner) and a NOR2 and AOI21 into the slice entry register
 data as close-15 had it. The input delay counts from the register nearest
 the registers' mean, which read flat is a bank register; the top's
 sign-off counts from the top's own mean.
+
+The flat run's drivers without parasitics
+=========================================
+
+A scratch session as the flat run (slow corner) listed the 1,953 drivers
+that ``report_parasitic_annotation`` finds without parasitics. Every one
+drives no load: 1,909 outputs of the clock tree's dummy loads
+(``clkload*``; 365 in each bank, 237 in the hub, 212 in the top), 36
+repair buffers of the top (``place*``) whose output nets have no load
+left, one clock buffer in each bank
+(``clkbuf_3_3__f_g_channel[0].u_slot.piece_clk``) whose output net has
+no load, and the four AXI address inputs that the registers do not decode
+(``axi_araddr[1:0]``, ``axi_awaddr[1:0]``). So none of them times a path.
+The 36 buffers and the four clock buffers are cells that nothing needs;
+they were left in place.
+
+The flow's final report against sign-off
+========================================
+
+The top's final report (close-15) read setup -1.0 ps at ``cl2_wr_data[88]``
+into bank 2, where sign-off read +25.5 ps on the same path. Read from the
+two reports: the input delay's reference register differs. The flow's
+final report, with the slow and fast corners loaded in one session, counts
+the 373 ps budget from ``u_descriptors.done_seen_q[5]``, whose clock
+arrives at 528.1 ps (late, slow corner); sign-off, one corner a session,
+counts it from ``u_regs.u_reject_count.value[27]`` at 498.8 ps. The
+29.3 ps between the two launch times is the gap between the reports.
+``at_mean_arrival`` takes the register nearest the mean at every loaded
+corner at once, so with two corners it can take one far from the slow
+corner's mean (the top's own port registers' row of the README, +34.9 ps
+slow and +25.4 ps fast, is that register). So the flow's final report
+times the top's port budgets about 29 ps harder at the slow corner than
+sign-off does. The repair and the clock tree stage also load both corners;
+their reference registers were not read. Nothing was changed for it.
 
 Sign-off of revision B, again
 =============================

@@ -197,7 +197,7 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -48.3 ps and +9.6 ps (the flow's extraction; sign-off reads the bank at +18.3 ps); top -1.0 ps on one endpoint (`cl2_wr_data[88]` into bank 2; sign-off reads +25.5 ps) and +10.1 ps | close-14 (hub, repair at 0902887 kept at 41772a2; bank, 2595f32), close-15 (top, 834e2db) |
+| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -48.3 ps and +9.6 ps (the flow's extraction; sign-off reads the bank at +18.3 ps); top -1.0 ps on one endpoint (`cl2_wr_data[88]` into bank 2; sign-off reads +25.5 ps, counting the port budget from a register 29.3 ps earlier than the final report's, close-16) and +10.1 ps | close-14 (hub, repair at 0902887 kept at 41772a2; bank, 2595f32), close-15 (top, 834e2db) |
 | Sign-off slack | none negative | hub setup +42.9 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +18.3 ps (`grant_slot[2]` to `u_sram1_east`), hold +10.0 ps (`SIGNOFF PASS`); top setup +25.5 ps, hold +4.8 ps (`SIGNOFF PASS`, both modes, on the partitions' views with their OCV, from sign-off's extraction) | signoff-29 (hub, 41772a2), signoff-32 (bank, 2595f32's scripts), both built from synthesis in close-13 and finished in close-14; signoff-35 (top, 834e2db's scripts, built in close-15) |
 | Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +42.9 ps, hold +7.3 ps; bank +18.3 ps and +10.0 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows, the same again with signoff 1.6d in signoff-36 and signoff-37); top not signed off: its routed ECO meets the memory ports (+75.6 ps in, +121.3 ps out) and misses the network ports (-29.5 ps in, -63.2 ps out) in the ECO's own routed check | signoff-33 (bank), signoff-34 (hub), both 834e2db; signoff-36, signoff-37 (45f5491); close-12 (top, 84ff360, on the top of signoff-28) |
 | Clock arrival, revision B against A | within 5 ps at every register | 0.0 ps on all 11,690 partition registers at the slow and fast corners (own script); the top's registers up to 5.9 ps (22 over 5 ps) in the ECO's routed check, from the bus's coupling to clock wires along the arm's north edge | clock-revb-2 (6c91163), close-12 (84ff360) |
@@ -208,7 +208,7 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | Stream-buffer depth | 2 or 3 | 2 | place-1 (72fa358) |
 | Outline | bank at most 18,700 um2, hub at most 13,350 um2 | bank 101 x 185 um (18,685 um2), hub 63.6 x 165 um (10,494 um2) | close-1 (bdeb4a5; hub aead9ab) |
 | Utilization (cells, taps and macros over the core) | bank 52%, hub 50% (band of a point under) | routed and repaired, final report: hub 48.3% (under its band), bank 52.0% | close-11 |
-| SLVT share | at most 25% of cells | routed: bank 10.26%, hub 18.55%, top 9.02%, whole 11.86% (own script) | checks-close-15 (834e2db) |
+| SLVT share | at most 25% of cells | routed: bank 10.26%, hub 18.55%, top 9.02%, whole 11.86% (own script) | checks-close-15 (834e2db), checks-close-16 (4ed16d7, the same figures) |
 | Insertion delay inside a partition | at most 280 ps | own script, latest arrival from the clock pin at the slow corner: bank 334.9 ps, hub 287.4 ps (both over; fast 224.4 ps and 195.1 ps) | checks-close-16 (the databases of signoff-29, -32 and -35) |
 | Skew inside a level | at most 40 ps | own script at the slow corner: bank 67.2 ps, hub 53.2 ps, the top's own 54.6 ps (over; bank 49.8 ps and hub 48.1 ps fast, the top's 35.6 ps) | checks-close-16 |
 | Port registers from the top's mean | within 30 ps | top's own registers, final report: +34.9 ps slow, +25.4 ps fast; own script through the routed hierarchy: worst 71.4 ps slow and 54.3 ps fast over 227 port registers, with the banks clocked 25 ps after the top's mean (over) | close-15, checks-close-16 |
@@ -219,8 +219,8 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | Memory stall cycles | 0 | 0 | bench-3 (4314a73) |
 | Stream bandwidth, 4 cluster streams and one memory stream | 768 bits per cycle | 768 | bench-3 (4314a73) |
 | Bank busy share at that load | 75% | 75.16% | bench-3 (4314a73) |
-| Scan shift through every chain | every flop on a chain | routed levels: bank 4,329 and hub 7,357 scan flops on 8 chains each; top with both partitions 26,785 on 9 chains in 3,616 shift cycles | checks-close-15 (834e2db) |
-| Static IR drop | 2% per rail, 1.0% a partition | bank 0.42%, hub 0.18%, each from its M6 pins; top 0.84% from its M7 pins; through the hierarchy 1.244% on VDD and 1.099% on VSS (own IR split) | signoff-32, signoff-29, signoff-35; checks-close-15 (834e2db) |
+| Scan shift through every chain | every flop on a chain | routed levels: bank 4,329 and hub 7,357 scan flops on 8 chains each; top with both partitions 26,785 on 9 chains in 3,616 shift cycles | checks-close-15 (834e2db), checks-close-16 (4ed16d7, the same figures) |
+| Static IR drop | 2% per rail, 1.0% a partition | bank 0.42%, hub 0.18%, each from its M6 pins; top 0.84% from its M7 pins; through the hierarchy 1.244% on VDD and 1.099% on VSS (own IR split) | signoff-32, signoff-29, signoff-35; checks-close-15 (834e2db), checks-close-16 (4ed16d7, the same figures) |
 | Routing layers | partitions M1 to M6, top M1 to M7 | set in the flows, held by the routed partitions | route-2 (6e328e3) |
 
 ## What is closed and what is open
@@ -397,7 +397,7 @@ Other targets:
 |---|---|
 | `make bank`, `make hub` | synthesis, floorplan and placement of a partition in build/LEVEL |
 | `make top` | the top through placement, on the placed partitions' views for timing and the routed partitions' abstracts for its database |
-| `make checks`, `make checks-faults` | the project's own checks, and each on its bad input |
+| `make checks`, `make checks-faults` | the project's own checks, each run whichever fails, and each on its bad input (the clock check's cases `faults-clock`, `faults-clock-pin-slew` and `faults-clock-hierarchy` need the routed levels) |
 | `make scan-reorder-faults` | the scan reorder on the placed bank, mended and with its earlier chain end, whose functional moves its check must stop |
 | `make handoff-sdc-faults` | the check of the plain hand-off constraints on a routed partition, with a sourced script, a changed and a lost budget and a wrong corner |
 | `make bank-route`, `make hub-route` | a partition's clock tree, routing, repair after routing, final report and GDS; the bank's final stage first swaps the LVT and RVT cells of its failing setup paths to SLVT cells of the same size (flow/scripts/vt_swap.tcl) |
