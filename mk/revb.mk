@@ -216,6 +216,7 @@ $(BUILD)/$(1)_revb/revb.done: $(BUILD)/$(1)_reva/copy.done $(BUILD)/$(1)_revb/ec
 	rm -rf $(BUILD)/$(1)_revb/results $(BUILD)/$(1)_revb/views
 	cp -r $(BUILD)/$(1)_reva/results $(BUILD)/$(1)_reva/views $(BUILD)/$(1)_revb/
 	$$(if $$(REVB_ECO_$(1)),$$(MAKE) --no-print-directory $$(REVB_ECO_$(1)))
+	$$(if $$(REVB_ECO_$(1)),,$$(call signoff_rc,$(1)_revb))
 	touch $$@
 endef
 

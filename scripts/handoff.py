@@ -16,6 +16,7 @@ levels = ["srf_bank", "srf_hub", "srf"]
 configurations = {"reva": "signoff/{}.toml", "revb": "signoff/{}_revb.toml"}
 corners = ["slow", "typ", "fast"]
 liberty_keys = {"slow": "slow", "typ": "typical", "fast": "fast"}
+extraction_tags = {"slow": "SS", "typ": "TT", "fast": "FF"}
 plain_script = root / "scripts" / "handoff_sdc.tcl"
 
 
@@ -71,7 +72,11 @@ def views(revision, level):
     folder = gds.parent.parent
     abstract = folder / ("own_views" if level == "srf" else "views")
     database = folder / "results" / "6_final.odb"
-    parasitics = folder / "results" / "6_final.spef"
+    # Sign-off's own extraction of the configuration's layout (make's
+    # signoff_rc), which the views and the sign-off runs read: one SPEF a
+    # corner
+    extraction = build / "signoff" / f"{configuration.stem}_rc" / "parasitics"
+    parasitics = {corner: extraction / f"{tag}.spef" for corner, tag in extraction_tags.items()}
     listed = [dict(kind="gds", corner="-", mode="-", sources=[gds], name=f"{level}.gds"),
               dict(kind="lef", corner="-", mode="-", sources=[abstract / f"{level}.lef"], name=f"{level}.lef")]
     for corner in corners:
@@ -79,8 +84,10 @@ def views(revision, level):
                            name=f"{level}_{corner}.lib"))
     listed.append(dict(kind="netlist", corner="-", mode="-", sources=[folder / "results" / "6_final.v"],
                        name=f"{level}.v"))
-    # The flow extracts with the kit's one RC model and reads the same SPEF at every corner
-    listed.append(dict(kind="spef", corner="all", mode="-", sources=[parasitics], name=f"{level}.spef"))
+    # Sign-off extracts with the kit's one RC model, so its three corners'
+    # files must be equal, and one SPEF stands for every corner
+    listed.append(dict(kind="spef", corner="all", mode="-", sources=[parasitics["typ"]], name=f"{level}.spef",
+                       equal=[parasitics["slow"], parasitics["fast"]]))
     for mode, files in modes:
         constraints = [root / path for path in files]
         listed.append(dict(kind="sdc_signoff", corner="all", mode=mode, sources=constraints,
@@ -91,7 +98,7 @@ def views(revision, level):
             except (KeyError, TypeError) as error:
                 cannot_run(f"no {corner} view of a partition in {configuration}: {error!r}")
             name = f"{level}_{mode}_{corner}.sdc"
-            recipe = dict(database=database, parasitics=parasitics, constraints=files, libraries=libraries)
+            recipe = dict(database=database, parasitics=parasitics[corner], constraints=files, libraries=libraries)
             listed.append(dict(kind="sdc", corner=corner, mode=mode, sources=[plain_folder / revision / name],
                                name=name, recipe=recipe))
     return listed
@@ -161,6 +168,16 @@ manifest.unlink(missing_ok=True)
 for revision in configurations:
     shutil.rmtree(out / revision, ignore_errors=True)
 
+# Name each fault, and stop with the count of them before anything is
+# written
+def stop_on(lines, summary):
+    for line in lines:
+        print(f"handoff: {line}")
+    if lines:
+        print(f"HANDOFF FAIL {len(lines)} {summary}, no manifest written")
+        sys.exit(1)
+
+
 # Check every source before copying any. A plain SDC is checked once it is
 # written.
 collection = [dict(view, revision=revision, level=level) for revision in configurations for level in levels
@@ -170,12 +187,25 @@ for view in collection:
     if "recipe" in view:
         missing += missing_files(view, recipe_inputs(view["recipe"]))
     else:
-        missing += missing_files(view, view["sources"])
-for line in missing:
-    print(f"handoff: {line}")
-if missing:
-    print(f"HANDOFF FAIL {len(missing)} files missing or empty, no manifest written")
-    sys.exit(1)
+        missing += missing_files(view, view["sources"] + view.get("equal", []))
+stop_on(missing, "files missing or empty")
+
+
+def file_digest(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# Hold each file that one delivered file stands for to be equal to it
+unequal = []
+for view in collection:
+    for other in view.get("equal", []):
+        if file_digest(other) != file_digest(view["sources"][0]):
+            unequal.append(f"{title(view)}: {other} differs from {view['sources'][0]}")
+stop_on(unequal, "files differ from the one delivered for them")
 
 # Write the plain constraints, each checked against the original in a
 # session of its own
@@ -208,11 +238,7 @@ for view in plain:
     for number, line in enumerate(target.read_text(errors="replace").splitlines(), 1):
         if line.lstrip().startswith("source ") or "/opt/signoff" in line:
             faults.append(f"{title(view)}: {target} line {number} reads a script")
-for line in faults:
-    print(f"handoff: {line}")
-if faults:
-    print(f"HANDOFF FAIL {len(faults)} faults in the plain SDC files, no manifest written")
-    sys.exit(1)
+stop_on(faults, "faults in the plain SDC files")
 
 commit = git("rev-parse", "HEAD").strip()
 tree = "clean" if git("status", "--porcelain").strip() == "" else "modified"
@@ -236,12 +262,8 @@ for view in collection:
         shutil.copyfile(sources[0], target)
         if target.stat().st_size != sources[0].stat().st_size:
             cannot_run(f"the copy of {sources[0]} in {target} differs in size")
-    digest = hashlib.sha256()
-    with open(target, "rb") as file:
-        for block in iter(lambda: file.read(1 << 20), b""):
-            digest.update(block)
     rows.append([revision, level, kind, corner, mode, str(target.relative_to(out)),
-                 str(target.stat().st_size), digest.hexdigest(), commit, tree])
+                 str(target.stat().st_size), file_digest(target), commit, tree])
     print(f"handoff: {title(view)} {target.relative_to(out)}")
 
 # Write the manifest last, under its own name only once it is whole

@@ -34,7 +34,10 @@ routed() {
     srf_bank | srf_hub) ;;
     *) echo "faults: $folder is not a partition's build folder"; echo "HANDOFF_FAULTS FAIL could not run"; exit 2 ;;
   esac
-  for file in "$folder/results/6_final.odb" "$folder/results/6_final.spef"; do
+  # Sign-off's extraction of the level, as the hand-off takes it
+  local extraction
+  extraction=$(dirname "$folder")/signoff/${level}_rc/parasitics
+  for file in "$folder/results/6_final.odb" "$extraction/SS.spef" "$extraction/FF.spef"; do
     if [ ! -s "$file" ]; then
       echo "faults: $file is missing or empty"
       echo "HANDOFF_FAULTS FAIL could not run"
@@ -42,13 +45,16 @@ routed() {
     fi
   done
   cd "$root" || exit 2
-  export SRF_HANDOFF_ODB=$folder/results/6_final.odb SRF_HANDOFF_SPEF=$folder/results/6_final.spef
+  export SRF_HANDOFF_ODB=$folder/results/6_final.odb
   local plain=$work/${level}_func
 
   # Write the slow and fast files, which must pass
   for corner in slow fast; do
     echo "faults: writing the $corner constraints of $level"
+    local tag=SS
+    [ "$corner" = fast ] && tag=FF
     SRF_HANDOFF_CORNER=$corner SRF_HANDOFF_OUT=${plain}_$corner.sdc SRF_HANDOFF_SDC=constraints/$level.sdc \
+      SRF_HANDOFF_SPEF=$extraction/$tag.spef \
       openroad -exit -no_init -no_splash -threads 2 scripts/handoff_sdc.tcl > "$work/write_$corner.log" 2>&1
     judge "write_$corner" 0 $? "HANDOFF_SDC PASS" "$work/write_$corner.log"
     grep '^HANDOFF_SDC' "$work/write_$corner.log"
@@ -72,8 +78,10 @@ routed() {
     local name=${entry%%:*} rest=${entry#*:}
     local corner=${rest%%:*} text=${rest#*:}
     echo "faults: checking $name.sdc at the $corner corner"
+    local tag=SS
+    [ "$corner" = fast ] && tag=FF
     SRF_HANDOFF_STEP=check SRF_HANDOFF_CORNER=$corner SRF_HANDOFF_OUT=$work/$name.sdc \
-      SRF_HANDOFF_REFERENCE=${plain}_$corner.sdc.timing \
+      SRF_HANDOFF_REFERENCE=${plain}_$corner.sdc.timing SRF_HANDOFF_SPEF=$extraction/$tag.spef \
       openroad -exit -no_init -no_splash -threads 2 scripts/handoff_sdc.tcl > "$work/$name.log" 2>&1
     judge "$name" 1 $? "$text" "$work/$name.log"
     grep '^handoff_sdc: largest\|^HANDOFF_SDC' "$work/$name.log"
@@ -99,10 +107,19 @@ for entry in srf_bank:srf_bank:views srf_hub:srf_hub:views srf:srf_top:own_views
   views=${rest#*:}
   for folder in "$base" "${base}_revb"; do
     mkdir -p "$build/$folder/results" "$build/$folder/$views"
-    for file in results/6_final.gds results/6_final.v results/6_final.spef results/6_final.odb "$views/$level.lef" \
+    for file in results/6_final.gds results/6_final.v results/6_final.odb "$views/$level.lef" \
       "$views/${level}_slow.lib" "$views/${level}_typ.lib" "$views/${level}_fast.lib"; do
       echo "$folder $file" > "$build/$folder/$file"
     done
+  done
+done
+
+# Write sign-off's extraction of each configuration, the same file at
+# every corner, as the kit's one RC model gives
+for name in srf_bank srf_hub srf srf_bank_revb srf_hub_revb srf_revb; do
+  mkdir -p "$build/signoff/${name}_rc/parasitics"
+  for tag in SS TT FF; do
+    echo "$name extraction" > "$build/signoff/${name}_rc/parasitics/$tag.spef"
   done
 done
 
@@ -191,14 +208,22 @@ grep -q 'handoff_sdc/revb/srf_hub_func_fast.sdc line 2 reads a script' "$work/so
   || { echo "faults: sourced_sdc did not name the file"; missed=1; }
 cp "$work/plain.sdc" "$plain"
 
-# Empty the top's SPEF of revision A
-: > "$build/srf_top/results/6_final.spef"
+# Let the fast corner's extraction of the hub's revision B differ from the
+# typical one that stands for it
+echo "srf_hub_revb other extraction" > "$build/signoff/srf_hub_revb_rc/parasitics/FF.spef"
+collect unequal_spef 1 no
+grep -q 'srf_hub_revb_rc/parasitics/FF.spef differs from' "$work/unequal_spef.log" \
+  || { echo "faults: unequal_spef did not name the file"; missed=1; }
+echo "srf_hub_revb extraction" > "$build/signoff/srf_hub_revb_rc/parasitics/FF.spef"
+
+# Empty the top's extraction of revision A at the typical corner
+: > "$build/signoff/srf_rc/parasitics/TT.spef"
 collect empty_view 1 no
-grep -q 'srf_top/results/6_final.spef is empty' "$work/empty_view.log" \
+grep -q 'signoff/srf_rc/parasitics/TT.spef is empty' "$work/empty_view.log" \
   || { echo "faults: empty_view did not name the file"; missed=1; }
 
 if [ "$missed" -ne 0 ]; then
   echo "HANDOFF_FAULTS FAIL"
   exit 1
 fi
-echo "HANDOFF_FAULTS PASS the collection failed on a missing and an empty view and on a stale and a sourcing SDC, and passed on the whole tree"
+echo "HANDOFF_FAULTS PASS the collection failed on a missing and an empty view, on a stale and a sourcing SDC and on unequal corner extractions, and passed on the whole tree"
