@@ -715,9 +715,11 @@ and build/srf_top_revb::
      - final netlist. ``srf.v`` instantiates ``srf_bank`` and ``srf_hub`` as
        blocks.
    * - LEVEL.spef
-     - extracted parasitics of that level alone. The flow extracts with the
-       kit's single RC model and times every corner on the same file, so each
-       level has one SPEF.
+     - extracted parasitics of that level alone, from sign-off's own
+       extraction, which the Liberty views and the sign-off runs read. It
+       extracts with the kit's single RC model, so its three corners' files
+       are equal (the collection checks that they are) and each level has
+       one SPEF for every corner.
    * - LEVEL_MODE_CORNER.sdc
      - plain constraints of the functional (``func``) or scan shift
        (``shift``) mode at the slow, typical or fast corner, which OpenSTA
@@ -743,7 +745,7 @@ file for each mode and corner. Read each at its own corner only, with the
 Liberty of that corner.
 
 scripts/handoff_sdc.tcl writes each plain file in an OpenROAD session of its
-own. It reads the routed database, the extracted SPEF, the Liberty of one
+own. It reads the routed database, sign-off's extraction, the Liberty of one
 corner (at the top, with the partitions' views of the same corner), and the
 mode's constraint files in the order of the level's sign-off configuration,
 against the built tree with the clocks propagated, as the flow does after
@@ -764,10 +766,9 @@ The plain files give times in ps and capacitances in fF, the units of the
 ASAP7 Liberty. They name instances, pins and library cells as the delivered
 netlist and Liberty do, so use them with those files. The SRAM derates name
 the library cell ``fakeram_256x128/fakeram_256x128``, which is the library
-and cell name of the ASAP7 platform's view. Sign-off extracts its own
-parasitics rather than reading the delivered SPEF, so its slacks differ from
-those that the plain files give with the delivered SPEF, and the register
-that it takes as nearest the mean can be another one.
+and cell name of the ASAP7 platform's view. The delivered SPEF is sign-off's
+own extraction, so timing with the plain files and the delivered SPEF reads
+the parasitics that sign-off reads.
 
 To place the block you need ``srf.lef``, ``srf.gds`` and the three ``srf``
 Liberty files of the revision that you use. For flat timing or a gate-level
@@ -822,8 +823,9 @@ script, it names each such file, exits with status 1 and writes no
 manifest. It removes an earlier collection first, so a manifest in
 build/handoff always belongs to a complete collection. ``make
 handoff-faults`` runs the collection on fake build folders, once whole and
-once each with a missing view, an empty view, a stale plain file and a plain
-file that sources a script. ``make handoff-sdc-faults`` writes the hub's
+once each with a missing view, an empty view, a stale plain file, a plain
+file that sources a script and a corner's extraction that differs from the
+delivered one. ``make handoff-sdc-faults`` writes the hub's
 plain functional constraints at the slow and fast corners and shows that the
 comparison fails on a copy that sources a script, on one with a budget 1 ps
 off, on one with a lost budget, and on the slow file read at the fast
@@ -984,12 +986,12 @@ the clock trees' dummy loads, 36 buffers of the top and one clock buffer
 in each bank left without loads by the repairs, and the four AXI address
 inputs that are not decoded (close-16).
 
-The Liberty views and the project's flat run rest on sign-off's own
-extraction of each level (one SPEF for every corner). The delivered SPEF is
-still the flow's own extraction, which reads the bank slower: on it the
-bank alone misses setup by 48.3 ps (close-14), where sign-off reads
-+18.3 ps (signoff-32); the two part by 35 to 67 ps on the bank's worst
-paths (close-11, close-14).
+The Liberty views, the project's flat run and the hand-off's SPEF rest on
+sign-off's own extraction of each level (one SPEF for every corner). The
+flow's own extraction reads the bank slower: on it the bank alone misses
+setup by 48.3 ps (close-14), where sign-off reads +18.3 ps (signoff-32);
+the two part by 35 to 67 ps on the bank's worst paths (close-11,
+close-14).
 
 These items are still open:
 

@@ -338,6 +338,30 @@ with "frozen.start is the final layout itself", as before; all other
 checks pass with the figures of signoff-33 and signoff-34 (bank setup
 +18.3 ps, hold +10.0 ps; hub +42.9 ps, +7.3 ps).
 
+The hand-off's SPEF
+===================
+
+The hand-off collected the flow's extraction (``results/6_final.spef``)
+while the views and the sign-off runs read sign-off's. scripts/handoff.py
+now takes each level's SPEF from sign-off's extraction of its
+configuration (``build/signoff/NAME_rc``, make's ``signoff_rc``; a
+revision B partition without an ECO gets its own from its revision B
+configuration), writes the plain constraints on the corner's file, and
+checks that the three corners' files, which the kit's one RC model makes
+equal (byte-identical on the hub, ``srf_hub_rc``), are equal before it
+delivers one. ``make handoff-faults`` passes on the whole fake tree and
+fails on a missing and an empty view, a stale and a sourcing plain file,
+and a corner's extraction that differs (new case), each with exit status 1.
+``make handoff-sdc-faults`` on the routed hub, now on sign-off's
+extraction: the slow file's worst setup is +42.94 ps and the fast file's
+worst hold +7.31 ps, sign-off's own figures (signoff-29); its four faulty
+copies fail as they must (handoff-sdc-2 in the runs table). The rule that
+revision B's partitions now run, ``signoff_rc`` on their revision B
+configurations, was run by hand on both through a scratch makefile that
+includes the project's: each passed its parasitics check, and the bank's
+revision B files differ from revision A's only in the SPEF's date line.
+No collection was made: ``make handoff`` needs the top's revision B.
+
 Not run
 =======
 

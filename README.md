@@ -327,8 +327,11 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   (gate clones, free-register groups, a port trunk; clock-3) met both
   shares in the hub and the skew in the bank, whose insertion stayed
   21.9 ps over as the check then read it; it is not in the flow.
-- The hand-off's SPEF is still the flow's own extraction, while the views
-  and the sign-off runs read sign-off's extraction.
+- The hand-off: `make handoff` now takes each level's SPEF from sign-off's
+  own extraction, which the views and the sign-off runs read, and checks
+  that its three corners' files are equal (`make handoff-faults` shows the
+  check failing on an unequal one); no collection has been made, since the
+  top's revision B has no final database.
 - `make faults-clock` misses: it first reads the bank without its fault,
   which must pass, and the bank fails its own clock shares, so the case
   cannot show the fault (checks-close-16). `make faults-clock-hierarchy`
@@ -410,7 +413,7 @@ Other targets:
 | `make signoff-revb` | `signoff run` on every level's revision B configuration, then `make clock-revb` and `make revb-same` |
 | `make clock-revb`, `make clock-revb-faults` | every register's clock arrival in revision B against revision A, and the comparison on a resized clock buffer |
 | `make revb-same`, `make revb-same-faults` | every file of an unchanged level's revision B folder against revision A's, byte for byte, and the check on a changed byte, an added view and a missing database |
-| `make handoff`, `make handoff-faults` | GDS, LEF, Liberty, netlist, SPEF and each mode's SDC of both revisions of every level in build/handoff with MANIFEST.tsv, and the collection on fake trees with a missing and an empty view |
+| `make handoff`, `make handoff-faults` | GDS, LEF, Liberty, netlist, SPEF (sign-off's extraction) and each mode's SDC of both revisions of every level in build/handoff with MANIFEST.tsv, and the collection on fake trees with a missing and an empty view, a stale and a sourcing SDC and unequal corner extractions |
 | `make bench` | the design checks and the testbench through `signoff` |
 | `bash tb/run.sh [TEST ...]` | the testbench alone, with Verilator |
 | `make model` | the Murphi models (outside CI) |
