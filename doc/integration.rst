@@ -422,8 +422,8 @@ corner, so the AXI budgets start that much later than the core budgets.
 
 The port registers farthest from the mean are the cluster port registers in
 the banks, which are clocked 25 ps late on purpose (above). The check
-names, for each bus over the limit, its first register over it, not its
-worst, so the bus of the worst figure is not recorded (checks-close-16). Sign-off holds port registers
+names each bus over the limit with its farthest register; the farthest of
+all is on ``cl1_wr_data`` (checks-close-16). Sign-off holds port registers
 to 53.3 ps (5% of the core period), so it passes them. Until they are
 brought within 30 ps, their ports can differ from the budgets by the
 amounts above, so time them with the Liberty views rather than the budgets

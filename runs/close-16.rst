@@ -365,6 +365,11 @@ No collection was made: ``make handoff`` needs the top's revision B.
 Not run
 =======
 
+- ``make clock-revb`` was not run again. Its sink script
+  (scripts/clock_sinks.tcl) reads each level through clock_setup.tcl, so
+  a partition is now read there without the driving cell on its clock port
+  too; revision A and B are read alike, and the comparison takes their
+  difference.
 - The top was not built again. Its layout is close-15's (834e2db's
   scripts); the comments changed since in flow/srf/partition_feeds.tcl
   make ``make`` build it again from its clock tree.
