@@ -189,29 +189,6 @@ foreach side {max min} check {setup hold} {
 }
 report_checks -path_delay min_max -digits 1 -format end
 
-# The clock figures through the hierarchy read flat, for comparison with
-# the clock check (scripts/clock_tree.tcl), which judges them level by
-# level: insertion at the latest late arrival, skew between the nominal
-# arrivals (midway between early and late) of every register and SRAM
-# clock pin. Printed, not judged here.
-if {$clocking eq "propagated"} {
-  foreach clock [all_clocks] {
-    set middles {}
-    set lates {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      set early [get_property $pin arrival_min_rise]
-      set late [get_property $pin arrival_max_rise]
-      lappend middles [expr {($early + $late) / 2.0}]
-      lappend lates $late
-    }
-    if {[llength $middles]} {
-      puts [format "flat: clock %-8s %5d sinks, insertion %.1f ps late, skew %.1f ps" [get_name $clock] \
-        [llength $middles] [tcl::mathfunc::max {*}$lates] \
-        [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}]]
-    }
-  }
-}
-
 # Each port that SRF_FLAT_TIMED names must start a setup and a hold path in
 # this mode, and meet both
 if {[info exists ::env(SRF_FLAT_TIMED)]} {
@@ -235,6 +212,37 @@ if {[info exists ::env(SRF_FLAT_TIMED)]} {
         puts "FLAT ERROR $check from $name fails at the $corner corner"
         incr failures
       }
+    }
+  }
+}
+
+# The clock figures through the hierarchy read flat, for comparison with
+# the clock check (scripts/clock_tree.tcl), which judges them level by
+# level: insertion at the latest late arrival, skew between the nominal
+# arrivals (midway between early and late) of every register and SRAM
+# clock pin. Printed, not judged here. A pin that the mode's case analysis
+# leaves without a finite arrival is counted, not measured.
+if {$clocking eq "propagated"} {
+  foreach clock [all_clocks] {
+    set middles {}
+    set lates {}
+    set unclocked 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late]
+          || abs($early) > 1e6 || abs($late) > 1e6} {
+        incr unclocked
+        continue
+      }
+      lappend middles [expr {($early + $late) / 2.0}]
+      lappend lates $late
+    }
+    if {[llength $middles]} {
+      puts [format "flat: clock %-8s %5d sinks, insertion %.1f ps late, skew %.1f ps%s" [get_name $clock] \
+        [llength $middles] [tcl::mathfunc::max {*}$lates] \
+        [expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}] \
+        [expr {$unclocked ? ", $unclocked sinks without an arrival" : ""}]]
     }
   }
 }
