@@ -386,3 +386,18 @@ Fault cases of the clock check
   hierarchy (576.0 ps, 92.3 ps); with it, 717.2 ps and 224.4 ps, both
   named, exit status 1, as it must.
 - ``make faults-clock-pin-slew``: see above.
+
+The flat run's fault case
+=========================
+
+``make faults-flat-scan-en`` run again after 604514c MISSED: it exited
+with status 1 but without its error ``scan_en starts no`` path. The flat
+run's new clock figures stopped it first (Tcl ``domain error``): with
+``scan_en`` held at 1 by the fault's constraints, OpenSTA passes no rising
+edge through the clock gates, so 25,216 of the core_clk register pins have
+no finite arrival, and their midpoint could not be taken. The figures now
+skip and count such pins, and come after the checks (7fcb173). The case
+then failed as it must, with its error line; the fault run reads core_clk
+at 1,450 sinks with 25,216 without an arrival. The normal modes have none:
+``make checks-flat`` on 7fcb173's script gives checks-close-16's figures
+in all four runs.
