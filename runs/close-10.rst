@@ -1,7 +1,6 @@
-=========================================================================
-close-10: the repair's second pass at its cause, the port budgets read on
-the extracted parasitics, and both partitions repaired again
-=========================================================================
+======================================================================================================================================
+close-10: the repair's second pass at its cause, the port budgets read on the extracted parasitics, and both partitions repaired again
+======================================================================================================================================
 
 Two causes behind close-9's open items were read on the databases of
 close-9 (the bank's repair at 32c3ce3 in its scratch clone, the top of

@@ -1,8 +1,6 @@
-=========================================================================
-close-11: every level from synthesis by ``make``, both partitions signed
-off again, revision B of both partitions, and the top's scan outputs at
-timing-driven placement
-=========================================================================
+========================================================================================================================================================================
+close-11: every level from synthesis by ``make``, both partitions signed off again, revision B of both partitions, and the top's scan outputs at timing-driven placement
+========================================================================================================================================================================
 
 The build folder started empty on a new machine, so ``make`` built every
 level from synthesis at a47d40a, with no hand step: the bank and the hub

@@ -1,8 +1,6 @@
-=========================================================================
-close-12: the top's repair, final and sign-off on the partitions of
-signoff-18 and signoff-22, the revision B network bus on M6, and the
-frozen check tried again
-=========================================================================
+=================================================================================================================================================================
+close-12: the top's repair, final and sign-off on the partitions of signoff-18 and signoff-22, the revision B network bus on M6, and the frozen check tried again
+=================================================================================================================================================================
 
 The build folder kept close-11's results, so the top went on from its
 routed database (close-11) with ``make build/srf_top/own_views.done`` at

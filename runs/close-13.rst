@@ -1,7 +1,6 @@
-=========================================================================
-close-13: OCV on the views' check arcs, the SRAM's hold derate, scan_en
-timed in the top's shift mode, and both partitions from synthesis
-=========================================================================
+=========================================================================================================================================
+close-13: OCV on the views' check arcs, the SRAM's hold derate, scan_en timed in the top's shift mode, and both partitions from synthesis
+=========================================================================================================================================
 
 The build folder started empty on a new machine. Before the partitions ran
 again, three timing checks that were weaker than the specification were

@@ -1,7 +1,6 @@
-=========================================================================
-close-14: the repair after routing with the clock wires held, both
-partitions' final databases, views and sign-off on close-13's mends
-=========================================================================
+======================================================================================================================================
+close-14: the repair after routing with the clock wires held, both partitions' final databases, views and sign-off on close-13's mends
+======================================================================================================================================
 
 The build folder kept close-13's results: the bank routed (its repair
 stopped at its guard) and the hub repaired. The figures below come from

@@ -1,7 +1,6 @@
-=========================================================================
-close-15: views on sign-off's extraction, the banks clocked after the
-top's registers, and the top routed and signed off on them
-=========================================================================
+================================================================================================================================
+close-15: views on sign-off's extraction, the banks clocked after the top's registers, and the top routed and signed off on them
+================================================================================================================================
 
 The build folder kept close-14's results: both partitions final with their
 views (the bank of signoff-32, the hub of signoff-29) and the top to its

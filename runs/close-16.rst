@@ -1,7 +1,6 @@
-=========================================================================
-close-16: the clock check through the hierarchy measured from the
-partitions' clock pins, on sign-off's extraction
-=========================================================================
+==================================================================================================================
+close-16: the clock check through the hierarchy measured from the partitions' clock pins, on sign-off's extraction
+==================================================================================================================
 
 The build folder kept close-15's results: the final databases, views and
 sign-off extraction of every level (the top of signoff-35, the bank of
@@ -362,17 +361,18 @@ includes the project's: each passed its parasitics check, and the bank's
 revision B files differ from revision A's only in the SPEF's date line.
 No collection was made: ``make handoff`` needs the top's revision B.
 
-Not run
-=======
+Revision B's clock comparison, again
+====================================
 
-- ``make clock-revb`` was not run again. Its sink script
-  (scripts/clock_sinks.tcl) reads each level through clock_setup.tcl, so
-  a partition is now read there without the driving cell on its clock port
-  too; revision A and B are read alike, and the comparison takes their
-  difference.
-- The top was not built again. Its layout is close-15's (834e2db's
-  scripts); the comments changed since in flow/srf/partition_feeds.tcl
-  make ``make`` build it again from its clock tree.
+The clock comparison's sink script (scripts/clock_sinks.tcl) reads each
+level through clock_setup.tcl, so a partition is now read there without
+the driving cell on its clock port too. ``make clock-revb
+REVB_LEVELS='srf_bank srf_hub'`` (clock-revb-3, at 7fcb173) finds every
+one of the 11,690 partition registers at its revision A arrival at both
+corners, and ``make clock-revb-faults`` (clock-revb-faults-3) fails as it
+must on the resized leaf buffer (up to 17.4 ps slow, 8.9 ps fast), as in
+clock-revb-2 and clock-revb-faults-2.
+
 Fault cases of the clock check
 ==============================
 
@@ -401,3 +401,10 @@ then failed as it must, with its error line; the fault run reads core_clk
 at 1,450 sinks with 25,216 without an arrival. The normal modes have none:
 ``make checks-flat`` on 7fcb173's script gives checks-close-16's figures
 in all four runs.
+
+Not run
+=======
+
+- The top was not built again. Its layout is close-15's (834e2db's
+  scripts); the comments changed since in flow/srf/partition_feeds.tcl
+  make ``make`` build it again from its clock tree.

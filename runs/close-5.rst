@@ -1,7 +1,6 @@
-=====================================================================
-close-5: both partitions from synthesis again, and the repair's routing
-step with lengthened held wires
-=====================================================================
+=======================================================================================================
+close-5: both partitions from synthesis again, and the repair's routing step with lengthened held wires
+=======================================================================================================
 
 Both partitions ran from synthesis at commit 8fb5798 on a build folder that
 started empty (close-4's databases were lost with their machine): four

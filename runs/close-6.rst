@@ -1,7 +1,6 @@
-=====================================================================
-close-6: both partitions from synthesis again, and the repair's routing
-step on the whole design
-=====================================================================
+================================================================================================
+close-6: both partitions from synthesis again, and the repair's routing step on the whole design
+================================================================================================
 
 Both partitions ran from synthesis at commit 64ffd5f on a build folder that
 started empty (close-5's databases were lost with their machine): four

@@ -1,7 +1,6 @@
-=====================================================================
-close-7: clock leaves, SRAM clock feeds and a late register leaf; both
-partitions from their clock tree
-=====================================================================
+=======================================================================================================
+close-7: clock leaves, SRAM clock feeds and a late register leaf; both partitions from their clock tree
+=======================================================================================================
 
 Both partitions ran again from their clock tree, on the placed databases of
 close-6 (64ffd5f; the stages up to placement are unchanged since), after

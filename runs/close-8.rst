@@ -1,8 +1,6 @@
-=========================================================================
-close-8: both partitions from their clock tree with the leaf split; clock
-leaf twins and a wider setup margin in the repair after routing; the top
-on close-7's views in a scratch folder
-=========================================================================
+=========================================================================================================================================================================================
+close-8: both partitions from their clock tree with the leaf split; clock leaf twins and a wider setup margin in the repair after routing; the top on close-7's views in a scratch folder
+=========================================================================================================================================================================================
 
 Both partitions ran again from their clock tree at 1833506 (the leaf split
 of fea3169, refactored in 3697923 and 10b008e, is the only change to the

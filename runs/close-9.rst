@@ -1,8 +1,6 @@
-=========================================================================
-close-9: the bank's grant path read at its cause; the top routed on the
-close-8 partitions, with its partitions' clock feeds balanced in the
-repair after routing
-=========================================================================
+=================================================================================================================================================================
+close-9: the bank's grant path read at its cause; the top routed on the close-8 partitions, with its partitions' clock feeds balanced in the repair after routing
+=================================================================================================================================================================
 
 The top ran in the build folder from its floorplan to its final report on
 close-8's routed partition views (the partitions themselves were not run
