@@ -187,9 +187,11 @@ run, which times all levels in one session, reads the same figures within
 2 ps (checks-close-16). So revision A's timing and its clock targets
 through the hierarchy are met at every level; the plan's shares inside the
 levels are not. The top's layout was built with 834e2db's scripts and its
-own views with 2acb187's; the commits after them change comments in
+own views with 2acb187's. Later commits change comments in
 flow/srf/partition_feeds.tcl, whose content stamp makes `make` build the
-top again from its clock tree, and the project's own checks.
+top again from its clock tree, and otherwise only the project's own
+checks, the hand-off collection, the revision B partitions' extraction
+rule and the records.
 
 Each figure below names its run and the commit that the run was made on;
 runs/ holds a record of each. Setup is at the slow corner and hold at the
