@@ -181,8 +181,8 @@ checks-close-16
 and ``make checks-flat`` at 604514c's scripts (run from the working tree
 before that commit, with the same content), and ``make
 faults-clock-hierarchy`` at e49e2fc, on the databases of signoff-29, -32
-and -35. The scan, four-state, SLVT and IR checks were not run again: their
-databases and scripts are those of checks-close-15.
+and -35. The scan, four-state, SLVT and IR checks ran in the full
+``make checks`` below.
 
 .. list-table::
    :header-rows: 1

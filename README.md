@@ -292,8 +292,9 @@ Closed:
   partitions' OCV on their views' check arcs and `scan_en` timed in the
   shift mode.
 - Flat timing of all three levels on sign-off's extraction passes in both
-  modes (checks-close-15), and `make faults-flat-scan-en` fails as it must
-  when `scan_en` is held at 1.
+  modes (checks-close-15, checks-close-16), and `make faults-flat-scan-en`
+  fails as it must when `scan_en` is held at 1 (again on 7fcb173's flat
+  script, close-16).
 - The IR split within 2% per rail (own script; figures in the table).
 - The clock targets through the hierarchy, insertion at most 595 ps on
   core_clk and 714 ps on ctl_clk and skew at most 100 ps, on the signed-off
