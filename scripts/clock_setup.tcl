@@ -1,8 +1,8 @@
 # Clock tree reading of one level at one corner
 
 # The caller sets corner and level_odb and defines cannot_run. This leaves
-# block, level, clocks, top_level and clock_pin_slew (a partition's) set for
-# the measurement.
+# block, level, clocks, partitions (instance to master), top_level and
+# clock_pin_slew (a partition's) set for the measurement.
 
 # Read the libraries of the corner, the same files as the flow's, then the
 # level
@@ -34,15 +34,16 @@ read_db $level_odb
 set block [ord::get_db_block]
 set level [$block getName]
 
-# A level that holds partitions is the top
-set top_level 0
+# Find the partition instances, whose clock pins end the top's tree. A
+# level that holds partitions is the top.
+set partitions {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
-    set top_level 1
-    break
+    dict set partitions [$inst getName] [$master getName]
   }
 }
+set top_level [expr {[dict size $partitions] > 0}]
 
 # A partition's clock pins are driven by the top's feed buffers, whose delay
 # the top's reading counts up to each pin. The partition's constraints give

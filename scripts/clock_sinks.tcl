@@ -18,15 +18,6 @@ if {[info exists ::env(SRF_SPEF)] && $::env(SRF_SPEF) ne ""} {
   set parasitics estimated
 }
 
-# Find the partition instances, whose clock pins end the top's tree
-set partitions {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
-    dict set partitions [$inst getName] [$master getName]
-  }
-}
-
 # Write one line per sink: kind, clock, pin, early and late rising arrival
 # in ps, and the partition's name for a partition clock pin. A sink that the
 # clock does not reach is left out, so the comparison finds it missing.

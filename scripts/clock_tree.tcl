@@ -38,15 +38,6 @@ proc finish {what} {
 # Read the libraries, the level, its constraints and its parasitics
 source [file join [file dirname [info script]] clock_setup.tcl]
 
-# Find the partition instances, whose clock pins end the top's tree
-set partitions {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && ![string match fakeram* [$master getName]]} {
-    dict set partitions [$inst getName] [$master getName]
-  }
-}
-
 # Take each register and SRAM clock pin's arrival, early and late. The
 # midpoint of the two stands for the nominal arrival in skew and means.
 proc arrival {pin} {
@@ -272,17 +263,15 @@ dict for {bus direction} [port_buses] {
     set mean [dict get $figures core_clk middle_mean]
     lappend offsets [expr {$pin_middle + $low - $mean}] [expr {$pin_middle + $high - $mean}]
   }
-  foreach offset $offsets {
-    incr checked
-    if {abs($offset) > abs($worst)} {
-      set worst $offset
-    }
-  }
   set bus_worst 0.0
   foreach offset $offsets {
+    incr checked
     if {abs($offset) > abs($bus_worst)} {
       set bus_worst $offset
     }
+  }
+  if {abs($bus_worst) > abs($worst)} {
+    set worst $bus_worst
   }
   if {abs($bus_worst) > $port_limit} {
     fail [format "%s: a port register lies %.1f ps from the top's mean arrival, the bus's farthest" $bus $bus_worst]
