@@ -15,16 +15,22 @@ check_odb = $(call check_dir,$(1),$(2))/results/$(2).odb
 check_spef = $(if $(filter 6_final,$(2)),$(call check_dir,$(1),$(2))/results/6_final.spef)
 
 .PHONY: checks checks-xprop checks-xprop-netlist checks-scan checks-slvt checks-clock checks-flat checks-ir
+# Run the targets $(2)-CASE for each case in $(1), whichever fails, then
+# print $(3) with the failed cases and fail, or print $(4)
+define each_case
+@failed=""; \
+for case in $(1); do \
+	echo "$(2): $$case"; \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(2)-$$case || failed="$$failed $$case"; \
+done; \
+if [ -n "$$failed" ]; then echo "$(3)$$failed"; exit 1; fi; \
+echo "$(4)"
+endef
+
 # Every check runs, whichever fails, and the target fails if any did
 check_cases = xprop xprop-netlist scan slvt clock flat ir
 checks:
-	@failed=""; \
-	for case in $(check_cases); do \
-		echo "checks: $$case"; \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) checks-$$case || failed="$$failed $$case"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "CHECKS FAIL:$$failed"; exit 1; fi; \
-	echo "CHECKS PASS every check"
+	$(call each_case,$(check_cases),checks,CHECKS FAIL:,CHECKS PASS every check)
 
 # Four-state reset run on the RTL, and on netlists with the top's RTL
 # around the partitions until the top has its own
@@ -66,6 +72,10 @@ clock_spef = $(if $(filter 6_final,$(CLOCK_STAGE)),$(call signoff_rc_dir,$(1))/@
 clock_partition_run = SRF_ODB=$(or $(4),$(BUILD)/$(1)/results/$(CLOCK_STAGE).odb) SRF_SPEF="$(call clock_spef,$(1))" \
 	SRF_RC=flow/scripts/partition_rc.tcl SRF_SDC=constraints/$(1).sdc SRF_CORNER=$(2) SRF_CLOCK_DIR=$(3) \
 	$(check_openroad) scripts/clock_tree.tcl
+# A partition's reading that must write its figures, with its log beside
+# them; its own verdict is not asked for. Arguments as clock_partition_run.
+clock_partition_figures = $(call clock_partition_run,$(1),$(2),$(3),$(4)) > $(3)/$(1).log 2>&1; \
+	grep 'port registers on' $(3)/$(1).log || { echo "faults: $(1) wrote no clock figures in $(3)"; exit 1; }
 clock_top_run = SRF_ODB=$(call check_odb,srf,$(CLOCK_STAGE)) SRF_SPEF="$(call clock_spef,srf)" \
 	SRF_LIBS="$(foreach level,$(check_partitions),$(BUILD)/$(level)/views/$(level)_$(1).lib)" \
 	SRF_SDC=constraints/srf.sdc SRF_CORNER=$(1) SRF_CLOCK_DIR=$(2) \
@@ -125,13 +135,7 @@ expect_exit = status=$$?; \
 fault_cases = xprop scan slvt clock clock-pin-slew clock-hierarchy ir
 .PHONY: checks-faults $(addprefix faults-,$(fault_cases))
 checks-faults:
-	@missed=""; \
-	for case in $(fault_cases); do \
-		echo "faults: $$case"; \
-		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) faults-$$case || missed="$$missed $$case"; \
-	done; \
-	if [ -n "$$missed" ]; then echo "CHECKS_FAULTS FAIL not seen to fail:$$missed"; exit 1; fi; \
-	echo "CHECKS_FAULTS PASS every check failed on its bad input"
+	$(call each_case,$(fault_cases),faults,CHECKS_FAULTS FAIL not seen to fail:,CHECKS_FAULTS PASS every check failed on its bad input)
 
 faults-xprop:
 	bash scripts/xprop_sim.sh --patch tests/cases/xprop_bvalid_reset.patch \
@@ -174,10 +178,7 @@ CLOCK_PIN_FAULT = $(CHECKS)/faults/clock_pin
 faults-clock-pin-slew:
 	mkdir -p $(CLOCK_PIN_FAULT)
 	@for level in $(check_partitions); do \
-		SRF_CLOCK_PIN_SLEW=10 $(call clock_partition_run,$${level},slow,$(CLOCK_PIN_FAULT)) \
-			> $(CLOCK_PIN_FAULT)/$${level}.log 2>&1; \
-		grep 'port registers on' $(CLOCK_PIN_FAULT)/$${level}.log || \
-			{ echo "faults: $$level wrote no clock figures"; exit 1; }; \
+		SRF_CLOCK_PIN_SLEW=10 $(call clock_partition_figures,$${level},slow,$(CLOCK_PIN_FAULT)); \
 	done
 	$(call clock_top_run,slow,$(CLOCK_PIN_FAULT)) > $(CLOCK_PIN_FAULT)/srf.log 2>&1; \
 		$(call expect_exit,1,the top's clock reading on figures for a 10 ps pin transition)
@@ -196,14 +197,9 @@ faults-clock-hierarchy:
 	SRF_ODB=$(call check_odb,srf_bank,$(CLOCK_STAGE)) SRF_BAD_ODB=$(CLOCK_HIER_FAULT)/srf_bank_clock.odb \
 		$(check_openroad) tests/cases/clock_skew.tcl
 	@for level in $(check_partitions); do \
-		$(call clock_partition_run,$${level},slow,$(CLOCK_HIER_FAULT)/good) > $(CLOCK_HIER_FAULT)/good/$${level}.log 2>&1; \
-		grep 'port registers on' $(CLOCK_HIER_FAULT)/good/$${level}.log || \
-			{ echo "faults: $$level wrote no clock figures"; exit 1; }; \
+		$(call clock_partition_figures,$${level},slow,$(CLOCK_HIER_FAULT)/good); \
 	done
-	@$(call clock_partition_run,srf_bank,slow,$(CLOCK_HIER_FAULT)/bad,$(CLOCK_HIER_FAULT)/srf_bank_clock.odb) \
-		> $(CLOCK_HIER_FAULT)/bad/srf_bank.log 2>&1; \
-	grep 'port registers on' $(CLOCK_HIER_FAULT)/bad/srf_bank.log || \
-		{ echo "faults: the bank with a late branch wrote no clock figures"; exit 1; }
+	@$(call clock_partition_figures,srf_bank,slow,$(CLOCK_HIER_FAULT)/bad,$(CLOCK_HIER_FAULT)/srf_bank_clock.odb)
 	cp $(CLOCK_HIER_FAULT)/good/srf_hub_slow.tcl $(CLOCK_HIER_FAULT)/bad/
 	@$(call clock_top_run,slow,$(CLOCK_HIER_FAULT)/good) > $(CLOCK_HIER_FAULT)/good/srf.log 2>&1; \
 	grep '^clock: whole' $(CLOCK_HIER_FAULT)/good/srf.log || \
