@@ -202,8 +202,11 @@ def file_digest(path):
 # Hold each file that one delivered file stands for to be equal to it
 unequal = []
 for view in collection:
-    for other in view.get("equal", []):
-        if file_digest(other) != file_digest(view["sources"][0]):
+    if not view.get("equal"):
+        continue
+    delivered = file_digest(view["sources"][0])
+    for other in view["equal"]:
+        if file_digest(other) != delivered:
             unequal.append(f"{title(view)}: {other} differs from {view['sources'][0]}")
 stop_on(unequal, "files differ from the one delivered for them")
 

@@ -47,14 +47,13 @@ routed() {
   cd "$root" || exit 2
   export SRF_HANDOFF_ODB=$folder/results/6_final.odb
   local plain=$work/${level}_func
+  local -A tags=([slow]=SS [fast]=FF)
 
   # Write the slow and fast files, which must pass
   for corner in slow fast; do
     echo "faults: writing the $corner constraints of $level"
-    local tag=SS
-    [ "$corner" = fast ] && tag=FF
     SRF_HANDOFF_CORNER=$corner SRF_HANDOFF_OUT=${plain}_$corner.sdc SRF_HANDOFF_SDC=constraints/$level.sdc \
-      SRF_HANDOFF_SPEF=$extraction/$tag.spef \
+      SRF_HANDOFF_SPEF=$extraction/${tags[$corner]}.spef \
       openroad -exit -no_init -no_splash -threads 2 scripts/handoff_sdc.tcl > "$work/write_$corner.log" 2>&1
     judge "write_$corner" 0 $? "HANDOFF_SDC PASS" "$work/write_$corner.log"
     grep '^HANDOFF_SDC' "$work/write_$corner.log"
@@ -78,10 +77,8 @@ routed() {
     local name=${entry%%:*} rest=${entry#*:}
     local corner=${rest%%:*} text=${rest#*:}
     echo "faults: checking $name.sdc at the $corner corner"
-    local tag=SS
-    [ "$corner" = fast ] && tag=FF
     SRF_HANDOFF_STEP=check SRF_HANDOFF_CORNER=$corner SRF_HANDOFF_OUT=$work/$name.sdc \
-      SRF_HANDOFF_REFERENCE=${plain}_$corner.sdc.timing SRF_HANDOFF_SPEF=$extraction/$tag.spef \
+      SRF_HANDOFF_REFERENCE=${plain}_$corner.sdc.timing SRF_HANDOFF_SPEF=$extraction/${tags[$corner]}.spef \
       openroad -exit -no_init -no_splash -threads 2 scripts/handoff_sdc.tcl > "$work/$name.log" 2>&1
     judge "$name" 1 $? "$text" "$work/$name.log"
     grep '^handoff_sdc: largest\|^HANDOFF_SDC' "$work/$name.log"
