@@ -402,6 +402,30 @@ at 1,450 sinks with 25,216 without an arrival. The normal modes have none:
 ``make checks-flat`` on 7fcb173's script gives checks-close-16's figures
 in all four runs.
 
+Second reading of the change
+============================
+
+A reading of the change's diff found repeated code and no fault; each
+mend changes no behaviour:
+
+- 56f2ed7: clock_setup.tcl finds the partition instances once (its own
+  loop was a third copy of one in clock_tree.tcl and clock_sinks.tcl), and
+  clock_tree.tcl takes a bus's farthest register and the overall worst in
+  one pass. ``make checks-clock`` then printed the same clock lines and
+  errors as checks-close-16 (diffed); ``make clock-revb
+  REVB_LEVELS='srf_bank srf_hub'`` passed as clock-revb-3.
+- 3b146ec: ``checks`` and ``checks-faults`` share one macro
+  (``each_case``), and the clock fault cases one macro for a partition's
+  written figures. faults-clock-pin-slew and faults-clock-hierarchy failed
+  as they must with the same figures; ``each_case`` was run on a passing
+  and a missing case and on faults-ir.
+- bf265e6: the hand-off hashes the delivered SPEF once, and its routed
+  fault case maps corners to extraction tags in one table. ``make
+  handoff-faults`` and ``make handoff-sdc-faults`` gave handoff-sdc-2's
+  results.
+- 8645c17: the clock check's fault case that misses is in
+  signoff/pending with its figure.
+
 Not run
 =======
 
