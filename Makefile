@@ -25,8 +25,11 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 .PHONY: all bank hub model bench early signoff clean FORCE
 all: bank hub
 
-# Run ORFS on one level, in its own build folder
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# Run ORFS on one level, in its own build folder. ORFS runs the goals of one
+# call one at a time (-j1), here and in every other call of it: its do-
+# targets name no order among themselves, so under make -j the fill stage
+# started beside the detailed route and stopped, finding no routed database.
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \
@@ -113,7 +116,7 @@ hub: $(BUILD)/srf_hub/report.done
 # level's own. Repair may resize the scan flops from here on, since the
 # smallest one drives req at the bank. SDFL stays out.
 BACKEND_DONT_USE = $(subst SDF*,SDFL*,$(DONT_USE))
-orfs_backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs_backend = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/backend.mk SRF_LEVEL=$(1) \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \
 	RESULTS_DIR=$(CURDIR)/$(BUILD)/$(1)/results \

@@ -79,7 +79,7 @@ revb_eco_faults = $(CURDIR)/$(BUILD)/$(REVB_TO)_faults
 
 # Run ORFS in a revision B folder ($(1)) with the top's back end settings,
 # that folder's views and the revision B constraints
-orfs_revb = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs_revb = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/srf/backend.mk \
 	SRF_VIEWS=$(1)/views \
 	SRF_SDC=$(1)/objects/srf_revb_func.sdc \
@@ -246,7 +246,7 @@ revb-same-faults:
 # repair, then write its final report, GDS and views. Revision A's routed
 # database is the start, and its constraints the stock report's.
 hub_revb = $(BUILD)/srf_hub_revb
-orfs_hub_revb = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs_hub_revb = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/backend.mk SRF_LEVEL=srf_hub \
 	SRF_SDC=$(CURDIR)/$(hub_revb)/objects/srf_hub_revb_func.sdc \
 	WORK_HOME=$(CURDIR)/$(hub_revb) \

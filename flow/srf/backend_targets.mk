@@ -6,7 +6,7 @@ srf_backend_scripts = flow/srf/backend.mk flow/srf/cts_partitions.tcl flow/srf/c
 	flow/srf/clock_arrivals.tcl flow/srf/partition_feeds.tcl flow/srf/report_clocks.tcl flow/scripts/partition_rc.tcl flow/scripts/layer_rc.tcl \
 	flow/scripts/report_stage.tcl
 
-orfs_top_backend = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs_top_backend = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/srf/backend.mk \
 	SRF_VIEWS=$(CURDIR)/$(srf_backend_views) \
 	WORK_HOME=$(CURDIR)/$(srf_backend) \
