@@ -28,7 +28,7 @@ echo "$(4)"
 endef
 
 # Every check runs, whichever fails, and the target fails if any did
-check_cases = xprop xprop-netlist scan slvt clock flat ir
+check_cases = xprop xprop-netlist scan slvt clock port-reference flat ir
 checks:
 	$(call each_case,$(check_cases),checks,CHECKS FAIL:,CHECKS PASS every check)
 
@@ -109,6 +109,53 @@ checks-flat:
 	done; \
 	exit $$failed
 
+# Port budgets as the flow reads them, in a session of both corners, as each
+# stage from the clock tree on loads them, against sessions of one corner
+# each, as sign-off reads them (scripts/port_reference.tcl and
+# port_reference_compare.tcl). The late budgets at the slow corner and the
+# early at the fast must agree at every port. The top is read at its clock
+# tree stage by default, where its repair first times the ports against the
+# tree.
+PORT_REFERENCE_LEVEL ?= srf
+PORT_REFERENCE_STAGE ?= 4_cts
+PORT_REFERENCE_SDC ?= constraints/$(PORT_REFERENCE_LEVEL).sdc
+PORT_REFERENCE_TOLERANCE ?= 0.05
+port_reference_flow = $(if $(filter srf,$(PORT_REFERENCE_LEVEL)),$(orfs_top_backend),$(call orfs_backend,$(PORT_REFERENCE_LEVEL)))
+# One session, whose table must be written, since ORFS's run target hides a
+# script's failure. Arguments: the corners, the table and the constraints.
+port_reference_run = rm -f $(2); \
+	$(port_reference_flow) 'CORNERS=$(1)' run RUN_SCRIPT=$(CURDIR)/scripts/port_reference.tcl \
+		RUN_LOG_NAME_STEM=port_reference_$(notdir $(basename $(2))) \
+		SRF_ODB=$(abspath $(call check_odb,$(PORT_REFERENCE_LEVEL),$(PORT_REFERENCE_STAGE))) \
+		SRF_PORT_SDC=$(abspath $(3)) SRF_PORT_TABLE=$(abspath $(2)); \
+	test -s $(2) || { echo "PORT_REFERENCE FAIL no table from the session of $(1)"; exit 1; }
+# The three sessions and the comparison. Arguments: the folder and the
+# constraints.
+port_reference_check = mkdir -p $(1); \
+	$(call port_reference_run,slow fast,$(1)/both.txt,$(2)); \
+	$(call port_reference_run,slow,$(1)/slow.txt,$(2)); \
+	$(call port_reference_run,fast,$(1)/fast.txt,$(2)); \
+	tclsh scripts/port_reference_compare.tcl $(1)/both.txt slow $(1)/slow.txt fast $(1)/fast.txt $(PORT_REFERENCE_TOLERANCE)
+.PHONY: checks-port-reference faults-port-reference
+checks-port-reference:
+	@$(call port_reference_check,$(CHECKS)/port_reference/$(PORT_REFERENCE_LEVEL),$(PORT_REFERENCE_SDC))
+
+# The same constraints with the reference register of at_mean_arrival over
+# both corners and no offsets, as the constraints read before: must fail
+faults-port-reference:
+	mkdir -p $(CHECKS)/faults/port_reference
+	@grep -q '^lassign .srf_port_reference' $(PORT_REFERENCE_SDC) || \
+		{ echo "faults: $(PORT_REFERENCE_SDC) takes no budget from srf_port_reference"; exit 1; }
+	sed -E 's/^lassign \[srf_port_reference ([a-z_]+)\] ([a-z_]+) ([a-z_]+) ([a-z_]+)$$/set \2 [at_mean_arrival \1]; set \3 0.0; set \4 0.0/' \
+		$(PORT_REFERENCE_SDC) > $(CHECKS)/faults/port_reference/plain.sdc
+	@! grep -q '^lassign .srf_port_reference' $(CHECKS)/faults/port_reference/plain.sdc || \
+		{ echo "faults: the plain constraints still call srf_port_reference"; exit 1; }
+	($(call port_reference_check,$(CHECKS)/faults/port_reference,$(CHECKS)/faults/port_reference/plain.sdc)) \
+		> $(CHECKS)/faults/port_reference.log 2>&1; \
+	$(call expect_exit,1,the port budgets of at_mean_arrival over both corners); \
+	grep -q 'PORT_REFERENCE ERROR' $(CHECKS)/faults/port_reference.log || \
+		{ echo "faults: the port budgets of at_mean_arrival over both corners MISSED: no slack difference named"; exit 1; }
+
 # The shift mode with scan_en held at 1: the flat run must find no path
 # from scan_en and fail. Needs the routed levels.
 .PHONY: faults-flat-scan-en
@@ -132,7 +179,7 @@ expect_exit = status=$$?; \
 	if [ $$status -eq $(1) ]; then echo "faults: $(2) gave exit status $(1), as it must"; \
 	else echo "faults: $(2) MISSED, exit status $$status where $(1) was due"; exit 1; fi
 
-fault_cases = xprop scan slvt clock clock-pin-slew clock-hierarchy ir
+fault_cases = xprop scan slvt clock clock-pin-slew clock-hierarchy port-reference ir
 .PHONY: checks-faults $(addprefix faults-,$(fault_cases))
 checks-faults:
 	$(call each_case,$(fault_cases),faults,CHECKS_FAULTS FAIL not seen to fail:,CHECKS_FAULTS PASS every check failed on its bad input)
