@@ -742,7 +742,13 @@ but the choice of pin was made at one corner, and the register nearest the
 mean differs from corner to corner. The budgets of one corner's file are
 therefore a little off at another corner, so the hand-off carries one plain
 file for each mode and corner. Read each at its own corner only, with the
-Liberty of that corner.
+Liberty of that corner. The top's functional constraints take their
+reference through a procedure of their own, ``srf_port_reference``: with
+one corner loaded, as in the hand-off's sessions, it gives the same
+reference pin and no offset; with several corners loaded, as in the
+implementation flow, it adds to each budget the offset that brings it, at
+the corner where it binds, to the reference of a session of that corner
+alone.
 
 scripts/handoff_sdc.tcl writes each plain file in an OpenROAD session of its
 own. It reads the routed database, sign-off's extraction, the Liberty of one

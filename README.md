@@ -186,12 +186,31 @@ clock targets through the hierarchy are met: core_clk insertion 576.0 ps
 run, which times all levels in one session, reads the same figures within
 2 ps (checks-close-16). So revision A's timing and its clock targets
 through the hierarchy are met at every level; the plan's shares inside the
-levels are not. The top's layout was built with 834e2db's scripts and its
-own views with 2acb187's. Later commits change comments in
-flow/srf/partition_feeds.tcl, whose content stamp makes `make` build the
-top again from its clock tree, and otherwise only the project's own
-checks, the hand-off collection, the revision B partitions' extraction
-rule and the records.
+levels are not. Those layouts were built with 834e2db's scripts (the
+top's own views with 2acb187's) and are gone with their machine.
+
+**`make signoff` from a clean checkout of a551245, every level built from
+synthesis, fails the top's hold at the fast corner: -6.7 ps from
+`cl3_wr_data[83]` into bank 3, 3 endpoints, in both modes (clean-1),
+where the build of signoff-35 read +4.8 ps.** The flow's stages from the
+clock tree on load both corners in one session, and the constraints'
+`at_mean_arrival` then counts every port budget from one register for
+both corners, while sign-off, one corner a session, takes the register
+nearest that corner's own mean; at the top the two sat 29.3 ps apart at
+the slow corner (close-16). The top's hold repair so reads its input ports
+otherwise than sign-off. The top's constraints now give each budget, at the
+corner where it binds, the reference that a session of that corner alone
+takes, and are unchanged with one corner loaded (277bae5, close-17).
+`make checks-port-reference` compares the two readings at every port:
+on this build's hub clock tree database, with a scratch copy of the hub's
+constraints taking the same procedure, they agree to 0.00 ps, and
+`at_mean_arrival` over both corners is 0.50 ps off and fails
+(port-reference-1, port-reference-faults-1). The mechanism is read from
+the constraints and the timer; the clean build's own flow figures of the
+top were not at hand, so that it made the -6.7 ps is not measured. The
+rebuild from synthesis on this machine (close-17) had its partitions in
+their detailed routes at this commit; the top has not been rebuilt on the
+mend, so the hold miss stays open and listed in signoff/pending.
 
 Each figure below names its run and the commit that the run was made on;
 runs/ holds a record of each. Setup is at the slow corner and hold at the
@@ -200,7 +219,7 @@ fast corner, with 5% OCV and the specification's uncertainty.
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
 | Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -48.3 ps and +9.6 ps (the flow's extraction; sign-off reads the bank at +18.3 ps); top -1.0 ps on one endpoint (`cl2_wr_data[88]` into bank 2; sign-off reads +25.5 ps, counting the port budget from a register 29.3 ps earlier than the final report's, close-16) and +10.1 ps | close-14 (hub, repair at 0902887 kept at 41772a2; bank, 2595f32), close-15 (top, 834e2db) |
-| Sign-off slack | none negative | hub setup +42.9 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +18.3 ps (`grant_slot[2]` to `u_sram1_east`), hold +10.0 ps (`SIGNOFF PASS`); top setup +25.5 ps, hold +4.8 ps (`SIGNOFF PASS`, both modes, on the partitions' views with their OCV, from sign-off's extraction) | signoff-29 (hub, 41772a2), signoff-32 (bank, 2595f32's scripts), both built from synthesis in close-13 and finished in close-14; signoff-35 (top, 834e2db's scripts, built in close-15) |
+| Sign-off slack | none negative | hub setup +42.9 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +18.3 ps (`grant_slot[2]` to `u_sram1_east`), hold +10.0 ps (`SIGNOFF PASS`); top setup +25.5 ps, hold +4.8 ps (`SIGNOFF PASS`, both modes, on the partitions' views with their OCV, from sign-off's extraction); a clean build of a551245: top hold -6.7 ps at the fast corner, `cl3_wr_data[83]` into bank 3, both modes (missed, listed in signoff/pending) | signoff-29 (hub, 41772a2), signoff-32 (bank, 2595f32's scripts), both built from synthesis in close-13 and finished in close-14; signoff-35 (top, 834e2db's scripts, built in close-15); clean-1 (a551245, close-17) |
 | Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +42.9 ps, hold +7.3 ps; bank +18.3 ps and +10.0 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows, the same again with signoff 1.6d in signoff-36 and signoff-37); top not signed off: its routed ECO meets the memory ports (+75.6 ps in, +121.3 ps out) and misses the network ports (-29.5 ps in, -63.2 ps out) in the ECO's own routed check | signoff-33 (bank), signoff-34 (hub), both 834e2db; signoff-36, signoff-37 (45f5491); close-12 (top, 84ff360, on the top of signoff-28) |
 | Clock arrival, revision B against A | within 5 ps at every register | 0.0 ps on all 11,690 partition registers at the slow and fast corners (own script); the top's registers up to 5.9 ps (22 over 5 ps) in the ECO's routed check, from the bus's coupling to clock wires along the arm's north edge | clock-revb-2 (6c91163), close-12 (84ff360) |
 | Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 44.3 ps, top 25.1 ps (all pass) | signoff-29, signoff-32, signoff-35 |
@@ -285,12 +304,12 @@ Closed:
   margin in sign-off is 18.3 ps, while the flow's own extraction reads the
   same bank at -48.3 ps. The clock slew at its registers passes after the
   leaf split and the repair's clock leaf twins (signoff-18).
-- The top `srf` is signed off: `SIGNOFF PASS srf` with `--record`
-  (signoff-35, close-15: routed, repaired and finished by `make` at
+- The top `srf` was signed off on close-15's build: `SIGNOFF PASS srf`
+  with `--record` (signoff-35, routed, repaired and finished by `make` at
   834e2db), on the partitions of signoff-29 and signoff-32, each named as
   its level's run in the top's configuration, in both modes, with the
   partitions' OCV on their views' check arcs and `scan_en` timed in the
-  shift mode.
+  shift mode. A clean build of a551245 misses its hold (open, below).
 - Flat timing of all three levels on sign-off's extraction passes in both
   modes (checks-close-15, checks-close-16), and `make faults-flat-scan-en`
   fails as it must when `scan_en` is held at 1 (again on 7fcb173's flat
@@ -303,6 +322,20 @@ Closed:
   run reads core_clk within 2 ps of the same figures.
 
 Open, each with its figure in runs/, and the sign-off misses also in signoff/pending:
+- The top's hold from a clean build: `make signoff` from a clean checkout
+  of a551245 misses hold at the fast corner by 6.7 ps, from
+  `cl3_wr_data[83]` into bank 3, in both modes (clean-1). The port budgets'
+  reference in the flow's sessions of both corners is mended (277bae5) and
+  checked on the hub's clock tree database (port-reference-1); the top has
+  not been rebuilt on it, and `make checks-port-reference` has not run on
+  the top (close-17).
+- Sessions of both corners read some RVT cells' fast-corner delays from
+  other arcs than a session of the fast corner alone: the platform's fast
+  RVT library of simple cells gives XNOR2, XOR2 and HA arc groups that the
+  slow one lacks (STA-1111). On the hub one hold path through an
+  `XNOR2x2_ASAP7_75t_R` reads 5.67 ps better in the flow's reading than
+  in a fast session alone (close-17). The flow's hold repair can so stop
+  short on such paths; not mended.
 - The repair after routing: its routing step ends at 0 faults at every
   level and sign-off finds none. It now runs one pass (c63f2ea). A second
   pass, which should repair on the first pass's extraction, first stopped
@@ -404,6 +437,7 @@ Other targets:
 | `make bank`, `make hub` | synthesis, floorplan and placement of a partition in build/LEVEL |
 | `make top` | the top through placement, on the placed partitions' views for timing and the routed partitions' abstracts for its database |
 | `make checks`, `make checks-faults` | the project's own checks, each run whichever fails, and each on its bad input (the clock check's cases `faults-clock`, `faults-clock-pin-slew` and `faults-clock-hierarchy` need the routed levels) |
+| `make checks-port-reference`, `make faults-port-reference` | the port budgets of the top's clock tree database read in a session of both corners against sessions of one corner each (`PORT_REFERENCE_LEVEL`, `_STAGE`, `_SDC` choose another), and the same on constraints that take `at_mean_arrival` over both corners |
 | `make scan-reorder-faults` | the scan reorder on the placed bank, mended and with its earlier chain end, whose functional moves its check must stop |
 | `make handoff-sdc-faults` | the check of the plain hand-off constraints on a routed partition, with a sourced script, a changed and a lost budget and a wrong corner |
 | `make bank-route`, `make hub-route` | a partition's clock tree, routing, repair after routing, final report and GDS; the bank's final stage first swaps the LVT and RVT cells of its failing setup paths to SLVT cells of the same size (flow/scripts/vt_swap.tcl) |
@@ -429,6 +463,8 @@ Runs use four threads (`CORES=4`) up to global routing and six
 (`ROUTE_CORES_srf_bank`). A stage is redone when the
 content of its inputs changes, and the thread count up to global routing is
 part of those inputs, since runs repeat exactly only at a fixed count.
+Each call of ORFS runs its stages one at a time, so `make -j` runs levels
+side by side but never two stages of one level.
 `ROUTE_LAST_PASS` (default 64) stops the detailed router after an earlier
 pass; route-2 used 1. Make build/ a link to a folder outside
 the checkout if you want results to survive a fresh checkout.
