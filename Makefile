@@ -27,8 +27,8 @@ all: bank hub
 
 # Run ORFS on one level, in its own build folder. ORFS runs the goals of one
 # call one at a time (-j1), here and in every other call of it: its do-
-# targets name no order among themselves, so under make -j the fill stage
-# started beside the detailed route and stopped, finding no routed database.
+# targets name no order among themselves, so under make -j a later stage
+# would start beside the one whose database it reads.
 orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(BUILD)/$(1) \

@@ -141,7 +141,7 @@ checks-port-reference:
 	@$(call port_reference_check,$(CHECKS)/port_reference/$(PORT_REFERENCE_LEVEL),$(PORT_REFERENCE_SDC))
 
 # The same constraints with the reference register of at_mean_arrival over
-# both corners and no offsets, as the constraints read before: must fail
+# both corners and no offsets: must fail
 faults-port-reference:
 	mkdir -p $(CHECKS)/faults/port_reference
 	@grep -q '^lassign .srf_port_reference' $(PORT_REFERENCE_SDC) || \
