@@ -47,10 +47,10 @@ source /opt/signoff/sdc.tcl
 # loaded, as in the implementation flow, one register serves as the
 # reference at every corner, while a session of one corner takes the
 # register nearest that corner's own mean: at_mean_arrival's choice over
-# both corners sat 29.3 ps off the slow corner's own at the top (close-16). The
-# offsets give each budget, at the corner where it binds, the reference
-# that a session of that corner alone takes. Input delays subtract the
-# offset and output delays add it.
+# both corners sat 29.3 ps off the slow corner's own at the top
+# (close-16). The offsets give each budget, at the corner where it binds,
+# the reference that a session of that corner alone takes. Input delays
+# subtract the offset and output delays add it.
 proc srf_port_reference {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {[dict size $means] < 2} {

@@ -154,7 +154,7 @@ faults-port-reference:
 		> $(CHECKS)/faults/port_reference.log 2>&1; \
 	$(call expect_exit,1,the port budgets of at_mean_arrival over both corners); \
 	grep -q 'PORT_REFERENCE ERROR' $(CHECKS)/faults/port_reference.log || \
-		{ echo "faults: the port budgets of at_mean_arrival over both corners MISSED: no slack difference named"; exit 1; }
+		{ echo "faults: the port budgets of at_mean_arrival over both corners MISSED: no port difference named"; exit 1; }
 
 # The shift mode with scan_en held at 1: the flat run must find no path
 # from scan_en and fail. Needs the routed levels.
