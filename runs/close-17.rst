@@ -131,7 +131,28 @@ routing, ten for the bank's routing and six for the hub's:
   24,392 cells, 51.4%, SLVT 9.9%; global route setup -17.4 ps (TNS
   -18.1 ps), hold +9.7 ps, no overflow, 25,283 cells, 51.9%, register
   clock at the slow corner 284.4 to 354.4 ps (spread 70.0 ps);
-- detailed routes from 00:09 (both);
+- detailed routes from 00:09, beside CI and the checks above: 0 faults
+  at both, the bank in 2 h 07 min on ten threads, the hub in 2 h 08 min on
+  six;
+- repair after routing (one pass), before it on the flow's extraction:
+  bank setup -56.1 ps (TNS -2,718.8 ps), hold -5.9 ps at the fast corner;
+  hub setup +25.0 ps, hold +5.1 ps; the repair added 377 cells on the bank
+  (47 resized, 847 nets routed again) and 141 on the hub (2 resized, 268
+  nets);
+- bank: the repair's routing ended at 0 faults at its first attempt in
+  116.4 minutes; on the flow's extraction setup -30.2 ps (TNS -246.0 ps),
+  hold +9.1 ps at the fast corner, 2 slew pins; the final stage's SLVT
+  swap took 63 cells and read setup +0.7 ps, hold +9.1 ps; final report
+  (ended 04:31): 25,660 cells, 52.2%, SLVT 10.0%, setup -17.4 ps
+  (TNS -116.8 ps) on the flow's extraction, hold +9.1 ps, register clock
+  at the slow corner 268.6 to 340.7 ps (spread 72.0 ps);
+  doc/figures/srf_bank_route.png is this bank; sign-off's extraction and
+  the views followed (worst margins that the OCV tables add at ideal
+  transitions, setup / hold, rise: slow 47.2 / 28.5 ps, typical 36.4 /
+  21.7 ps, fast 32.7 / 19.2 ps);
+- hub: the repair's routing found a pin without access point at its first
+  attempt (DRT-1231, ``piece_q[2]``'s scan input in ``g_chan[2]``'s
+  outbound lane 3), added that net, and ran again (269 nets);
 - the top's synthesis ran beside them, and again on 277bae5's constraints
   (top-synth, 40 seconds).
 

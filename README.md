@@ -17,7 +17,7 @@ The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
 are the port zones. The routed levels are drawn in doc/figures/srf_route.png
 (run close-15, with the partitions merged), doc/figures/srf_bank_route.png
-(close-14) and doc/figures/srf_hub_route.png (close-14), each after the
+(close-17) and doc/figures/srf_hub_route.png (close-14), each after the
 repair: macros, pins and wiring on M4 and above.
 
 ## Status
@@ -207,9 +207,12 @@ constraints taking the same procedure, they agree to 0.00 ps, and
 `at_mean_arrival` over both corners is 0.50 ps off and fails
 (port-reference-1, port-reference-faults-1). The mechanism is read from
 the constraints and the timer; the clean build's own flow figures of the
-top were not at hand, so that it made the -6.7 ps is not measured. The
-rebuild from synthesis on this machine (close-17) had its partitions in
-their detailed routes at this commit; the top has not been rebuilt on the
+top were not at hand, so that it made the -6.7 ps is not measured. In the
+rebuild from synthesis on this machine (close-17) both partitions routed
+to 0 faults and went through their repair after routing; when this was
+written the bank had its final database and views (final report: setup
+-17.4 ps on the flow's extraction, hold +9.1 ps), the hub was in its
+repair's routing, and the top had not started. The top has not been rebuilt on the
 mend, so the hold miss stays open and listed in signoff/pending.
 
 Each figure below names its run and the commit that the run was made on;
