@@ -150,6 +150,11 @@ routing, ten for the bank's routing and six for the hub's:
   the views followed (worst margins that the OCV tables add at ideal
   transitions, setup / hold, rise: slow 47.2 / 28.5 ps, typical 36.4 /
   21.7 ps, fast 32.7 / 19.2 ps);
+- signoff-38, ``signoff run signoff/srf_bank.toml`` on that bank (no
+  ``--record``, its own folder; 04:45 to 05:02, beside the hub's repair
+  and a CI trial): **``SIGNOFF PASS srf_bank``**, 29 checks pass, setup
+  +26.0 ps, hold +9.7 ps (signoff-32 on close-14's bank: +18.3 ps,
+  +10.0 ps);
 - hub: the repair's routing found a pin without access point at its first
   attempt (DRT-1231, ``piece_q[2]``'s scan input in ``g_chan[2]``'s
   outbound lane 3), added that net, and ran again (269 nets);

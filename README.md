@@ -210,9 +210,10 @@ the constraints and the timer; the clean build's own flow figures of the
 top were not at hand, so that it made the -6.7 ps is not measured. In the
 rebuild from synthesis on this machine (close-17) both partitions routed
 to 0 faults and went through their repair after routing; when this was
-written the bank had its final database and views (final report: setup
--17.4 ps on the flow's extraction, hold +9.1 ps), the hub was in its
-repair's routing, and the top had not started. The top has not been rebuilt on the
+written the bank had its final database and views and passed sign-off
+again (`SIGNOFF PASS srf_bank`, setup +26.0 ps, hold +9.7 ps, signoff-38,
+without `--record`), the hub was in its repair's routing, and the top had
+not started. The top has not been rebuilt on the
 mend, so the hold miss stays open and listed in signoff/pending.
 
 Each figure below names its run and the commit that the run was made on;
