@@ -158,8 +158,9 @@ routing, ten for the bank's routing and six for the hub's:
 - hub: the repair's routing found a pin without access point at its first
   attempt (DRT-1231, ``piece_q[2]``'s scan input in ``g_chan[2]``'s
   outbound lane 3), added that net, and ran again (269 nets); that second
-  attempt was stopped by hand at 05:11, in its pass 2 (counted from 0), to close the
-  record, so the hub's repair stage starts again from its unrepaired
+  attempt was stopped by hand at 05:11, in its pass 2 (counted from 0),
+  to close the record, so the hub's repair stage starts again from its
+  unrepaired
   route (5_route_unrepaired.odb) on the next ``make``; its final database,
   the top's back end and ``make signoff`` did not run.
 - the top's synthesis ran beside them, and again on 277bae5's constraints
