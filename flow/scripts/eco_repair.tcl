@@ -131,7 +131,7 @@ eco_progress "repaired setup"
 # (bank, close-2).
 # Hold repair keeps the same setup margin, since a hold buffer
 # lengthens a path whose new nets are timed on their global routes too. The
-# hold repair takes HB4xp67 alone, 165 ps at the slow corner: on the bank it
+# hold repair takes HB4xp67 first, 165 ps at the slow corner: on the bank it
 # put one before u_sram1_east wd_in[11] for a hold shortfall under 10 ps,
 # which the repair's estimate left at +13.3 ps of setup on the grant path
 # and sign-off read at -28.0 ps (signoff-12).
@@ -147,6 +147,38 @@ set_dont_use [get_lib_cells */HB*]
 repair_design_helper
 unset_dont_use [get_lib_cells */HB*]
 repair_timing_helper -hold -max_buffer_percent 5
+
+# The hold repair takes a hold buffer only where the path's setup slack
+# over the margin exceeds that buffer's delay, so a path whose setup slack
+# lies between the margin and 165 ps over it keeps its hold miss: on the
+# top, bank 3's cl_wr_data[83] kept -0.4 ps of hold with 80.6 ps of setup
+# at the slow corner (close-18). While an endpoint misses the hold margin,
+# bar the longest hold buffer still allowed and repair hold again, so that
+# the repair takes the next shorter one, down to the plain buffers once
+# every hold buffer is barred.
+proc eco_worst_hold {} {
+  set worst {}
+  foreach corner $::env(CORNERS) {
+    set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set shorter_rounds 0
+foreach longest {HB4xp67 HB3xp67 HB2xp67 HB1xp67} {
+  set worst [eco_worst_hold]
+  if {$worst >= $::env(HOLD_SLACK_MARGIN)} {
+    break
+  }
+  puts [format "ECO: hold %.1f ps, under the %s ps margin: %s barred" $worst $::env(HOLD_SLACK_MARGIN) $longest]
+  set_dont_use [get_lib_cells */${longest}_*]
+  repair_timing_helper -hold -max_buffer_percent 5
+  incr shorter_rounds
+}
+unset_dont_use [get_lib_cells */HB*]
+puts "SUMMARY eco_hold_rounds_shorter_buffers $shorter_rounds"
 eco_hold_scan_enable
 set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
 eco_progress "repaired slew and hold again"
