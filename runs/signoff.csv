@@ -37,18 +37,18 @@ srf_bank,bench_store_credit_loop_cycles,8
 srf_bank,bench_store_credits_best_rate,10
 srf_bank,bench_store_credits_full_rate,10
 srf_bank,bench_stream_bits_per_cycle,768
-srf_bank,cell_area_um2,3723.72
+srf_bank,cell_area_um2,3712.72
 srf_bank,core_area_um2,17995.8
 srf_bank,die_area_um2,18685
 srf_bank,excepted_endpoints,0
 srf_bank,exceptions,1
-srf_bank,hold_slack_ns,0.010018
+srf_bank,hold_slack_ns,0.009659
 srf_bank,period_ns,1.06667
-srf_bank,power_mw,33.3608
-srf_bank,setup_slack_ns,0.01826
+srf_bank,power_mw,33.3276
+srf_bank,setup_slack_ns,0.025976
 srf_bank,synth_cells,21307
 srf_bank,timed_endpoints,23743
-srf_bank,wire_length_um,400186
+srf_bank,wire_length_um,399777
 srf_bank_revb,bench_bank_busy_pct,75.16
 srf_bank_revb,bench_cluster_stall_cycles,0
 srf_bank_revb,bench_cycles,2135
@@ -87,18 +87,18 @@ srf_hub,bench_store_credit_loop_cycles,8
 srf_hub,bench_store_credits_best_rate,10
 srf_hub,bench_store_credits_full_rate,10
 srf_hub,bench_stream_bits_per_cycle,768
-srf_hub,cell_area_um2,4794.72
+srf_hub,cell_area_um2,4795.25
 srf_hub,core_area_um2,10031.4
 srf_hub,die_area_um2,10494
 srf_hub,excepted_endpoints,0
 srf_hub,exceptions,1
-srf_hub,hold_slack_ns,0.00731
+srf_hub,hold_slack_ns,0.009581
 srf_hub,period_ns,1.06667
-srf_hub,power_mw,3.65207
-srf_hub,setup_slack_ns,0.042941
+srf_hub,power_mw,3.65147
+srf_hub,setup_slack_ns,0.042258
 srf_hub,synth_cells,24945
 srf_hub,timed_endpoints,40077
-srf_hub,wire_length_um,342413
+srf_hub,wire_length_um,342504
 srf_hub_revb,bench_bank_busy_pct,75.16
 srf_hub_revb,bench_cluster_stall_cycles,0
 srf_hub_revb,bench_cycles,2135
