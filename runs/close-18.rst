@@ -153,3 +153,65 @@ script, their stamps were taken again without running their repair:
 partition's ``eco.done``, ``final.done``, ``rc.done`` and ``views.done``
 touched in that order. ``make top-route`` then ran the top's repair alone
 (its own stamp changed with the script).
+
+The top's repair with the mended script
+=======================================
+
+``make top-route`` at 6462d4e (09:13), from the top's unrepaired route:
+
+- The repair: the same feed balance as the first (bank 3 +2 pad stages,
+  bank 1 -1, the hub -2); the first two hold rounds as before, then three
+  rounds with shorter hold buffers, the third taking HB1xp67 (3 buffers);
+  386 cells added, 1 resized, 3 removed, 771 nets to route again;
+  estimate setup +32.8 ps, hold +22.9 ps slow and +10.0 ps fast.
+- Routing of the changed nets: 0 faults at the first attempt, 51.1
+  minutes (6,760 faults after the first pass, then 953 during the second,
+  12 in the sixth, 0 in the seventh).
+- Routed and extracted (the flow's extraction): setup +24.4 ps, hold
+  +23.3 ps slow and **-0.4 ps fast**, no slew or capacitance pin, the
+  summary's violation count 2 (the fast hold, in both modes). The worst
+  hold path is now ``cl3_wr_data[66]``, through ``input575``
+  (``BUFx2_ASAP7_75t_L``, 10.9 ps), into bank 3's ``cl_wr_data[66]``:
+  arrival 309.7 ps, required 310.1 ps (bank 3's clock pin at 169.5 ps,
+  uncertainty 8.0 ps, the view's hold time 132.6 ps).
+
+Why the routed top misses where the repair's estimate met 10 ps: the
+repair times bank 3's two new pad stages about 12 ps faster than they
+come out once routed. Bank 3's clock pin arrival at the slow corner
+(the repair's clock reports): 202.5 ps before the feed balance, 232.9 ps
+in the repair's estimate (+30.4 ps), 245.5 ps routed and extracted
+(+43.0 ps, against the 40.2 ps that the balance expected from its
+measured stage of 20.1 ps). At the fast corner the repair's path reports
+put the pin at 158.0 ps, the routed one at 169.5 ps. Every input of
+bank 3 so lost about 11.5 ps of hold at the fast corner between the
+repair and the routed result, which the 10 ps margin does not cover.
+How the repair times the new stages' nets (they are global-routed in
+the level's step, after the extraction was read) was not traced further
+in this record; not mended.
+
+- Final report (10:36): 12,898 cells, utilization 53.7%, SLVT 8.9%,
+  setup +10.6 ps, hold +32.2 ps slow and +8.6 ps fast; register clock at
+  the slow corner 451.4 to 507.2 ps (mean 473.9 ps, spread 55.8 ps), 321
+  port registers within 33.2 ps of the mean. The final report reads
+  9.0 ps better hold at the fast corner than the repair's routed check of
+  the same design; why was not traced. doc/figures/srf_route.png is this
+  top.
+
+Sign-off's timing checks on that top
+====================================
+
+slack-srf-1, ``signoff run signoff/srf.toml -j 12 --only slack --out
+build/signoff/srf_slack`` (10:36 to 10:38; a partial run, not a
+sign-off): setup +39.7 ps; **hold -1.9 ps at the fast corner** in both
+modes, ``cl3_wr_data[66]`` to ``u_bank3/cl_wr_data[66]``, 3 of 7,332
+endpoints (9,486 in the shift mode), 3.3 ps in all; the other two are
+``cl3_wr_data[88]`` (-1.3 ps) and ``cl3_wr_data[105]`` (-0.1 ps). On
+the worst path sign-off puts bank 3's clock pin at 165.9 ps, the first
+added pad stage taking 23.9 ps on the line's wire and the second
+13.6 ps; the data arrives at 304.6 ps and is required at 306.5 ps.
+
+So the top built at 6462d4e misses by 1.9 ps where clean-1 missed by
+6.7 ps, on the same bank's inputs. The full sign-off run was not made on
+it. The remaining cause is the repair's timing of the feed balance's new
+pad stages (above); its mend and another build of the top's repair are
+left for a later record.

@@ -16,8 +16,8 @@ descriptors, AXI4-Lite registers and the hub-to-bank pipeline registers).
 The placed top (run place-2): the hub in the foot at the west end, the four
 banks along the arm, and the top's own cells in the spine above them. Red bars
 are the port zones. The routed levels are drawn in doc/figures/srf_route.png
-(run close-15, with the partitions merged), doc/figures/srf_bank_route.png
-(close-17) and doc/figures/srf_hub_route.png (close-14), each after the
+(run close-18, the top at 6462d4e, with the partitions merged), doc/figures/srf_bank_route.png
+(close-17) and doc/figures/srf_hub_route.png (close-18), each after the
 repair: macros, pins and wiring on M4 and above.
 
 ## Status
@@ -192,29 +192,43 @@ top's own views with 2acb187's) and are gone with their machine.
 **`make signoff` from a clean checkout of a551245, every level built from
 synthesis, fails the top's hold at the fast corner: -6.7 ps from
 `cl3_wr_data[83]` into bank 3, 3 endpoints, in both modes (clean-1),
-where the build of signoff-35 read +4.8 ps.** The flow's stages from the
-clock tree on load both corners in one session, and the constraints'
-`at_mean_arrival` then counts every port budget from one register for
-both corners, while sign-off, one corner a session, takes the register
-nearest that corner's own mean; at the top the two sat 29.3 ps apart at
-the slow corner (close-16). The top's hold repair so reads its input ports
-otherwise than sign-off. The top's constraints now give each budget, at the
-corner where it binds, the reference that a session of that corner alone
-takes, and are unchanged with one corner loaded (277bae5, close-17).
-`make checks-port-reference` compares the two readings at every port:
-on this build's hub clock tree database, with a scratch copy of the hub's
-constraints taking the same procedure, they agree to 0.00 ps, and
-`at_mean_arrival` over both corners is 0.50 ps off and fails
-(port-reference-1, port-reference-faults-1). The mechanism is read from
-the constraints and the timer; the clean build's own flow figures of the
-top were not at hand, so that it made the -6.7 ps is not measured. In the
-rebuild from synthesis on this machine (close-17) both partitions routed
-to 0 faults and went through their repair after routing; when this was
-written the bank had its final database and views and passed sign-off
-again (`SIGNOFF PASS srf_bank`, setup +26.0 ps, hold +9.7 ps, signoff-38,
-without `--record`), the hub was in its repair's routing, and the top had
-not started. The top has not been rebuilt on the
-mend, so the hold miss stays open and listed in signoff/pending.
+where the build of signoff-35 read +4.8 ps. It is not closed.** Two
+mends are in, and a third cause is found and open:
+- The flow's stages from the clock tree on load both corners in one
+  session, and `at_mean_arrival` then counted every port budget from one
+  register for both corners, 29.3 ps off sign-off's at the slow corner on
+  close-16's top. The top's constraints now give each budget, at the
+  corner where it binds, the reference that a session of that corner
+  alone takes (277bae5, close-17). On the rebuilt top's clock tree
+  database `make checks-port-reference` passes at 0.00 ps, where the old
+  choice is 0.90 ps off at the slow corner and 0.60 ps at the fast
+  (port-reference-2, port-reference-faults-2, close-18): on this build
+  the old choice was close to sign-off's.
+- The repair after routing inserts its one hold buffer (HB4xp67, 165 ps
+  at the slow corner) only where setup has that much room over its
+  margin. On the rebuilt top it left -0.4 ps of hold on
+  `cl3_wr_data[83]` into bank 3, whose setup had 80.6 ps. The repair now
+  bars the longest hold buffer in turn while an endpoint misses the hold
+  margin (6462d4e): on the top its third such round took HB1xp67 and met
+  10.0 ps everywhere in its estimate; on the bank and the hub it does
+  nothing and their patched designs are the same byte for byte
+  (hold-rounds-1, close-18).
+- Open: the repair times the pad stages that its feed balance adds to a
+  partition's clock about 12 ps faster than they come out once routed
+  (bank 3's pin +30.4 ps in the repair's estimate, +43.0 ps routed, at the
+  slow corner; 11.5 ps at the fast corner). On the top built at 6462d4e
+  every input of bank 3 lost that much hold after the repair, and the
+  routed top reads -0.4 ps of hold at the fast corner on the flow's
+  extraction (`cl3_wr_data[66]` into bank 3; close-18). Sign-off's timing
+  checks alone on that top read **hold -1.9 ps at the fast corner**,
+  `cl3_wr_data[66]` into bank 3, 3 of 7,332 endpoints, 3.3 ps in all, in
+  both modes, and setup +39.7 ps (slack-srf-1, `--only slack`, not a
+  sign-off). The full sign-off run was not made on it. Not mended.
+
+On this machine both partitions were rebuilt from synthesis at a551245's
+inputs (close-17, close-18) and pass sign-off again: bank setup +26.0 ps,
+hold +9.7 ps (signoff-39), hub +42.3 ps and +9.6 ps (signoff-40). The
+miss stays listed in signoff/pending with its figures.
 
 Each figure below names its run and the commit that the run was made on;
 runs/ holds a record of each. Setup is at the slow corner and hold at the
@@ -222,8 +236,8 @@ fast corner, with 5% OCV and the specification's uncertainty.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +40.3 ps, hold +1.2 ps; bank -48.3 ps and +9.6 ps (the flow's extraction; sign-off reads the bank at +18.3 ps); top -1.0 ps on one endpoint (`cl2_wr_data[88]` into bank 2; sign-off reads +25.5 ps, counting the port budget from a register 29.3 ps earlier than the final report's, close-16) and +10.1 ps | close-14 (hub, repair at 0902887 kept at 41772a2; bank, 2595f32), close-15 (top, 834e2db) |
-| Sign-off slack | none negative | hub setup +42.9 ps, hold +7.3 ps (`SIGNOFF PASS`); bank setup +18.3 ps (`grant_slot[2]` to `u_sram1_east`), hold +10.0 ps (`SIGNOFF PASS`); top setup +25.5 ps, hold +4.8 ps (`SIGNOFF PASS`, both modes, on the partitions' views with their OCV, from sign-off's extraction); a clean build of a551245: top hold -6.7 ps at the fast corner, `cl3_wr_data[83]` into bank 3, both modes (missed, listed in signoff/pending) | signoff-29 (hub, 41772a2), signoff-32 (bank, 2595f32's scripts), both built from synthesis in close-13 and finished in close-14; signoff-35 (top, 834e2db's scripts, built in close-15); clean-1 (a551245, close-17) |
+| Core clock | 937.5 MHz (1,066.7 ps) | flow's final report with scan_en held low: hub setup +39.7 ps, hold +7.5 ps; bank -17.4 ps and +9.1 ps (the flow's extraction; sign-off reads the bank at +26.0 ps); top +10.6 ps and +8.6 ps (sign-off reads the top's setup at +39.7 ps and its hold at -1.9 ps, slack-srf-1) | close-17 (bank), close-18 (hub; top at 6462d4e), all a551245's partition inputs |
+| Sign-off slack | none negative | hub setup +42.3 ps, hold +9.6 ps (`SIGNOFF PASS`); bank setup +26.0 ps, hold +9.7 ps (`SIGNOFF PASS`); the top's earlier build setup +25.5 ps, hold +4.8 ps (`SIGNOFF PASS`, both modes, on the partitions' views with their OCV, from sign-off's extraction); a clean build of a551245: top hold -6.7 ps at the fast corner, `cl3_wr_data[83]` into bank 3, both modes (missed, listed in signoff/pending); the top rebuilt at 6462d4e on this machine: hold -1.9 ps at the fast corner, `cl3_wr_data[66]` into bank 3, 3 endpoints, both modes, setup +39.7 ps (sign-off's timing checks alone; missed) | signoff-39 (bank), signoff-40 (hub), both a551245's partition inputs built from synthesis in close-17 and close-18; signoff-35 (top, 834e2db's scripts, built in close-15); clean-1 (a551245, close-17); slack-srf-1 (6462d4e, close-18) |
 | Sign-off slack, revision B (memory channels at 555 ps) | none negative | hub setup +42.9 ps, hold +7.3 ps; bank +18.3 ps and +10.0 ps, each on revision A's layout unchanged (`SIGNOFF OPEN`: frozen and goals, 'tool:' rows, the same again with signoff 1.6d in signoff-36 and signoff-37); top not signed off: its routed ECO meets the memory ports (+75.6 ps in, +121.3 ps out) and misses the network ports (-29.5 ps in, -63.2 ps out) in the ECO's own routed check | signoff-33 (bank), signoff-34 (hub), both 834e2db; signoff-36, signoff-37 (45f5491); close-12 (top, 84ff360, on the top of signoff-28) |
 | Clock arrival, revision B against A | within 5 ps at every register | 0.0 ps on all 11,690 partition registers at the slow and fast corners (own script); the top's registers up to 5.9 ps (22 over 5 ps) in the ECO's routed check, from the bus's coupling to clock wires along the arm's north edge | clock-revb-2 (6c91163), close-12 (84ff360) |
 | Clock slew at a register | 60 ps at the typical corner | hub 47.1 ps, bank 44.3 ps, top 25.1 ps (all pass) | signoff-29, signoff-32, signoff-35 |
@@ -330,9 +344,13 @@ Open, each with its figure in runs/, and the sign-off misses also in signoff/pen
   of a551245 misses hold at the fast corner by 6.7 ps, from
   `cl3_wr_data[83]` into bank 3, in both modes (clean-1). The port budgets'
   reference in the flow's sessions of both corners is mended (277bae5) and
-  checked on the hub's clock tree database (port-reference-1); the top has
-  not been rebuilt on it, and `make checks-port-reference` has not run on
-  the top (close-17).
+  checked on the top (port-reference-2); the repair's hold rounds with
+  shorter hold buffers are in (6462d4e). The top rebuilt on them still
+  misses: its repair times the pad stages that its feed balance adds to
+  bank 3's clock about 12 ps faster than routed, so bank 3's inputs lose
+  about 11.5 ps of hold at the fast corner after the repair (-0.4 ps on the
+  flow's extraction; sign-off's timing checks alone read -1.9 ps on
+  `cl3_wr_data[66]`, slack-srf-1, close-18). Not mended.
 - Sessions of both corners read some RVT cells' fast-corner delays from
   other arcs than a session of the fast corner alone: the platform's fast
   RVT library of simple cells gives XNOR2, XOR2 and HA arc groups that the
