@@ -185,9 +185,18 @@ measured stage of 20.1 ps). At the fast corner the repair's path reports
 put the pin at 158.0 ps, the routed one at 169.5 ps. Every input of
 bank 3 so lost about 11.5 ps of hold at the fast corner between the
 repair and the routed result, which the 10 ps margin does not cover.
-How the repair times the new stages' nets (they are global-routed in
-the level's step, after the extraction was read) was not traced further
-in this record; not mended.
+A scratch timing of the mended repair's patched design (hold-rounds-1's
+top), read as the repair reads it, shows where: the feed net from bank
+3's last line buffer, ``clknet_clkbuf_u_bank3_line_3``, keeps its name
+when the first new pad stage takes its load, and the extraction that the
+repair read names the old load pin (``clkbuf_u_bank3``). OpenSTA drops the
+net's wire for it (STA-1651, ``clkbuf_u_bank3 not connected to net
+clknet_clkbuf_u_bank3_line_3``), so the repair times the line's long wire
+without its resistance: the first pad stage, with the line's wire
+before it, reads 13.8 ps at the fast corner in the repair and 23.9 ps in
+sign-off (the line buffer's load about 8.1 fF in both), and the pin
+158.1 ps against 165.9 ps. Not mended here; a mend would give the changed feed nets
+parasitics from their routes before the repair times them.
 
 - Final report (10:36): 12,898 cells, utilization 53.7%, SLVT 8.9%,
   setup +10.6 ps, hold +32.2 ps slow and +8.6 ps fast; register clock at

@@ -214,7 +214,9 @@ mends are in, and a third cause is found and open:
   nothing and their patched designs are the same byte for byte
   (hold-rounds-1, close-18).
 - Open: the repair times the pad stages that its feed balance adds to a
-  partition's clock about 12 ps faster than they come out once routed
+  partition's clock about 12 ps faster than they come out once routed,
+  since the feed net keeps its name and its extraction names the old load
+  pin, so the timer drops that wire's resistance (STA-1651)
   (bank 3's pin +30.4 ps in the repair's estimate, +43.0 ps routed, at the
   slow corner; 11.5 ps at the fast corner). On the top built at 6462d4e
   every input of bank 3 lost that much hold after the repair, and the
