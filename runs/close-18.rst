@@ -44,8 +44,10 @@ Sign-off of the partitions
 The top to its global route
 ===========================
 
-``make top-route`` from the top's floorplan (07:36), on the partitions'
-views above, four threads to global routing:
+The top's synthesis ran again at 05:36 (``make top-synth``, under a
+minute), since a comment in constraints/srf.sdc had changed after its
+last run. ``make top-route`` then ran from the top's floorplan (07:36),
+on the partitions' views above, four threads to global routing:
 
 - Clock tree: setup +15.1 ps, hold +2.4 ps (fast); 12,394 cells,
   utilization 53.7%, SLVT 9.2%.
